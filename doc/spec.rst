@@ -1,0 +1,399 @@
+silverweed-tdu specification
+============================
+
+silverweed-tdu decodes captured branch trace at line rate. Trace arrives from the PCS as a
+128-bit valid-only stream on ``core_clk`` (937.5 MHz, 16 bytes a cycle, 120 Gb/s). A dispatcher
+cuts the stream at sync packets and writes each segment into the buffer of a free walker tile.
+Eight tiles decode their segments in parallel against a shared, banked program-image cache, set
+coverage bits and queue result records. A merge unit drains the records in segment order onto a
+128-bit AXI4-Stream. The design has two levels: ``tdu_tile``, hardened once and placed eight
+times (``u_tile0`` to ``u_tile7``), and the top ``tdu``, which holds the crossbar, the dispatcher,
+the fill engine, the merge unit and the register port.
+
+The port tables and the register map are in the interface document (doc/interface.rst). This
+document defines the formats, the units and their rules, and derives the main sizes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Clocks
+   * - ``core_clk``
+     - 937.5 MHz (1,066.7 ps); 968.75 MHz (1,032.3 ps) in the ECO revision
+     - every tile, the dispatcher, crossbar, fill engine, merge unit and the core side of the
+       register port
+   * - ``cfg_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - the register port's own registers and its side of the handshake
+
+In the ``shift`` mode (``scan_en`` = 1) both clocks run at 100 MHz.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized in its own domain by a
+reset synchronizer that asserts and releases synchronously. A reset must be held for at least
+four cycles of its clock with that clock running. Every flop behind a synchronizer has a
+synchronous reset or none, so every flop is a scan flop.
+
+What each reset does alone:
+
+* ``core_rst_n`` alone clears the tiles, the dispatcher, the crossbar, the merge unit and the
+  core side of the register port. The ``cfg_clk`` registers keep their values. The fill port's
+  slice is not cleared (see `Fill engine`_). A core-side "configuration missing" flag is set.
+* ``cfg_rst_n`` alone returns the ``cfg_clk`` registers to their defaults and sets the
+  configuration-missing condition on the ``cfg_clk`` side.
+* After either reset ends, the register port copies the whole configuration into the core by
+  one handshake. Until that copy completes, the dispatcher drops trace (counted in
+  ``DROP_BYTES``) and core-side register accesses are not acknowledged. The two copies of the
+  configuration therefore never disagree.
+
+The core learns of a ``cfg_clk`` reset, and the ``cfg_clk`` side of a core reset, by levels, not
+by pulses: the core's configuration-missing flag is set by the core reset and cleared only by a
+completed copy, and it reaches ``cfg_clk`` through a two-flop synchronizer. A core reset of four
+cycles (4.3 ns), shorter than one ``cfg_clk`` period, is therefore never missed.
+
+Trace format
+------------
+
+The stream is a sequence of bytes. ``trc_data[7:0]`` is the first byte of a word in time and
+``trc_data[127:120]`` the last. Bytes are read only in cycles with ``trc_valid`` high.
+
+A sync packet is exactly seven 0x00 bytes, 0x80, and seven payload bytes. A segment starts at
+the first of those seven zeros and runs to the byte before the next sync. Within a segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Meaning
+   * - 0 to 6
+     - 7
+     - 0x00
+   * - 7
+     - 1
+     - 0x80
+   * - 8 to 9
+     - 2
+     - sequence number, little-endian
+   * - 10
+     - 1
+     - call depth at the sync (calls open since the program started, saturating at 255)
+   * - 11 to 14
+     - 4
+     - full address of the next instruction, little-endian; bit 0 is 0
+   * - 15 onwards
+     - any
+     - packets
+
+Each packet starts with a header byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Packet
+   * - 0x00
+     - padding, one byte, skipped
+   * - 0x01 to 0x04
+     - indirect target: N = header payload bytes follow, which replace bits 8N-1:0 of the
+       previous target (first payload byte = bits 7:0). The previous target is the sync address
+       at the start of the segment.
+   * - 0x05 to 0x7F, 0x80, 0x81
+     - reserved: the segment ends with a format error
+   * - 0x82 to 0xFF
+     - atom byte: the highest set bit of bits 6:0 is the stop bit, and the bits below it are one
+       to six atoms, bit 0 first. An atom of 1 is taken (E), 0 is not taken (N).
+
+No header byte is 0x00 or 0x80 and no payload is longer than seven bytes, so seven zeros followed
+by 0x80 occur only at a sync, and the dispatcher finds syncs at any byte offset without parsing
+packets.
+
+Source rules, which the decoder relies on:
+
+* Every branch in program order has exactly one atom.
+* Each taken indirect branch or indirect call, and each taken return whose call is not on the
+  source's return stack, has exactly one indirect target packet. Target packets are in program
+  order, and the packet of a branch comes before the second atom byte that follows the byte
+  holding its atom.
+* The source's return stack has eight entries. It is emptied at each sync, and a call pushed onto a
+  full stack drops the oldest entry. A taken return pops the stack. It is compressed (no target
+  packet) only when the stack was not empty; a return whose call was dropped, or came before the
+  sync, is therefore traced as an indirect target. The walker keeps the same stack, so the two
+  always agree.
+* The source emits a sync at least every 4,096 bytes. A longer segment is cut at 4,096 bytes and
+  flagged. Its bytes up to the next sync are dropped and counted.
+
+Program image
+-------------
+
+The program image is predecoded by the host. Every 16-bit entry describes the instruction
+halfword at that address (2-byte granularity, little-endian in memory). A line is 32 bytes: 16
+entries, entry 0 at the lowest address. The line address is byte address bits 31:5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 15:13 (kind)
+     - Name
+     - Bits 12:0
+   * - 0
+     - ``PLAIN``
+     - not a branch; also the second half of a 4-byte instruction
+   * - 1
+     - ``BR``
+     - direct branch: bit 12 = size (0: 2 bytes, 1: 4 bytes), bits 11:0 = signed offset in
+       halfwords from the entry to its target
+   * - 2
+     - ``CALL``
+     - direct call, as ``BR``
+   * - 3
+     - ``JMPI``
+     - indirect branch: bit 12 = size
+   * - 4
+     - ``CALLI``
+     - indirect call: bit 12 = size
+   * - 5
+     - ``RET``
+     - return: bit 12 = size
+   * - 6
+     - ``FAR``
+     - far direct branch or call, always 4 bytes: bit 12 = call, bits 10:0 = offset bits 26:16;
+       the next entry holds offset bits 15:0 (signed 27-bit offset in halfwords)
+   * - 7
+     - ``HALT``
+     - reserved; the walker stops with a format error if its path reaches it
+
+Every branch uses one atom. A taken branch goes to its target, a not-taken one to its fall-through
+(entry address + size). A taken call pushes its fall-through onto the walker's return stack. A far
+branch costs one extra cycle, because its target is added in the walker's second stage; near
+targets are precomputed when a line enters the line buffer.
+
+Cache address split: bank = line bits 2:0 (byte address bits 7:5), index = line bits 10:3 (bits
+15:8), tag = line bits 26:11 (bits 31:16). Eight banks of 256 lines of 32 bytes give 64 KB.
+
+Result records
+--------------
+
+A record is 64 bits: type in bits 63:60, flags in bits 59:56, an auxiliary field in bits 55:32 and
+an address in bits 31:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Flags 59:56
+     - Aux 55:32
+     - Address 31:0
+   * - 1
+     - ``START``
+     - 0
+     - sequence number (55:40), depth (39:32)
+     - sync address
+   * - 2
+     - ``CALL``
+     - bit 0: indirect
+     - 0
+     - return address (fall-through of the call)
+   * - 3
+     - ``IND``
+     - bit 0: the branch was a call
+     - 0
+     - target of a taken indirect branch or call
+   * - 4
+     - ``RET``
+     - bit 0: cross (the walker's stack was empty, target from a packet); bits 2:1 set by the
+       merge unit: 0 within the segment, 1 resolved, 2 unresolved, 3 mismatch
+     - 0
+     - return target
+   * - 5
+     - ``END``
+     - bit 0: cut at 4,096 bytes; bit 1: closed by an error
+     - branches decoded in the segment
+     - address at which the walk stopped
+   * - 6
+     - ``ERR``
+     - code: 1 fill error, 2 64 lines without a branch, 3 format error, 4 depth mismatch
+       (merge unit)
+     - 0
+     - address of the instruction concerned (0 for a depth mismatch)
+   * - 7
+     - ``LOSS``
+     - 0
+     - segments lost since the previous record
+     - 0
+
+Every segment that a tile decodes gives exactly one ``START`` first and one ``END`` last. An
+``ERR`` record, when present, comes just before the ``END``. A walker writes ``CALL`` on every
+taken call, ``IND`` on every taken indirect branch or call (after the ``CALL`` of an indirect
+call), and ``RET`` on every taken return. The merge unit adds ``LOSS`` records and depth-mismatch
+``ERR`` records, and sets the ``RET`` resolution bits.
+
+Output beats carry two records: bits 63:0 the earlier, bits 127:64 the later. A beat holds
+records of one segment only. ``res_tlast`` marks the beat that holds a segment's ``END`` record,
+or a ``LOSS`` record, which stands alone. A beat with one record has ``res_tkeep`` = 0x00FF and
+zeros in bits 127:64; otherwise ``res_tkeep`` = 0xFFFF.
+
+Walker tile
+-----------
+
+The tile has one clock, ``core_clk``. Every tile port is registered inside the tile within 20 um
+of its pin, so paths between the top and a tile run from flop to flop.
+
+Segment buffer and parser
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher writes a segment one word a cycle, from word 0, into the 256x128 segment buffer
+(``fakeram_256x128``). The macro has one port, so the parser reads the buffer only after the
+write of the segment's last word. The parser reads one word a cycle, aligns bytes, and decodes at
+least four bytes a cycle into an atom queue (at least 48 atoms), a target queue (at least 4
+targets) and the sync fields. When it has read the last word, the tile pulses ``seg_release``
+and the dispatcher may write the next segment while the walker finishes from the queues.
+
+Walker
+~~~~~~
+
+The walker holds the PC, a four-line buffer, an eight-entry return stack and up to three
+outstanding line requests.
+
+* Line buffer: four slots, each with the line address, its 16 entries, the precomputed target of
+  every near branch, the index and target of the line's first branch from entry 0, a pending
+  bit and an error bit. A request carries the slot number that its response fills; responses are
+  accepted in any order.
+* Next-PC select, one branch a cycle: mask the entries below the PC's offset in the current line,
+  find the first branch, and take its target or fall-through by the next atom. If the current
+  line holds no branch at or after the PC and the next sequential line is in the buffer, the
+  next line's precomputed first branch is used in the same cycle, so a block that spans two
+  buffered lines costs one cycle. The next PC's line is then looked up in the buffer; a hit costs
+  no cycle.
+* Prefetch: the next sequential line is kept in flight, and the line of the next taken target in
+  the current line is requested as well.
+* Errors: a response with the error bit marks its slot. The segment closes with ``ERR`` (fill
+  error) only when the decoded path enters that line. An error in a slot that is replaced before
+  it is entered is discarded.
+* A walk that crosses 64 lines without a branch stops with ``ERR`` (64 lines without a branch).
+* The walk ends when the atom queue is empty and the parser has decoded the whole segment. The
+  ``END`` record carries the address of the next branch that would have needed an atom.
+
+Coverage: the walker sets two bits for each branch it resolves, one for taken and one for not
+taken, for branches within the 64 KB window that starts at ``COV_BASE``. Offset = PC - base;
+slice = offset bits 8:6, word = offset bits 15:9, entry e = offset bits 5:1; bit 2e is taken and
+bit 2e+1 not taken. The walker merges successive updates to one word and sends a word's mask when
+the word changes or when it has been idle for eight cycles.
+
+Cache bank
+~~~~~~~~~~
+
+Each tile holds bank ``tile_id`` of the program-image cache: 256 direct-mapped lines in two
+256x128 data macros (entries 0 to 7 and 8 to 15) and a 256x32 tag macro (tag in bits 15:0, valid
+in bit 16). One request a cycle enters the lookup. A hit answers with two beats, beat 0 from the
+first data macro. A miss sends the line to the fill engine; the bank has one outstanding miss
+and parks each request that cannot be answered in a waiting table of four entries, whose
+requests are replayed through the lookup when the fill ends. While the table has fewer than
+two free entries the bank lowers ``breq_ready``.
+
+The bank writes a returned line into both data macros and the tag in one cycle, after beat 1
+arrives, so a lookup never reads half of a replaced line. A fill error leaves the index invalid
+and answers every waiting request for that line with two beats that have the error bit set.
+
+Result buffer and coverage slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result buffer is a FIFO of 256 records in a ``fakeram_256x64``. It has one port: the
+walker's writes win, and the drain to the merge unit uses the cycles between them.
+
+The coverage slice is a ``fakeregfile_128x64`` with one write port, which applies a bit mask, and
+one read port. A write from the crossbar sets the bits of its mask. A clear writes zeros through
+a full mask; a walker update in the same cycle to the word being cleared is kept, so the word
+ends as exactly that update.
+
+Top
+---
+
+Ingress and dispatcher
+~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher registers ``trc_valid`` and ``trc_data`` at the west edge, finds syncs across word
+edges, realigns each segment so that its sync starts at byte 0 of buffer word 0, and writes the
+segment to one tile. Hand-out goes to the lowest-numbered free tile. A tile is free from reset
+and from its ``seg_release`` pulse until the dispatcher hands it the next segment.
+
+The dispatcher has two write paths, A and B, and segments alternate between them. A realigned
+segment of L bytes needs ceil(L / 16) writes but arrives in L / 16 cycles, so one path cannot
+keep up with back-to-back segments. With two paths, the last word of one segment and the first
+word of the next go to their two tiles in the same cycle. Each tile takes its words from the path
+that its segment uses.
+
+A segment is dropped, counted in ``LOST_COUNT`` and reported by a ``LOSS`` record in its place,
+when no tile is free at its start, or when its write path is still busy with the segment before
+last. The second can happen only after two segments in a row shorter than 32 bytes.
+
+Crossbar
+~~~~~~~~
+
+* Requests, walker to bank: a round-robin arbiter per bank over the eight walkers.
+* Responses, bank to walker: a round-robin arbiter per walker over the eight banks, which
+  holds its choice for both beats of a line.
+* Coverage, walker to slice: updates to the same slice word that arrive in one cycle are ORed
+  into one masked write; otherwise a round-robin arbiter per slice.
+
+Every hop between a tile and the crossbar switch is one registered cycle.
+
+Fill engine
+~~~~~~~~~~~
+
+The fill engine takes misses from the eight banks and issues one two-beat INCR burst for each
+(``fill_arlen`` = 1, ``fill_arsize`` = 4, ``fill_arburst`` = INCR, ``fill_araddr`` = line
+address x 32, ``fill_arid`` = bank). At most one read is outstanding per bank. Returned beats go
+to the bank that ``fill_rid`` names. A ``fill_rresp`` other than OKAY on either beat fails the
+line and is counted in ``FILL_ERRORS``.
+
+The fill port's slice (the AR register, the eight outstanding-burst flags and the R drain) is
+cleared only when both resets are asserted. During a core reset alone it finishes an AR
+handshake already started and holds ``fill_rready`` low; after the reset it accepts and discards
+the beats of bursts issued before it, and issues no new read for a bank until that bank's old
+burst has ended.
+
+Merge unit
+~~~~~~~~~~
+
+The merge unit drains the result buffers in segment order, which the dispatcher gives it through
+an order queue (a tile number, or a count of lost segments). It keeps a 16-entry stack of return
+addresses and a call depth across segments:
+
+* ``CALL`` pushes its return address; a full stack drops its oldest entry.
+* ``RET`` pops. For a cross return it sets the resolution bits: resolved if the popped entry is
+  known and equals the return target, mismatch if it is known and differs, unresolved if the
+  stack is empty or the entry unknown.
+* ``START`` checks the sync's depth against the merge unit's own. A difference emits ``ERR``
+  (depth mismatch) and marks every entry unknown. The sync's depth is then taken.
+* After a lost or cut segment, or one closed by an error, every existing entry is marked
+  unknown and the next sync's depth is taken without a check. Returns that reach those entries
+  are reported as unresolved.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``. ``cfg_ack`` rises with
+``cfg_rdata`` and ``cfg_err`` valid after ``cfg_req`` rises, and falls after ``cfg_req`` falls. The
+configuration registers live on ``cfg_clk``; core-side registers and coverage readout are reached
+through a handshake crossing whose data is held stable while the request is open. The only
+crossings are that handshake (request and acknowledge through two-flop synchronizers), the two
+resets, the configuration-missing flag, and the configuration values that the handshake
+qualifies.
+
+Throughput and latency
+----------------------
+
+Line rate is 6.4 branches a cycle (16 bytes x 0.4 branch per byte). A 4 KB segment fills in 256
+cycles and carries 1,638 branches, and each tile receives one every 2,048 cycles. Fill, start-up
+and decode must fit in 2,048 cycles, so the walker must average 0.92 branch a cycle and stalls
+may cost at most 0.08 cycle a branch.
+
+Line fetch without contention, from the walker's request register to the last beat in the
+walker's input register: walker output register, crossbar input register, crossbar output
+register, bank input register, SRAM read, bank output register (beat 0), crossbar input,
+crossbar output, walker input (beat 0), beat 1: 10 cycles.
