@@ -320,9 +320,9 @@ transfers, which covers the registers on the way.
      - in
      - 3
      - the tile's number, tied at the top; it is the walker's number and the bank's
-   * - ``cfg_decode_en``, ``cfg_cov_en``, ``cfg_cov_base``
+   * - ``cfg_cov_en``, ``cfg_cov_base``
      - in
-     - 1, 1, 16
+     - 1, 16
      - configuration copied from the register port; changes only while the tile is idle
    * - ``seg_valid``
      - in

@@ -276,7 +276,8 @@ outstanding line requests.
   it is entered is discarded.
 * A walk that crosses 64 lines without a branch stops with ``ERR`` (64 lines without a branch).
 * The walk ends when the atom queue is empty and the parser has decoded the whole segment. The
-  ``END`` record carries the address of the next branch that would have needed an atom.
+  ``END`` record carries the PC at which the walk stopped: the start of the block whose branch
+  would have needed the next atom.
 
 Coverage: the walker sets two bits for each branch it resolves, one for taken and one for not
 taken, for branches within the 64 KB window that starts at ``COV_BASE``. Offset = PC - base;
