@@ -1,0 +1,215 @@
+// AXI4 read master that fetches missing lines for the eight cache banks.
+module tdu_fill_engine (
+    input  wire            clk,
+    input  wire            rst_n,
+    input  wire            core_in_reset,
+    input  wire            scan_en,
+    input  wire [7:0]      miss_valid,
+    input  wire [8*27-1:0] miss_line,
+    output reg  [7:0]      miss_ready,
+    output reg  [7:0]      fill_valid,
+    output reg             fill_beat,
+    output reg             fill_err,
+    output reg  [127:0]    fill_data,
+    output reg             fill_arvalid,
+    input  wire            fill_arready,
+    output wire [31:0]     fill_araddr,
+    output wire [7:0]      fill_arlen,
+    output wire [2:0]      fill_arsize,
+    output wire [1:0]      fill_arburst,
+    output wire [3:0]      fill_arid,
+    input  wire            fill_rvalid,
+    output reg             fill_rready,
+    input  wire [127:0]    fill_rdata,
+    input  wire [1:0]      fill_rresp,
+    input  wire            fill_rlast,
+    // Bit 3 of the ID is always 0, because only eight banks issue reads.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [3:0]      fill_rid,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg             fill_error_pulse
+);
+
+    // Core-side state is cleared by either reset, the port slice only by both.
+    wire core_clear = !rst_n || core_in_reset;
+
+    // MISS SLOTS
+    // A bank holds one miss until its fill ends, so one slot per bank is enough
+    // and miss_ready stays high outside reset.
+    reg  [7:0]  pending;
+    wire [8*27-1:0] pending_lines;
+    wire [7:0]  pending_clk;
+
+    // PORT SLICE
+    reg  [7:0]  outstanding;                  // burst issued, last beat not yet seen
+    reg  [7:0]  discard;                      // burst issued before a core reset
+    reg  [7:0]  beat0_bad;                    // beat 0 of the open burst failed
+    reg  [2:0]  next_bank;
+    reg  [2:0]  ar_bank;
+    reg  [26:0] ar_line;
+    wire        ar_clk;
+
+    // R INPUT REGISTERS
+    reg          r_valid;
+    reg          r_bad;
+    reg          r_last;
+    reg  [2:0]   r_bank;
+    reg  [127:0] r_data;
+    wire         r_clk;
+    wire         r_accept = fill_rvalid && fill_rready;
+
+    // ISSUE SELECT
+    wire [7:0] candidates = pending & ~outstanding;
+    wire       ar_free = !fill_arvalid || fill_arready;
+    wire       issue = ar_free && (candidates != 8'd0) && !core_in_reset;
+    wire [15:0] rotated = {candidates, candidates} >> next_bank;
+    reg  [2:0]  offset;
+    integer     i;
+
+    always @(*) begin
+        offset = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (rotated[i]) begin
+                offset = i[2:0];
+            end
+        end
+    end
+
+    wire [2:0] grant = next_bank + offset;
+    wire [7:0] issued = issue ? (8'd1 << grant) : 8'd0;
+
+    // MISS INTAKE
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            tdu_clock_gate u_line_gate (
+                .clk         (clk),
+                .enable      (miss_valid[b]),
+                .test_enable (scan_en),
+                .gated_clk   (pending_clk[b])
+            );
+
+            reg [26:0] line;
+
+            always @(posedge pending_clk[b]) begin
+                line <= miss_line[27*b +: 27];
+            end
+
+            assign pending_lines[27*b +: 27] = line;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (core_clear) begin
+            pending <= 8'd0;
+            miss_ready <= 8'd0;
+        end else begin
+            pending <= (pending | miss_valid) & ~issued;
+            miss_ready <= 8'hFF;
+        end
+    end
+
+    // AR CHANNEL
+    tdu_clock_gate u_ar_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (ar_clk)
+    );
+
+    always @(posedge ar_clk) begin
+        ar_line <= pending_lines[27*grant +: 27];
+        ar_bank <= grant;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_arvalid <= 1'b0;
+            next_bank <= 3'd0;
+        end else if (issue) begin
+            fill_arvalid <= 1'b1;
+            next_bank <= grant + 3'd1;
+        end else if (fill_arready) begin
+            fill_arvalid <= 1'b0;
+        end
+    end
+
+    assign fill_araddr = {ar_line, 5'd0};
+    assign fill_arlen = 8'd1;
+    assign fill_arsize = 3'd4;
+    assign fill_arburst = 2'd1;
+    assign fill_arid = {1'b0, ar_bank};
+
+    // R INPUT STAGE
+    tdu_clock_gate u_r_gate (
+        .clk         (clk),
+        .enable      (r_accept),
+        .test_enable (scan_en),
+        .gated_clk   (r_clk)
+    );
+
+    always @(posedge r_clk) begin
+        r_data <= fill_rdata;
+        r_bad <= (fill_rresp != 2'd0);
+        r_last <= fill_rlast;
+        r_bank <= fill_rid[2:0];
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            r_valid <= 1'b0;
+            fill_rready <= 1'b0;
+        end else begin
+            r_valid <= r_accept;
+            fill_rready <= !core_in_reset;
+        end
+    end
+
+    // BURST TRACKING
+    // A burst counts as outstanding from the cycle its AR is loaded, so a core
+    // reset marks an AR still waiting for arready as one to discard.
+    wire [7:0] ended = (r_valid && r_last) ? (8'd1 << r_bank) : 8'd0;
+    wire       burst_bad = r_bad || (r_last && beat0_bad[r_bank]);
+    wire       deliver = r_valid && !discard[r_bank] && !core_in_reset;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            outstanding <= 8'd0;
+            discard <= 8'd0;
+            beat0_bad <= 8'd0;
+        end else begin
+            outstanding <= (outstanding | issued) & ~ended;
+            discard <= (discard | (core_in_reset ? outstanding : 8'd0)) & ~ended;
+            if (r_valid) begin
+                beat0_bad[r_bank] <= r_bad && !r_last;
+            end
+        end
+    end
+
+    // FILL OUTPUT REGISTERS
+    wire fill_clk;
+
+    tdu_clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (r_valid),
+        .test_enable (scan_en),
+        .gated_clk   (fill_clk)
+    );
+
+    always @(posedge fill_clk) begin
+        fill_data <= r_data;
+        fill_beat <= r_last;
+        fill_err <= burst_bad;
+    end
+
+    always @(posedge clk) begin
+        if (core_clear) begin
+            fill_valid <= 8'd0;
+            fill_error_pulse <= 1'b0;
+        end else begin
+            fill_valid <= deliver ? (8'd1 << r_bank) : 8'd0;
+            fill_error_pulse <= deliver && r_last && burst_bad;
+        end
+    end
+
+endmodule
