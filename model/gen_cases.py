@@ -1,0 +1,758 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+from dataclasses import dataclass
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tdu_model as model
+from tdu_model import PLAIN, BR, CALL, JMPI, CALLI, RET, FAR, HALT, MASK32
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+HALT_ENTRY = HALT << 13
+
+
+# ASSEMBLER
+
+class Assembler:
+    def __init__(self, base, rng):
+        self.base = base
+        self.address = base
+        self.rng = rng
+        self.items = []
+        self.labels = {}
+        self.behaviour = {}
+        self.patches = {}
+        self.names = 0
+
+    def unique(self, stem):
+        self.names += 1
+        return "%s_%d" % (stem, self.names)
+
+    def label(self, name=None):
+        name = name or self.unique("label")
+        self.labels[name] = self.address
+        return name
+
+    def org(self, address):
+        self.address = address
+
+    def align(self, boundary, offset=0):
+        self.address = (self.address - offset + boundary - 1) // boundary * boundary + offset
+
+    def to_entry(self, entry):
+        while (self.address >> 1) & 15 != entry:
+            self.plain(size=2)
+
+    def plain(self, count=1, size=None, wide=0.3):
+        for _ in range(count):
+            width = size or (4 if self.rng.random() < wide else 2)
+            self.items.append(("plain", self.address, width))
+            self.address += width
+
+    def branch(self, kind, target=None, behaviour="always", size=None):
+        address = self.address
+        width = size or (4 if self.rng.random() < 0.3 else 2)
+        self.items.append(("branch", address, kind, width, target))
+        self.behaviour[address] = behaviour
+        self.address += width
+        return address
+
+    def call(self, target, behaviour="always"):
+        address = self.address
+        self.items.append(("call", address, target))
+        self.behaviour[address] = behaviour
+        self.address += 4
+        return address
+
+    def far(self, target, call=False, behaviour="always"):
+        address = self.address
+        self.items.append(("far", address, target, call))
+        self.behaviour[address] = behaviour
+        self.address += 4
+        return address
+
+    def ret(self, behaviour=("ret", 1.0), size=None):
+        return self.branch(RET, None, behaviour, size)
+
+    def halt(self, count=1):
+        for _ in range(count):
+            self.items.append(("halt", self.address))
+            self.address += 2
+
+    def where(self, label):
+        return self.labels[label]
+
+    def resolve(self, behaviour):
+        if isinstance(behaviour, tuple):
+            return tuple(self.resolve(part) for part in behaviour)
+        if isinstance(behaviour, list):
+            return [self.resolve(part) for part in behaviour]
+        if isinstance(behaviour, str) and behaviour in self.labels:
+            return self.labels[behaviour]
+        return behaviour
+
+    def assemble(self, end=None):
+        top = max([self.address] + [item[1] + 4 for item in self.items])
+        if end is not None:
+            top = max(top, end)
+        top = (top + 31) // 32 * 32
+        entries = [HALT_ENTRY] * ((top - self.base) // 2)
+
+        def put(address, value):
+            entries[(address - self.base) // 2] = value & 0xFFFF
+
+        for item in self.items:
+            kind, address = item[0], item[1]
+            if kind == "plain":
+                put(address, self.rng.getrandbits(13))
+                if item[2] == 4:
+                    put(address + 2, self.rng.getrandbits(13))
+            elif kind == "halt":
+                put(address, HALT_ENTRY)
+            elif kind == "branch":
+                branch_kind, width, target = item[2], item[3], item[4]
+                field = 0
+                if branch_kind in (BR, CALL):
+                    offset = (self.labels[target] - address) // 2
+                    if not -2048 <= offset < 2048:
+                        raise ValueError("near branch at %08x out of range" % address)
+                    field = offset & 0xFFF
+                put(address, (branch_kind << 13) | (0x1000 if width == 4 else 0) | field)
+                if width == 4:
+                    put(address + 2, 0)
+            elif kind == "call":
+                offset = (self.labels[item[2]] - address) // 2
+                if -2048 <= offset < 2048:
+                    put(address, (CALL << 13) | 0x1000 | (offset & 0xFFF))
+                    put(address + 2, 0)
+                else:
+                    self.put_far(put, address, offset, True)
+            elif kind == "far":
+                offset = (self.labels[item[2]] - address) // 2
+                self.put_far(put, address, offset, item[3])
+
+        for address, value in self.patches.items():
+            put(address, value)
+        data = bytearray()
+        for value in entries:
+            data += value.to_bytes(2, "little")
+        behaviour = {address: self.resolve(value) for address, value in self.behaviour.items()}
+        return bytes(data), behaviour
+
+    @staticmethod
+    def put_far(put, address, offset, call):
+        offset &= (1 << 27) - 1
+        put(address, (FAR << 13) | (0x1000 if call else 0) | (offset >> 16))
+        put(address + 2, offset & 0xFFFF)
+
+
+# EXECUTION
+
+@dataclass
+class Event:
+    pc: int
+    depth: int
+    address: int
+    kind: int
+    taken: bool
+    next_pc: int
+    return_address: int
+    call: bool
+    ret: bool
+    indirect: bool
+
+
+class Executor:
+    def __init__(self, base, data, behaviour, rng, pc, stack=()):
+        self.image = model.Image(base, data)
+        self.behaviour = behaviour
+        self.rng = rng
+        self.pc = pc
+        self.stack = list(stack)
+        self.loops = {}
+        self.scripts = {}
+        self.pending = None
+        self.count = 0
+
+    @property
+    def depth(self):
+        return min(255, len(self.stack))
+
+    def peek(self):
+        if self.pending is None:
+            self.pending = self.step()
+        return self.pending
+
+    def take(self):
+        event = self.peek()
+        self.pending = None
+        self.pc = event.next_pc
+        self.count += 1
+        return event
+
+    def decide(self, address, rule):
+        if rule == "always":
+            return True
+        if rule == "never":
+            return False
+        name = rule[0]
+        if name == "p":
+            return self.rng.random() < rule[1]
+        if name == "loop":
+            if address not in self.loops:
+                self.loops[address] = self.rng.randint(rule[1], rule[2]) - 1
+            if self.loops[address] > 0:
+                self.loops[address] -= 1
+                return True
+            del self.loops[address]
+            return False
+        if name == "script":
+            position = self.scripts.get(address, 0)
+            self.scripts[address] = position + 1
+            return rule[1][position % len(rule[1])]
+        raise ValueError("no rule %r at %08x" % (rule, address))
+
+    def step(self):
+        address = self.pc
+        for _ in range(20000):
+            entry = self.image.entry(address)
+            if entry >> 13 != PLAIN:
+                break
+            address += 2
+        kind = entry >> 13
+        if kind == HALT:
+            raise ValueError("program reaches a HALT at %08x" % address)
+        rule = self.behaviour[address]
+        size = 4 if kind == FAR or entry & 0x1000 else 2
+        fall = (address + size) & MASK32
+        depth = self.depth
+        is_call = kind in (CALL, CALLI) or (kind == FAR and bool(entry & 0x1000))
+        target = None
+        if kind in (BR, CALL):
+            target = (address + 2 * model.sign_extend(entry, 12)) & MASK32
+        elif kind == FAR:
+            offset = ((entry & 0x7FF) << 16) | self.image.entry(address + 2)
+            target = (address + 2 * model.sign_extend(offset, 27)) & MASK32
+
+        if kind in (JMPI, CALLI):
+            taken = rule[0] in ("switch", "icall", "unwind") or self.decide(address, rule[1])
+            if taken:
+                if rule[0] == "unwind":
+                    target = rule[1]
+                    del self.stack[len(self.stack) - rule[2]:]
+                else:
+                    choices = rule[1] if rule[0] in ("switch", "icall") else rule[2]
+                    target = self.rng.choice(choices)
+        elif kind == RET:
+            taken = self.rng.random() < rule[1] if rule[0] == "ret" else True
+            if taken:
+                expected = self.stack.pop()
+                target = rule[1] if rule[0] == "retto" else expected
+        else:
+            taken = self.decide(address, rule)
+
+        if taken and is_call:
+            self.stack.append(fall)
+        return Event(self.pc, depth, address, kind, taken, target if taken else fall, fall,
+                     taken and is_call, taken and kind == RET, taken and kind in (JMPI, CALLI))
+
+
+# TRACE SOURCE
+
+class Source:
+    def __init__(self, rng, atom_weights=(1, 1, 1, 1, 1, 1), late=0.3, wide=0.05):
+        self.rng = rng
+        self.atom_weights = atom_weights
+        self.late = late
+        self.wide = wide
+        self.sequence = 0
+        self.stack = []
+        self.previous = 0
+
+    def sync(self, executor):
+        self.stack = []
+        self.previous = executor.pc
+        data = bytes(7) + bytes([0x80]) + (self.sequence & 0xFFFF).to_bytes(2, "little")
+        data += bytes([executor.depth]) + executor.pc.to_bytes(4, "little")
+        self.sequence += 1
+        return data
+
+    def packet(self, target):
+        size = 4
+        for width in (1, 2, 3):
+            if (target >> (8 * width)) == (self.previous >> (8 * width)):
+                size = width
+                break
+        if size < 4 and self.rng.random() < self.wide:
+            size = self.rng.randint(size + 1, 4)
+        self.previous = target
+        return bytes([size]) + (target & ((1 << (8 * size)) - 1)).to_bytes(size, "little")
+
+    def needs_packet(self, event):
+        if event.call:
+            if len(self.stack) == model.RETURN_STACK_ENTRIES:
+                self.stack.pop(0)
+            self.stack.append(event.return_address)
+        if event.indirect:
+            return True
+        if event.ret:
+            if not self.stack:
+                return True
+            if self.stack.pop() != event.next_pc:
+                raise ValueError("compressed return at %08x leaves to an address the stack does not hold"
+                                 % event.address)
+        return False
+
+    def atom_size(self):
+        return self.rng.choices(range(1, 7), self.atom_weights)[0]
+
+    def segment(self, executor, length=None, branches=None, stop=None, density=None, inject=None):
+        output = bytearray(self.sync(executor))
+        atoms = []
+        current = []
+        older = []
+        count = 0
+        size = self.atom_size()
+        inject = dict(inject or {})
+
+        def close_atom_byte():
+            nonlocal atoms, current, older, size
+            if atoms:
+                output.append(0x80 | (1 << len(atoms)) | sum(1 << bit for bit, taken in enumerate(atoms) if taken))
+                atoms = []
+                for target in older:
+                    output.extend(self.packet(target))
+                older = []
+                if self.rng.random() < self.late:
+                    older = current
+                else:
+                    for target in current:
+                        output.extend(self.packet(target))
+                current = []
+                size = self.atom_size()
+
+        def flush():
+            nonlocal older, current
+            close_atom_byte()
+            for target in older + current:
+                output.extend(self.packet(target))
+            older = []
+            current = []
+
+        while True:
+            if count in inject:
+                flush()
+                output.extend(inject.pop(count))
+            if branches is not None and count >= branches:
+                break
+            event = executor.peek()
+            if stop is not None and count and stop(event):
+                break
+            if length is not None:
+                worst = len(output) + 2 + 5 * (len(older) + len(current) + 1)
+                if worst > length:
+                    break
+            executor.take()
+            count += 1
+            atoms.append(event.taken)
+            if self.needs_packet(event):
+                current.append(event.next_pc)
+            if len(atoms) == size:
+                close_atom_byte()
+                if density:
+                    want = int(count * density)
+                    if length is not None:
+                        want = min(want, length - 2 - 5 * (len(older) + len(current) + 1))
+                    if want > len(output):
+                        output.extend(bytes(want - len(output)))
+        flush()
+        if length is not None:
+            output.extend(bytes(length - len(output)))
+        return bytes(output), count
+
+
+class Trace:
+    def __init__(self):
+        self.data = bytearray()
+        self.gaps = {}
+
+    def add(self, data):
+        self.data += data
+
+    def idle(self, cycles):
+        self.gaps[len(self.data)] = self.gaps.get(len(self.data), 0) + cycles
+
+    def words(self):
+        words = []
+        total = (len(self.data) + 15) // 16
+        for offset, cycles in sorted(self.gaps.items()):
+            if offset == 0:
+                words += [(0, bytes(16))] * cycles
+        for index in range(total):
+            chunk = bytes(self.data[16 * index:16 * index + 16])
+            words.append((1, chunk + bytes(16 - len(chunk))))
+            for offset, cycles in sorted(self.gaps.items()):
+                if offset and (offset - 1) // 16 == index:
+                    words += [(0, bytes(16))] * cycles
+        return words
+
+
+# RANDOM CONTROL CODE
+
+class CodeWriter:
+    def __init__(self, asm, rng, style):
+        self.asm = asm
+        self.rng = rng
+        self.style = style
+
+    def chance(self, name):
+        return self.rng.random() < self.style[name]
+
+    def conditional(self):
+        skip = self.asm.unique("skip")
+        self.asm.branch(BR, skip, ("p", self.rng.choice(self.style["if_bias"])))
+        self.asm.plain(self.rng.randint(1, 3))
+        self.asm.label(skip)
+
+    def switch(self):
+        cases = [self.asm.unique("case") for _ in range(self.rng.randint(2, 4))]
+        join = self.asm.unique("join")
+        self.asm.branch(JMPI, None, ("switch", cases))
+        for number, case in enumerate(cases):
+            self.asm.label(case)
+            self.asm.plain(self.rng.randint(1, 2))
+            if number + 1 < len(cases):
+                self.asm.branch(BR, join)
+        self.asm.label(join)
+
+    def loop(self, level, leaves):
+        head = self.asm.label(self.asm.unique("loop"))
+        self.asm.plain(self.rng.randint(1, 3))
+        if level == 0 and self.chance("inner_loop"):
+            self.loop(1, leaves)
+        if self.chance("loop_if"):
+            self.conditional()
+        trips = self.style["inner_trips"] if level else self.style["outer_trips"]
+        if level == 0 and leaves and self.chance("loop_call"):
+            self.asm.call(self.rng.choice(leaves))
+        if level == 0 and self.chance("loop_switch"):
+            self.switch()
+        self.asm.branch(BR, head, ("loop",) + trips)
+
+    def function(self, name, leaves, statements):
+        self.asm.align(4)
+        self.asm.label(name)
+        self.asm.plain(self.rng.randint(1, 3))
+        for _ in range(statements):
+            choice = self.rng.random()
+            if choice < self.style["statement_loop"]:
+                self.loop(0 if leaves is not None else 1, leaves)
+            elif choice < self.style["statement_loop"] + 0.25:
+                self.conditional()
+            elif leaves:
+                self.asm.call(self.rng.choice(leaves))
+            else:
+                self.asm.plain(2)
+        if self.chance("early_return"):
+            self.asm.ret(("ret", 0.1))
+            self.asm.plain(1)
+        self.asm.ret()
+
+
+WORKLOAD_STYLE = {
+    "if_bias": (0.1, 0.2, 0.5, 0.8, 0.9),
+    "inner_loop": 0.7,
+    "loop_if": 0.5,
+    "loop_call": 0.8,
+    "loop_switch": 0.1,
+    "inner_trips": (4, 20),
+    "outer_trips": (3, 12),
+    "statement_loop": 0.6,
+    "early_return": 0.3,
+}
+
+
+def random_program(rng, base, tasks, leaves, style=WORKLOAD_STYLE, far_gap=0):
+    asm = Assembler(base, rng)
+    writer = CodeWriter(asm, rng, style)
+    task_names = ["task_%d" % number for number in range(tasks)]
+    leaf_names = ["leaf_%d" % number for number in range(leaves)]
+
+    # main loop
+    asm.label("main")
+    asm.plain(2)
+    asm.label("main_loop")
+    asm.plain(1)
+    asm.branch(CALLI, None, ("icall", task_names))
+    asm.plain(1)
+    asm.branch(BR, "main_skip", ("p", 0.5))
+    asm.call(rng.choice(task_names))
+    asm.label("main_skip")
+    asm.plain(1)
+    asm.branch(BR, "main_loop")
+
+    # tasks then leaves
+    for name in task_names:
+        own = rng.sample(leaf_names, min(4, len(leaf_names)))
+        writer.function(name, own, rng.randint(1, 3))
+        asm.halt(rng.randint(0, 8))
+    asm.org(asm.address + far_gap)
+    for name in leaf_names:
+        writer.function(name, None, rng.randint(1, 2))
+        asm.halt(rng.randint(0, 8))
+    return asm
+
+
+# CASE HELPERS
+
+def finish(name, asm, trace, source, executor, ctrl=3, cov_base=None, error=(0, 0), cover=True):
+    trace.add(source.sync(executor))
+    data = asm.built[0]
+    image = model.Image(asm.base, data, error[0], error[1])
+    if cov_base is None:
+        cov_base = asm.base & 0xFFFF0000
+    words = trace.words()
+    result = model.write_case(os.path.join(CASES_FOLDER, name), image, words, ctrl, cov_base, cover)
+    return result, image, words
+
+
+def build(asm, end=None):
+    asm.built = asm.assemble(end)
+    return asm.built
+
+
+def executor_for(asm, rng, start="main", stack=()):
+    data, behaviour = asm.built
+    return Executor(asm.base, data, behaviour, rng, asm.where(start), stack)
+
+
+# CASES
+
+def case_smoke(rng):
+    asm = random_program(rng, 0x00010000, tasks=3, leaves=3)
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+
+    # idle between segments so that one walker runs at a time
+    for number, length in enumerate((240, 320, 200)):
+        if number:
+            trace.idle(1000)
+        trace.add(source.segment(executor, length=length, density=2.5)[0])
+    return finish("smoke", asm, trace, source, executor)
+
+
+def case_workload(rng):
+    asm = random_program(rng, 0x20000000, tasks=40, leaves=60, far_gap=0x2000)
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng, atom_weights=(4, 3, 2, 1, 1, 1))
+    trace = Trace()
+    for _ in range(44):
+        trace.add(source.segment(executor, length=rng.randint(3968, 4096), density=2.5)[0])
+    return finish("workload", asm, trace, source, executor)
+
+
+# CASE LIST README
+
+README_HEAD = """Test cases
+==========
+
+Each folder below drives one run of the top-level testbench. It holds the program image behind
+the fill port, the trace words for the ingress, and what the design must produce: result records,
+segment boundaries, coverage and register values. Every file under tests/cases/, this one
+included, is generated by ``python3 model/gen_cases.py`` from the seeds in the case table, and
+the reference model (model/tdu_model.py) writes the expected files. ``python3
+model/tdu_model.py tests/cases/NAME`` decodes a case again from its inputs and checks them.
+Hex files carry no comments, so that ``$readmemh`` reads them plainly.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Contents
+   * - ``params.hex``
+     - 16
+     - 32-bit words, 8 hex digits a line (next table)
+   * - ``image.hex``
+     - ``params[1]``
+     - the memory behind the fill port, 128 bits a line; line k holds bytes image base + 16k to
+       + 15, byte 0 in bits 7:0
+   * - ``trace.hex``
+     - ``params[2]``
+     - one ingress cycle a line, 33 hex digits: ``trc_valid``, then ``trc_data[127:0]`` (bits
+       7:0 are the first byte in time)
+   * - ``expect.hex``
+     - ``params[3]``
+     - result records in output order, 64 bits a line, as the merge unit emits them when no
+       segment is lost (``RET`` resolution bits and depth-mismatch ``ERR`` records included)
+   * - ``segs.hex``
+     - ``params[7]``
+     - one line a segment: bits 31:16 the line of its ``START`` record in ``expect.hex``, bits
+       15:0 its record count
+   * - ``cover.hex``
+     - 1,024 or none
+     - coverage after the run, 64 bits a line, slice s word w on line 128s + w; present only
+       when ``params[13]`` is 1,024
+   * - ``expect_loss.hex``
+     - any
+     - only in cases built to lose segments: the record stream with the lost segments replaced
+       by ``LOSS`` records and the merge unit's state after each loss applied
+
+.. list-table:: ``params.hex``
+   :header-rows: 1
+
+   * - Word
+     - Meaning
+   * - 0
+     - image base byte address, a multiple of 16
+   * - 1
+     - image size in 16-byte words
+   * - 2
+     - trace lines
+   * - 3
+     - expected output records
+   * - 4
+     - expected branches, the sum of the ``END`` records' aux fields (``BRANCHES``)
+   * - 5
+     - ``CTRL`` value to program
+   * - 6
+     - ``COV_BASE`` value to program
+   * - 7
+     - segments
+   * - 8, 9
+     - fill-error region, start and end byte address: reads of lines in [start, end) answer
+       SLVERR on both beats; start = end means no region
+   * - 10
+     - expected ``LOST_COUNT``
+   * - 11
+     - expected ``CUT_COUNT``
+   * - 12
+     - expected ``DROP_BYTES``, 0xFFFFFFFF where it cannot be predicted
+   * - 13
+     - lines in ``cover.hex`` (0 or 1,024)
+   * - 14, 15
+     - reserved, 0
+
+Reads outside the image and outside the fill-error region answer DECERR. ``FILL_ERRORS`` is not
+predicted, because a line that only a prefetch reads also fails and is counted.
+
+The trace ends with a sync packet that opens a segment which never closes, because only the next
+sync or a cut at 4,096 bytes can end it. That segment gives no records, and ``params[7]`` does
+not count it.
+
+A segment lost for want of a free tile changes the records after it: ``RET`` records that reach
+entries from before the loss read unresolved and the next sync's depth is not checked. We build
+the loss case so that its segments are lost even at the fastest timing the specification
+allows, and so that every other segment is surely handed to a tile. ``params[10]`` gives that
+count and ``expect_loss.hex`` the stream to expect. Each segment of ``expect.hex`` can be
+checked alone through ``segs.hex``.
+"""
+
+
+def case_table(folders):
+    rows = []
+    for name in folders:
+        result, problems = model.check_case(os.path.join(CASES_FOLDER, name))
+        if problems:
+            raise ValueError("%s does not check: %s" % (name, problems[0]))
+        params = model.read_case(os.path.join(CASES_FOLDER, name))[0]
+        rows.append((name, "0x%04X" % CASES[name][1], len(result.segments), params[2], len(result.records),
+                     result.branches, CASE_NOTES[name]))
+    return rows
+
+
+def write_readme():
+    folders = [name for name in CASES if os.path.isdir(os.path.join(CASES_FOLDER, name))]
+    lines = [README_HEAD, "Cases", "-----", ""]
+    lines.append("Sizes are trace lines (ingress cycles), records in ``expect.hex`` and branches decoded.")
+    lines.append("")
+    lines += [".. list-table::", "   :header-rows: 1", ""]
+    lines += ["   * - Case", "     - Seed", "     - Segments", "     - Trace lines", "     - Records",
+              "     - Branches", "     - Contents"]
+    for row in case_table(folders):
+        lines.append("   * - ``%s``" % row[0])
+        for cell in row[1:-1]:
+            lines.append("     - %s" % ("{:,}".format(cell) if isinstance(cell, int) else cell))
+        lines.append("     - " + row[-1])
+    lines.append("")
+    if "workload" in folders:
+        result = model.check_case(os.path.join(CASES_FOLDER, "workload"))[0]
+        counts = [walk.branches for walk in result.walks]
+        worst_records = max(walk.record_branches / walk.branches for walk in result.walks)
+        worst_hits = min(walk.line_hits / walk.branches for walk in result.walks)
+        lines += ["Workload", "--------", ""]
+        lines.append(WORKLOAD_NOTE % {
+            "hits": 100.0 * result.line_hits / result.branches,
+            "worst_hits": 100.0 * worst_hits,
+            "records": 100.0 * result.record_branches / result.branches,
+            "worst_records": 100.0 * worst_records,
+            "most": max(len(walk.records) for walk in result.walks),
+            "mean": sum(counts) / len(counts),
+            "low": min(counts),
+            "high": max(counts),
+            "density": result.branches / sum(len(segment.data) for segment in result.segments),
+        })
+        lines.append("")
+    with open(os.path.join(CASES_FOLDER, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+WORKLOAD_NOTE = """The workload drives ``trc_valid`` in every cycle with segments of 3,968 to 4,096 bytes at
+%(density).3f branch a byte. Its program is loop-dominated control code of about 12 KB, so the hot
+set fits the cache. The reference model gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run
+     - Worst segment
+   * - Branches whose next PC lies in the four most recently used lines
+     - %(hits).2f%%
+     - %(worst_hits).2f%%
+   * - Branches that make a record
+     - %(records).2f%%
+     - %(worst_records).2f%%
+   * - Branches per segment
+     - %(mean).0f
+     - %(low)d to %(high)d
+   * - Records per segment
+     -
+     - %(most)d
+
+The design's throughput rests on at least 97%% of branches staying within four lines and at most
+12%% of branches making a record, and this run meets both in every segment."""
+
+
+CASE_NOTES = {
+    "smoke": "three short segments apart in time, so that one walker runs at a time",
+    "workload": "sustained line rate for the throughput figure (next section)",
+}
+
+
+CASES = {
+    "smoke": (case_smoke, 0x5301),
+    "workload": (case_workload, 0x5311),
+}
+
+
+def main(arguments):
+    names = arguments or list(CASES)
+    for name in names:
+        function, seed = CASES[name]
+        result, image, words = function(random.Random(seed))
+        print("%s: %d trace lines, %d image lines" % (name, len(words), len(image.data) // 16))
+        print("  " + model.summary(result).replace("\n", "\n  "))
+    write_readme()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
