@@ -1,0 +1,37 @@
+include = "signoff/tdu_tile.limits.toml"
+design = "designs/tdu_tile.json"
+
+[files]
+synth = "build/tdu_tile/synth/tdu_tile.v"
+def = "build/tdu_tile/final/tdu_tile.def"
+gds = "build/tdu_tile/final/tdu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdu_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdu_tile/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
