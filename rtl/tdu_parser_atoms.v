@@ -1,0 +1,51 @@
+// Atom queue: 64 taken bits, oldest at bit 0, up to 24 added a cycle.
+module tdu_parser_atoms (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        flush,
+    input  wire        push,
+    input  wire [23:0] push_bits,
+    input  wire [4:0]  push_count,
+    input  wire        pop,
+    output reg  [6:0]  count,
+    output reg         valid,
+    output wire        head
+);
+
+    reg [63:0] bits;
+
+    wire [63:0] added = push ? bits | ({40'd0, push_bits} << count) : bits;
+    wire [63:0] bits_next = pop ? {1'b0, added[63:1]} : added;
+    wire [6:0]  count_next = count + (push ? {2'd0, push_count} : 7'd0) - {6'd0, pop};
+    wire        store_clk;
+
+    tdu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push || pop || flush || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    // STORAGE, ZERO ABOVE THE COUNT
+    always @(posedge store_clk) begin
+        if (!rst_n || flush)
+            bits <= 64'd0;
+        else
+            bits <= bits_next;
+    end
+
+    // COUNT
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            count <= 7'd0;
+            valid <= 1'b0;
+        end else begin
+            count <= count_next;
+            valid <= count_next != 7'd0;
+        end
+    end
+
+    assign head = bits[0];
+
+endmodule

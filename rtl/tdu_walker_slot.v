@@ -1,0 +1,159 @@
+// One line-buffer slot with the branch data precomputed at fill.
+module tdu_walker_slot (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         alloc,
+    input  wire [26:0]  alloc_line,
+    input  wire [26:0]  alloc_line_next,
+    input  wire         drop_error,
+    input  wire         beat_valid,
+    input  wire         beat,
+    input  wire         beat_error,
+    input  wire [127:0] beat_raw,
+    input  wire [247:0] beat_targets,
+    input  wire         beat_first_valid,
+    input  wire [2:0]   beat_first_index,
+    input  wire [15:0]  beat_first_raw,
+    input  wire [30:0]  beat_first_target,
+    input  wire [30:0]  beat_first_fall,
+    input  wire [15:0]  beat_first_low,
+    input  wire         beat_first_low_valid,
+    output reg          valid,
+    output reg          pending,
+    output reg          filled,
+    output reg          error,
+    output reg  [26:0]  line,
+    output reg  [26:0]  line_next,
+    output wire [255:0] raw,
+    output wire [15:0]  branches,
+    output wire [495:0] targets,
+    output reg          first_valid,
+    output reg  [3:0]   first_index,
+    output reg  [15:0]  first_raw,
+    output reg  [30:0]  first_target,
+    output reg  [30:0]  first_fall,
+    output reg  [15:0]  first_low,
+    output reg          first_low_valid,
+    output reg  [5:0]   age
+);
+
+    integer k;
+
+    reg [127:0] raw_low;
+    reg [127:0] raw_high;
+    reg [7:0]   branches_low;
+    reg [7:0]   branches_high;
+    reg [247:0] targets_low;
+    reg [247:0] targets_high;
+
+    assign raw = {raw_high, raw_low};
+    assign branches = {branches_high, branches_low};
+    assign targets = {targets_high, targets_low};
+
+    wire write0 = beat_valid && pending && !beat;
+    wire write1 = beat_valid && pending && beat;
+
+    // CLOCK GATES
+    wire line_clk;
+    wire half0_clk;
+    wire half1_clk;
+    wire first_clk;
+
+    tdu_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (alloc),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    tdu_clock_gate u_half0_gate (
+        .clk         (clk),
+        .enable      (write0),
+        .test_enable (scan_en),
+        .gated_clk   (half0_clk)
+    );
+
+    tdu_clock_gate u_half1_gate (
+        .clk         (clk),
+        .enable      (write1),
+        .test_enable (scan_en),
+        .gated_clk   (half1_clk)
+    );
+
+    tdu_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (write0 || write1),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    // STATUS
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid <= 1'b0;
+            pending <= 1'b0;
+            filled <= 1'b0;
+            error <= 1'b0;
+        end else if (alloc) begin
+            valid <= 1'b1;
+            pending <= 1'b1;
+            filled <= 1'b0;
+            error <= 1'b0;
+        end else if (drop_error && filled && error) begin
+            valid <= 1'b0;
+            filled <= 1'b0;
+            error <= 1'b0;
+        end else if (beat_valid && pending) begin
+            pending <= !beat;
+            filled <= beat;
+            error <= error || beat_error;
+        end
+    end
+
+    // FETCH AGE
+    always @(posedge clk) begin
+        if (alloc)
+            age <= 6'd0;
+        else if (pending && age != 6'd63)
+            age <= age + 6'd1;
+    end
+
+    // LINE ADDRESS
+    always @(posedge line_clk) begin
+        line <= alloc_line;
+        line_next <= alloc_line_next;
+    end
+
+    // ENTRIES AND NEAR TARGETS
+    always @(posedge half0_clk) begin
+        raw_low <= beat_raw;
+        targets_low <= beat_targets;
+        for (k = 0; k < 8; k = k + 1)
+            branches_low[k] <= beat_raw[16*k+13 +: 3] != 3'd0;
+    end
+
+    always @(posedge half1_clk) begin
+        raw_high <= beat_raw;
+        targets_high <= beat_targets;
+        for (k = 0; k < 8; k = k + 1)
+            branches_high[k] <= beat_raw[16*k+13 +: 3] != 3'd0;
+    end
+
+    // FIRST BRANCH FROM ENTRY 0
+    always @(posedge first_clk) begin
+        if (!beat || !first_valid) begin
+            first_valid <= beat_first_valid;
+            first_index <= {beat, beat_first_index};
+            first_raw <= beat_first_raw;
+            first_target <= beat_first_target;
+            first_fall <= beat_first_fall;
+            first_low <= beat_first_low;
+            first_low_valid <= beat_first_low_valid;
+        end else if (first_index == 4'd7) begin
+            first_low <= beat_raw[15:0];
+            first_low_valid <= 1'b1;
+        end
+    end
+
+endmodule
