@@ -132,13 +132,13 @@ class Assembler:
                 offset = (self.labels[item[2]] - address) // 2
                 self.put_far(put, address, offset, item[3])
 
+        # The program runs on the true entries, while the image file carries the patched ones.
+        self.executed = b"".join(value.to_bytes(2, "little") for value in entries)
         for address, value in self.patches.items():
             put(address, value)
-        data = bytearray()
-        for value in entries:
-            data += value.to_bytes(2, "little")
+        data = b"".join(value.to_bytes(2, "little") for value in entries)
         behaviour = {address: self.resolve(value) for address, value in self.behaviour.items()}
-        return bytes(data), behaviour
+        return data, behaviour
 
     @staticmethod
     def put_far(put, address, offset, call):
@@ -161,6 +161,7 @@ class Event:
     call: bool
     ret: bool
     indirect: bool
+    stack: list
 
 
 class Executor:
@@ -188,6 +189,7 @@ class Executor:
         event = self.peek()
         self.pending = None
         self.pc = event.next_pc
+        self.stack = event.stack
         self.count += 1
         return event
 
@@ -224,6 +226,7 @@ class Executor:
         if kind == HALT:
             raise ValueError("program reaches a HALT at %08x" % address)
         rule = self.behaviour[address]
+        stack = list(self.stack)
         size = 4 if kind == FAR or entry & 0x1000 else 2
         fall = (address + size) & MASK32
         depth = self.depth
@@ -240,22 +243,22 @@ class Executor:
             if taken:
                 if rule[0] == "unwind":
                     target = rule[1]
-                    del self.stack[len(self.stack) - rule[2]:]
+                    del stack[len(stack) - rule[2]:]
                 else:
                     choices = rule[1] if rule[0] in ("switch", "icall") else rule[2]
                     target = self.rng.choice(choices)
         elif kind == RET:
             taken = self.rng.random() < rule[1] if rule[0] == "ret" else True
             if taken:
-                expected = self.stack.pop()
+                expected = stack.pop()
                 target = rule[1] if rule[0] == "retto" else expected
         else:
             taken = self.decide(address, rule)
 
         if taken and is_call:
-            self.stack.append(fall)
+            stack.append(fall)
         return Event(self.pc, depth, address, kind, taken, target if taken else fall, fall,
-                     taken and is_call, taken and kind == RET, taken and kind in (JMPI, CALLI))
+                     taken and is_call, taken and kind == RET, taken and kind in (JMPI, CALLI), stack)
 
 
 # TRACE SOURCE
@@ -380,8 +383,12 @@ class Trace:
     def add(self, data):
         self.data += data
 
-    def idle(self, cycles):
-        self.gaps[len(self.data)] = self.gaps.get(len(self.data), 0) + cycles
+    def idle(self, cycles, offset=None):
+        offset = len(self.data) if offset is None else offset
+        self.gaps[offset] = self.gaps.get(offset, 0) + cycles
+
+    def align(self):
+        self.data += bytes(-len(self.data) % 16)
 
     def words(self):
         words = []
@@ -523,8 +530,7 @@ def build(asm, end=None):
 
 
 def executor_for(asm, rng, start="main", stack=()):
-    data, behaviour = asm.built
-    return Executor(asm.base, data, behaviour, rng, asm.where(start), stack)
+    return Executor(asm.base, asm.executed, asm.built[1], rng, asm.where(start), stack)
 
 
 # CASES
@@ -536,11 +542,13 @@ def case_smoke(rng):
     source = Source(rng)
     trace = Trace()
 
-    # idle between segments so that one walker runs at a time
+    # Idle after the next segment's sync, because a segment is handed over only when the
+    # sync that ends it has arrived.
     for number, length in enumerate((240, 320, 200)):
-        if number:
-            trace.idle(1000)
+        start = len(trace.data)
         trace.add(source.segment(executor, length=length, density=2.5)[0])
+        if number:
+            trace.idle(1000, start + model.SYNC_LENGTH)
     return finish("smoke", asm, trace, source, executor)
 
 
@@ -553,6 +561,432 @@ def case_workload(rng):
     for _ in range(44):
         trace.add(source.segment(executor, length=rng.randint(3968, 4096), density=2.5)[0])
     return finish("workload", asm, trace, source, executor)
+
+
+def occurrence(address, count):
+    seen = [0]
+
+    def predicate(event):
+        if event.address == address:
+            seen[0] += 1
+            return seen[0] == count
+        return False
+    return predicate
+
+
+def after_taken(address, count):
+    passed = [None]
+
+    def predicate(event):
+        if passed[0] is not None:
+            passed[0] += 1
+            return passed[0] > count
+        if event.address == address and event.taken:
+            passed[0] = 0
+        return False
+    return predicate
+
+
+def case_fetch(rng):
+    # sixteen lines from bank 1 on, each with a loop of six, walked twice
+    asm = Assembler(0x00040000, rng)
+    asm.org(0x00040020)
+    asm.label("main")
+    for line in range(16):
+        head = asm.label("line_%d" % line)
+        asm.plain(14, size=2)
+        asm.branch(BR, head, ("loop", 6, 6), size=2)
+        asm.plain(1, size=2)
+    asm.branch(BR, "line_0", ("loop", 2, 2), size=2)
+    asm.label("final")
+    asm.plain(2, size=2)
+    asm.branch(BR, "final", size=2)
+    build(asm, 0x00040000 + 0x400)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+    trace.add(source.segment(executor, branches=2 * (16 * 6 + 1) + 24)[0])
+    return finish("fetch", asm, trace, source, executor)
+
+
+def case_coverage(rng):
+    # the window starts at 0x50010000 and the image 2 KB below it
+    asm = Assembler(0x5000F800, rng)
+    asm.org(0x5000F900)
+    asm.label("outside")
+    asm.plain(2)
+    head = asm.label("outside_loop")
+    asm.plain(1)
+    writer = CodeWriter(asm, rng, WORKLOAD_STYLE)
+    writer.conditional()
+    asm.branch(BR, head, ("loop", 2, 5))
+    asm.ret()
+
+    asm.org(0x50010000)
+    asm.label("main")
+    asm.plain(1)
+    asm.label("main_loop")
+    for _ in range(80):
+        asm.plain(rng.randint(1, 3))
+        skip = asm.unique("skip")
+        asm.branch(BR, skip, ("p", rng.choice((0.2, 0.5, 0.8))))
+        asm.plain(1)
+        asm.label(skip)
+    asm.call("outside")
+    asm.branch(BR, "main_loop")
+    build(asm, 0x50010800)
+    executor = executor_for(asm, rng)
+
+    # eight walkers on the same words at once
+    source = Source(rng, atom_weights=(0, 0, 0, 1, 2, 4))
+    trace = Trace()
+    for _ in range(8):
+        trace.add(source.segment(executor, length=rng.randint(150, 200))[0])
+    return finish("coverage", asm, trace, source, executor, cov_base=0x50010000)
+
+
+def case_loss(rng):
+    long_branches = 1500
+    burst = 10
+    burst_branches = 200
+    asm = Assembler(0x00070000, rng)
+    asm.label("main")
+    asm.plain(1)
+    spin = asm.label("main_spin")
+    asm.plain(1)
+    asm.branch(BR, spin, ("loop", 7 * long_branches + 750, 7 * long_branches + 750))
+    asm.call("worker")
+    asm.label("main_after")
+    asm.plain(1)
+    asm.branch(BR, "main_after", ("p", 0.8))
+    asm.branch(BR, "main_after")
+
+    asm.align(32)
+    asm.label("worker")
+    asm.plain(2)
+    spin = asm.label("worker_spin")
+    asm.plain(1)
+    trips = long_branches - 751 + burst * burst_branches + 100
+    asm.branch(BR, spin, ("loop", trips, trips))
+    asm.ret()
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng, atom_weights=(0, 0, 0, 0, 0, 1))
+    trace = Trace()
+
+    # eight long walks hold every tile while the burst arrives
+    for _ in range(8):
+        trace.add(source.segment(executor, branches=long_branches)[0])
+    for _ in range(burst):
+        trace.add(source.segment(executor, branches=burst_branches)[0])
+    trace.align()
+    trace.idle(4000)
+    trace.add(source.segment(executor, branches=200)[0])
+    trace.add(source.segment(executor, branches=100)[0])
+    return finish("loss", asm, trace, source, executor, ctrl=1)
+
+
+def case_fill_error(rng):
+    base = 0x00060000
+    asm = Assembler(base, rng)
+    asm.label("main")
+    asm.plain(1)
+    asm.label("main_loop")
+    asm.plain(1)
+    asm.call("near_error")
+    asm.call("image_end")
+    asm.branch(BR, "outside_image", "never", size=4)
+    enter = asm.branch(BR, "failing", ("script", [False] * 12 + [True] + [False] * 10000), size=4)
+    asm.plain(1)
+    asm.branch(BR, "main_loop")
+
+    # a loop in the line before the error region, which the walk never leaves sequentially
+    asm.org(base + 20 * 32)
+    asm.label("near_error")
+    asm.plain(2, size=2)
+    head = asm.label()
+    asm.plain(2, size=2)
+    asm.branch(BR, head, ("loop", 3, 6), size=2)
+    asm.plain(1, size=2)
+    asm.ret(size=2)
+
+    # line 22 fails and is entered once
+    asm.org(base + 22 * 32)
+    asm.label("failing")
+    asm.plain(3)
+    asm.branch(BR, "main_loop")
+
+    # a loop in the image's last line, whose next line is outside the image
+    asm.org(base + 31 * 32)
+    asm.label("image_end")
+    asm.plain(1, size=2)
+    head = asm.label()
+    asm.plain(2, size=2)
+    asm.branch(BR, head, ("loop", 3, 6), size=2)
+    asm.plain(1, size=2)
+    asm.ret(size=2)
+    asm.labels["outside_image"] = base + 0x600
+    build(asm, base + 32 * 32)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+    trace.add(source.segment(executor, stop=occurrence(enter, 10))[0])
+    trace.add(source.segment(executor, stop=after_taken(enter, 20))[0])
+    trace.add(source.segment(executor, branches=80)[0])
+    return finish("fill_error", asm, trace, source, executor, error=(base + 21 * 32, base + 23 * 32))
+
+
+def case_dispatch(rng):
+    asm = random_program(rng, 0x30000000, tasks=12, leaves=16)
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+
+    # bytes before the first sync, then ten segments of 4,081 bytes back to back
+    trace.add(bytes([0x00, 0x83, 0x01, 0x7A, 0x00]))
+    for _ in range(10):
+        trace.add(source.segment(executor, length=4081, density=10)[0])
+
+    # a segment that puts the next sync at byte 15 of a word, then 4,096 bytes from there
+    length = 1000 + (15 - (len(trace.data) + 1000)) % 16
+    trace.add(source.segment(executor, length=length, density=10)[0])
+    trace.add(source.segment(executor, length=4096, density=10)[0])
+
+    # a segment cut at 4,096 bytes, a sync alone, and a short segment
+    trace.add(source.segment(executor, length=4200, density=10)[0])
+    trace.add(source.sync(executor))
+    trace.add(source.segment(executor, length=300, density=10)[0])
+    return finish("dispatch", asm, trace, source, executor)
+
+
+def case_walker(rng):
+    base = 0x00080000
+    asm = Assembler(base, rng)
+    asm.label("main")
+    asm.plain(1)
+    asm.call("span")
+    asm.call("far_site")
+    asm.call("warm")
+    asm.call("recurse")
+    asm.call("mixed")
+    nine = asm.call("recurse")
+    asm.call("cold")
+    halt_call = asm.call("halt_site")
+    asm.plain(1)
+    reserved_call = asm.call("mixed")
+    region_jump = asm.branch(BR, "region", size=4)
+    asm.label("region_back")
+    asm.plain(1)
+    final = asm.label("final")
+    asm.plain(2)
+    final_branch = asm.branch(BR, final, ("p", 0.7))
+    asm.branch(BR, final)
+
+    # loop from entry 14 to a branch at entry 1 of the next line
+    asm.align(32)
+    asm.label("span")
+    asm.plain(2, size=2)
+    asm.to_entry(14)
+    head = asm.label("span_loop")
+    asm.plain(3, size=2)
+    asm.branch(BR, head, ("loop", 20, 20), size=2)
+    asm.plain(1)
+    asm.ret()
+
+    # far branch at entry 15, its second half in the next line
+    asm.align(32)
+    asm.label("far_site")
+    asm.plain(1, size=2)
+    asm.to_entry(15)
+    asm.far("far_target")
+
+    # recursion twelve deep, then nine deep
+    asm.align(4)
+    asm.label("recurse")
+    asm.plain(1)
+    asm.branch(BR, "recurse_base", ("script", [False] * 11 + [True] + [False] * 8 + [True]))
+    asm.call("recurse")
+    asm.label("recurse_base")
+    asm.plain(1)
+    asm.ret()
+
+    # indirect call and branch, and a conditional return, call and indirect branch not taken
+    asm.align(4)
+    asm.label("mixed")
+    asm.plain(1)
+    asm.branch(CALLI, None, ("icall", ["helper", "helper_two"]))
+    asm.branch(JMPI, None, ("switch", ["case_zero", "case_one"]))
+    asm.label("case_zero")
+    asm.plain(1)
+    asm.branch(BR, "mixed_join")
+    asm.label("case_one")
+    asm.plain(2)
+    asm.label("mixed_join")
+    asm.ret(("ret", 0.0))
+    asm.call("helper", "never")
+    asm.branch(JMPI, None, ("cond", "never", ["case_zero"]))
+    asm.ret()
+    asm.label("helper")
+    asm.plain(1)
+    asm.ret()
+    asm.label("helper_two")
+    asm.plain(2)
+    asm.ret()
+
+    # a PLAIN entry on the path that the image shows as HALT
+    asm.align(4)
+    asm.label("halt_site")
+    asm.plain(2, size=2)
+    asm.patches[asm.address] = HALT_ENTRY
+    asm.plain(2, size=2)
+    asm.ret()
+
+    # a cold line that falls into a line warmed earlier, in the next bank
+    asm.org(base + 0x600)
+    asm.halt(16)
+    asm.label("cold")
+    asm.plain(16, size=2)
+    asm.label("warm")
+    asm.plain(1, size=2)
+    head = asm.label("warm_loop")
+    asm.plain(2, size=2)
+    asm.branch(BR, head, ("loop", 4, 4), size=2)
+    asm.ret()
+
+    # 80 lines without a branch
+    asm.org(base + 0x800)
+    asm.label("region")
+    asm.plain(80 * 16, size=2)
+    asm.far("region_back")
+
+    asm.org(base + 0x2800)
+    asm.label("far_target")
+    asm.plain(1)
+    asm.far("helper", call=True)
+    asm.plain(1)
+    asm.ret()
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+    trace.add(source.segment(executor, stop=occurrence(nine, 1))[0])
+    trace.add(source.segment(executor, stop=occurrence(halt_call, 1))[0])
+    trace.add(source.segment(executor, stop=occurrence(reserved_call, 1))[0])
+    trace.add(source.segment(executor, stop=occurrence(region_jump, 1), inject={6: bytes([0x05])})[0])
+    trace.add(source.segment(executor, stop=occurrence(final_branch, 1))[0])
+    trace.add(source.segment(executor, branches=40)[0])
+    return finish("walker", asm, trace, source, executor)
+
+
+def case_merge(rng):
+    base = 0x000A0000
+    asm = Assembler(base, rng)
+
+    # frames that exist before the trace starts
+    asm.label("outer")
+    asm.plain(1)
+    asm.call("inner")
+    asm.branch(BR, "main")
+    asm.label("inner")
+    asm.call("first")
+    asm.ret()
+    asm.label("first")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    asm.branch(BR, head, ("loop", 6, 6))
+    asm.ret()
+
+    asm.label("main")
+    asm.plain(1)
+    heavy_call = asm.call("heavy")
+    asm.call("deep")
+    asm.call("crossing")
+    asm.call("wrong")
+    asm.plain(1)
+    asm.label("wrong_return")
+    asm.plain(1)
+    asm.call("zone")
+    final = asm.label("final")
+    asm.plain(2)
+    asm.branch(BR, final, ("p", 0.7))
+    asm.branch(BR, final)
+
+    # a call and a return in every eight branches
+    asm.align(4)
+    asm.label("heavy")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    asm.call("tiny")
+    asm.branch(BR, head, ("loop", 230, 230))
+    asm.ret()
+    asm.label("tiny")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    asm.branch(BR, head, ("loop", 5, 5))
+    asm.ret()
+
+    # eighteen calls deep, more than the merge unit keeps
+    asm.align(4)
+    asm.label("deep")
+    asm.plain(1)
+    deep_base = asm.branch(BR, "deep_base", ("script", [False] * 17 + [True]))
+    asm.call("deep")
+    asm.label("deep_base")
+    asm.plain(1)
+    asm.ret()
+
+    # functions left across a sync: one returns home, one elsewhere
+    asm.align(4)
+    asm.label("crossing")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    crossing_loop = asm.branch(BR, head, ("loop", 8, 8))
+    asm.ret()
+    asm.label("wrong")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    wrong_loop = asm.branch(BR, head, ("loop", 8, 8))
+    asm.ret(("retto", "wrong_return"))
+
+    # a jump out of three frames, as a longjmp would
+    asm.align(4)
+    asm.label("zone")
+    asm.plain(1)
+    asm.call("unwind_one")
+    asm.label("zone_catch")
+    asm.plain(1)
+    head = asm.label()
+    asm.plain(1)
+    catch_loop = asm.branch(BR, head, ("loop", 4, 4))
+    asm.ret()
+    asm.label("unwind_one")
+    asm.call("unwind_two")
+    asm.ret()
+    asm.label("unwind_two")
+    asm.call("unwind_three")
+    asm.ret()
+    asm.label("unwind_three")
+    asm.plain(1)
+    asm.branch(JMPI, None, ("unwind", "zone_catch", 3))
+    build(asm)
+    first = asm.where("first")
+    executor = executor_for(asm, rng, "first", [asm.where("outer") + 6, asm.where("inner") + 4])
+    source = Source(rng)
+    trace = Trace()
+    trace.add(source.segment(executor, stop=occurrence(heavy_call, 1))[0])
+    trace.add(source.segment(executor, length=4096, density=2.5)[0])
+    trace.add(source.segment(executor, stop=occurrence(deep_base, 18))[0])
+    trace.add(source.segment(executor, stop=occurrence(crossing_loop, 4))[0])
+    trace.add(source.segment(executor, stop=occurrence(wrong_loop, 4))[0])
+    trace.add(source.segment(executor, stop=occurrence(catch_loop, 1))[0])
+    trace.add(source.segment(executor, branches=40)[0])
+    return finish("merge", asm, trace, source, executor)
 
 
 # CASE LIST README
@@ -682,6 +1116,8 @@ def write_readme():
             lines.append("     - %s" % ("{:,}".format(cell) if isinstance(cell, int) else cell))
         lines.append("     - " + row[-1])
     lines.append("")
+    lines.append(SCENARIOS)
+    lines.append("")
     if "workload" in folders:
         result = model.check_case(os.path.join(CASES_FOLDER, "workload"))[0]
         counts = [walk.branches for walk in result.walks]
@@ -731,15 +1167,78 @@ The design's throughput rests on at least 97%% of branches staying within four l
 12%% of branches making a record, and this run meets both in every segment."""
 
 
+SCENARIOS = """.. list-table:: Scenarios
+   :header-rows: 1
+
+   * - Scenario
+     - Case
+   * - Sustained line rate with eight tiles busy
+     - ``workload``
+   * - Remote line fetches, first from memory and then from the cache, without contention
+     - ``fetch``
+   * - Updates to one coverage word from several walkers at once, and a window that leaves out
+       some branches
+     - ``coverage``
+   * - Segments lost for want of a tile, and a lost segment between a call and its return, which
+       must then read unresolved
+     - ``loss``
+   * - A failing line that is only prefetched (the segment decodes completely), a failing line
+       that the walk enters (``ERR`` code 1), and prefetched lines outside the image that answer
+       DECERR and are never entered
+     - ``fill_error``
+   * - Segments of 4,081 bytes back to back at line rate, with free tiles and no loss
+     - ``dispatch``
+   * - A 4,096-byte segment whose sync starts at byte 15 of a word
+     - ``dispatch``
+   * - A segment cut at 4,096 bytes, a segment of one sync alone, bytes before the first sync
+     - ``dispatch``
+   * - A block from entry 14 to a branch at entry 1 of the next line, taken 20 times
+     - ``walker``
+   * - A far branch at entry 15 whose second half lies in the next line, and a far call
+     - ``walker``
+   * - Call depth 12 inside one segment
+     - ``walker``
+   * - Nine nested calls and nine returns after a sync, the ninth return from a target packet
+     - ``walker``
+   * - A cold demand line whose next line, in the next bank, is already in the cache
+     - ``walker``
+   * - Indirect calls and branches, and a return, a call and an indirect branch not taken
+     - ``walker``
+   * - A ``HALT`` on the path, a reserved header, and 80 lines without a branch
+     - ``walker``
+   * - A segment in which a quarter of the branches make a record (414 records)
+     - ``merge``
+   * - Cross returns that resolve, that mismatch, that find the stack empty, and two that fall
+       off a stack of 16 after 18 nested calls
+     - ``merge``
+   * - A sync whose depth differs from the merge unit's count, after a jump out of three frames
+     - ``merge``
+"""
+
+
 CASE_NOTES = {
     "smoke": "three short segments apart in time, so that one walker runs at a time",
     "workload": "sustained line rate for the throughput figure (next section)",
+    "fetch": "one segment that walks sixteen cold lines from bank 1 on, then the same lines again from the cache",
+    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function",
+    "loss": "ten short segments while eight long walks hold every tile, with a call before them and its return after",
+    "fill_error": "a failing line that is only prefetched, one that the walk enters, and prefetches outside the image",
+    "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",
+    "walker": "blocks across lines, a far branch at entry 15, recursion 12 and 9 deep, a cold line beside a warm one, format errors, 80 lines without a branch",
+    "merge": "returns into frames from before the trace, a record-heavy segment, 18 calls deep, cross returns that resolve and mismatch, a depth mismatch",
 }
 
 
 CASES = {
     "smoke": (case_smoke, 0x5301),
     "workload": (case_workload, 0x5311),
+    "fetch": (case_fetch, 0x5303),
+    "coverage": (case_coverage, 0x5304),
+    "loss": (case_loss, 0x5305),
+    "fill_error": (case_fill_error, 0x5306),
+    "dispatch": (case_dispatch, 0x5307),
+    "walker": (case_walker, 0x5308),
+    "merge": (case_merge, 0x5309),
 }
 
 

@@ -623,14 +623,19 @@ def check_case(folder):
 
 
 def main(arguments):
-    if not arguments:
-        print("usage: tdu_model.py CASE_FOLDER...", file=sys.stderr)
+    listing = "--records" in arguments
+    folders = [argument for argument in arguments if argument != "--records"]
+    if not folders:
+        print("usage: tdu_model.py [--records] CASE_FOLDER...", file=sys.stderr)
         return 2
     failed = 0
-    for folder in arguments:
+    for folder in folders:
         result, problems = check_case(folder)
         print("%s:" % folder)
         print("  " + summary(result).replace("\n", "\n  "))
+        if listing:
+            for number, value in enumerate(result.records):
+                print("  %5d %016x %s" % (number, value, record_text(value)))
         for problem in problems:
             print("  MISMATCH " + problem)
         print("  %s" % ("FAIL" if problems else "PASS"))
