@@ -272,6 +272,7 @@ class Source:
         self.sequence = 0
         self.stack = []
         self.previous = 0
+        self.counts = []
 
     def sync(self, executor):
         self.stack = []
@@ -372,6 +373,7 @@ class Source:
         flush()
         if length is not None:
             output.extend(bytes(length - len(output)))
+        self.counts.append(count)
         return bytes(output), count
 
 
@@ -521,6 +523,15 @@ def finish(name, asm, trace, source, executor, ctrl=3, cov_base=None, error=(0, 
         cov_base = asm.base & 0xFFFF0000
     words = trace.words()
     result = model.write_case(os.path.join(CASES_FOLDER, name), image, words, ctrl, cov_base, cover)
+
+    # every branch that the source encoded must come back from the model
+    if len(result.walks) != len(source.counts):
+        raise ValueError("%s: %d segments encoded, %d decoded" % (name, len(source.counts), len(result.walks)))
+    for number, (walk, segment, count) in enumerate(zip(result.walks, result.segments, source.counts)):
+        whole = not walk.error and not segment.cut
+        if walk.branches > count or (whole and walk.branches != count) or walk.late_targets:
+            raise ValueError("%s: segment %d encodes %d branches, the model decodes %d"
+                             % (name, number, count, walk.branches))
     return result, image, words
 
 
@@ -755,7 +766,7 @@ def case_dispatch(rng):
 
     # a segment cut at 4,096 bytes, a sync alone, and a short segment
     trace.add(source.segment(executor, length=4200, density=10)[0])
-    trace.add(source.sync(executor))
+    trace.add(source.segment(executor, branches=0)[0])
     trace.add(source.segment(executor, length=300, density=10)[0])
     return finish("dispatch", asm, trace, source, executor)
 
@@ -1134,6 +1145,7 @@ def write_readme():
             "low": min(counts),
             "high": max(counts),
             "density": result.branches / sum(len(segment.data) for segment in result.segments),
+            "image": model.read_case(os.path.join(CASES_FOLDER, "workload"))[0][1] * 16 / 1024,
         })
         lines.append("")
     with open(os.path.join(CASES_FOLDER, "README.rst"), "w") as handle:
@@ -1141,8 +1153,8 @@ def write_readme():
 
 
 WORKLOAD_NOTE = """The workload drives ``trc_valid`` in every cycle with segments of 3,968 to 4,096 bytes at
-%(density).3f branch a byte. Its program is loop-dominated control code of about 12 KB, so the hot
-set fits the cache. The reference model gives these figures:
+%(density).3f branch a byte. Its program is loop-dominated control code in an image of
+%(image).1f KB, so the hot set fits the cache. The reference model gives these figures:
 
 .. list-table::
    :header-rows: 1

@@ -133,6 +133,22 @@ class DispatcherTest(unittest.TestCase):
         self.assertEqual((result.cut_count, result.drop_bytes), (0, 0))
         self.assertEqual(len(result.segments[0].data), 4096)
 
+    def test_segments_of_4081_bytes_then_4096_from_byte_15(self):
+        memory = image({3: branch(-3)})
+        data = b""
+        for number in range(4):
+            first = sync(BASE, number) + atoms(True, False)
+            data += first + bytes(4081 - len(first))
+        first = sync(BASE, 4) + atoms(True)
+        data += first + bytes(4096 - len(first))
+        result = decode(data, memory)
+        self.assertEqual([segment.offset % 16 for segment in result.segments], [0, 1, 2, 3, 4])
+        self.assertEqual([len(segment.data) for segment in result.segments], [4081] * 4 + [4096])
+        data = bytes(11) + data
+        result = decode(data, memory)
+        self.assertEqual(result.segments[-1].offset % 16, 15)
+        self.assertEqual((result.drop_bytes, result.cut_count), (11, 0))
+
     def test_cut_segment_drops_its_tail(self):
         memory = image({3: branch(-3), 8: indirect(model.JMPI)})
         first = sync(BASE) + atoms(True, False)
