@@ -19,6 +19,7 @@ COVER_LINES = 1024
 # Atoms that a tile can hold ahead of its walker (queue, parser word and alignment).
 # The fastest-timing loss estimate assumes no tile buffers more than this.
 PARSER_SLACK_ATOMS = 512
+HANDOUT_ALLOWANCE = 16                 # cycles from a sync's 0x80 to the hand-out decision, at most
 
 # ENTRY KINDS
 PLAIN, BR, CALL, JMPI, CALLI, RET, FAR, HALT = range(8)
@@ -99,6 +100,7 @@ class Segment:
     data: bytes
     cut: bool
     first_cycle: int
+    marker_cycle: int
     last_cycle: int
 
 
@@ -144,7 +146,7 @@ def split_stream(stream, cycles):
             drop_bytes += length - SEGMENT_LIMIT
             length = SEGMENT_LIMIT
         segments.append(Segment(len(segments), start, bytes(stream[start:start + length]), cut,
-                                cycles[start], cycles[start + length - 1]))
+                                cycles[start], cycles[start + 7], cycles[start + length - 1]))
     return Split(segments, drop_bytes, cut_count, open_bytes)
 
 
@@ -431,7 +433,8 @@ def certain_losses(segments, walks):
     busy_until = [-1] * TILES
     lost = set()
     for segment, walk in zip(segments, walks):
-        free = [tile for tile in range(TILES) if busy_until[tile] < segment.first_cycle]
+        decision = segment.marker_cycle + HANDOUT_ALLOWANCE
+        free = [tile for tile in range(TILES) if busy_until[tile] < decision]
         if not free:
             lost.add(segment.index)
             continue
