@@ -1,0 +1,1015 @@
+`timescale 1ns/1ps
+
+module tdu_tb;
+
+    // REGISTER MAP
+    localparam logic [11:0] ID = 12'h000;
+    localparam logic [11:0] CTRL = 12'h004;
+    localparam logic [11:0] COV_BASE = 12'h008;
+    localparam logic [11:0] CFG_STATUS = 12'h00C;
+    localparam logic [11:0] CORE_STATUS = 12'h100;
+    localparam logic [11:0] SEG_COUNT = 12'h104;
+    localparam logic [11:0] LOST_COUNT = 12'h108;
+    localparam logic [11:0] CUT_COUNT = 12'h10C;
+    localparam logic [11:0] DROP_BYTES = 12'h110;
+    localparam logic [11:0] FILL_ERRORS = 12'h114;
+    localparam logic [11:0] BRANCHES = 12'h118;
+    localparam logic [11:0] FETCH_MAX = 12'h11C;
+    localparam logic [11:0] COV_CLEAR = 12'h120;
+    localparam logic [11:0] COV_ADDR = 12'h124;
+    localparam logic [11:0] COV_DATA_LO = 12'h128;
+    localparam logic [11:0] COV_DATA_HI = 12'h12C;
+    localparam logic [31:0] ID_VALUE = 32'h5444_0108;
+
+    // Core cycles from a reset release to the end of the configuration copy, with margin
+    localparam int COPY_BOUND = 400;
+
+    // CLOCKS AND RESETS
+    real         period_ns;
+    real         core_high_ns;
+    real         core_low_ns;
+    logic        core_clk;
+    logic        cfg_clk;
+    logic        core_rst_n;
+    logic        cfg_rst_n;
+
+    initial begin
+        period_ns = 1.0667;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        core_low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
+        core_clk = 1'b0;
+        forever begin
+            #(core_low_ns) core_clk = 1'b1;
+            #(core_high_ns) core_clk = 1'b0;
+        end
+    end
+
+    // cfg_clk starts at an odd phase so that its edges drift across core_clk.
+    initial begin
+        cfg_clk = 1'b0;
+        #3.217;
+        forever #5.0 cfg_clk = ~cfg_clk;
+    end
+
+    // DESIGN
+    logic         trc_valid;
+    logic [127:0] trc_data;
+    logic         fill_arvalid;
+    logic         fill_arready;
+    logic [31:0]  fill_araddr;
+    logic [7:0]   fill_arlen;
+    logic [2:0]   fill_arsize;
+    logic [1:0]   fill_arburst;
+    logic [3:0]   fill_arid;
+    logic         fill_rvalid;
+    logic         fill_rready;
+    logic [127:0] fill_rdata;
+    logic [1:0]   fill_rresp;
+    logic         fill_rlast;
+    logic [3:0]   fill_rid;
+    logic         res_tvalid;
+    logic         res_tready;
+    logic [127:0] res_tdata;
+    logic [15:0]  res_tkeep;
+    logic         res_tlast;
+    logic         cfg_req;
+    logic         cfg_we;
+    logic [9:0]   cfg_addr;
+    logic [31:0]  cfg_wdata;
+    logic         cfg_ack;
+    logic [31:0]  cfg_rdata;
+    logic         cfg_err;
+    logic         scan_en;
+    logic         test_mode;
+    logic [18:0]  scan_in;
+    logic [18:0]  scan_out;
+
+    assign scan_en = 1'b0;
+    assign test_mode = 1'b0;
+    assign scan_in = '0;
+
+    tdu dut (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .trc_valid    (trc_valid),
+        .trc_data     (trc_data),
+        .fill_arvalid (fill_arvalid),
+        .fill_arready (fill_arready),
+        .fill_araddr  (fill_araddr),
+        .fill_arlen   (fill_arlen),
+        .fill_arsize  (fill_arsize),
+        .fill_arburst (fill_arburst),
+        .fill_arid    (fill_arid),
+        .fill_rvalid  (fill_rvalid),
+        .fill_rready  (fill_rready),
+        .fill_rdata   (fill_rdata),
+        .fill_rresp   (fill_rresp),
+        .fill_rlast   (fill_rlast),
+        .fill_rid     (fill_rid),
+        .res_tvalid   (res_tvalid),
+        .res_tready   (res_tready),
+        .res_tdata    (res_tdata),
+        .res_tkeep    (res_tkeep),
+        .res_tlast    (res_tlast),
+        .cfg_clk      (cfg_clk),
+        .cfg_rst_n    (cfg_rst_n),
+        .cfg_req      (cfg_req),
+        .cfg_we       (cfg_we),
+        .cfg_addr     (cfg_addr),
+        .cfg_wdata    (cfg_wdata),
+        .cfg_ack      (cfg_ack),
+        .cfg_rdata    (cfg_rdata),
+        .cfg_err      (cfg_err),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // BENCH UNITS
+    tdu_tb_trace_source u_trace (
+        .core_clk  (core_clk),
+        .trc_valid (trc_valid),
+        .trc_data  (trc_data)
+    );
+
+    tdu_tb_fill_slave u_fill (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .cfg_rst_n    (cfg_rst_n),
+        .fill_arvalid (fill_arvalid),
+        .fill_arready (fill_arready),
+        .fill_araddr  (fill_araddr),
+        .fill_arlen   (fill_arlen),
+        .fill_arsize  (fill_arsize),
+        .fill_arburst (fill_arburst),
+        .fill_arid    (fill_arid),
+        .fill_rvalid  (fill_rvalid),
+        .fill_rready  (fill_rready),
+        .fill_rdata   (fill_rdata),
+        .fill_rresp   (fill_rresp),
+        .fill_rlast   (fill_rlast),
+        .fill_rid     (fill_rid)
+    );
+
+    tdu_tb_result_sink u_sink (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .res_tvalid (res_tvalid),
+        .res_tready (res_tready),
+        .res_tdata  (res_tdata),
+        .res_tkeep  (res_tkeep),
+        .res_tlast  (res_tlast)
+    );
+
+    tdu_tb_scoreboard u_score (
+        .core_clk   (core_clk),
+        .res_tvalid (res_tvalid),
+        .res_tready (res_tready),
+        .res_tdata  (res_tdata),
+        .res_tkeep  (res_tkeep)
+    );
+
+    tdu_tb_cfg_driver u_cfg (
+        .cfg_clk   (cfg_clk),
+        .cfg_rst_n (cfg_rst_n),
+        .cfg_req   (cfg_req),
+        .cfg_we    (cfg_we),
+        .cfg_addr  (cfg_addr),
+        .cfg_wdata (cfg_wdata),
+        .cfg_ack   (cfg_ack),
+        .cfg_rdata (cfg_rdata),
+        .cfg_err   (cfg_err)
+    );
+
+    // RUN STATE
+    string       test_name;
+    string       case_name;
+    string       case_path;
+    logic [31:0] params [0:15];
+    logic [63:0] coverage_expected [0:1023];
+    int          errors;
+    int          segments_used;                // case segments that this run plays
+    int          lines_used;                   // trace lines that this run plays
+    bit          open_at_end;                  // the played trace ends with a sync whose segment stays open
+    bit          playing;
+    realtime     deadline;
+
+    initial begin
+        errors = 0;
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        deadline = 1.0e9;
+    end
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= 30)
+            $display("ERROR %0t bench: %s", $time, message);
+    endfunction
+
+    function automatic int total_errors();
+        return errors + u_fill.errors + u_sink.errors + u_score.errors + u_cfg.errors;
+    endfunction
+
+    task automatic finish_run();
+        int count;
+        count = total_errors();
+        $display("bench: %0d records, %0d beats, %0d fill reads (%0d failed), %0d register accesses, %0d errors",
+                 u_score.received, u_sink.beats, u_fill.reads, u_fill.error_bursts, u_cfg.accesses, count);
+        if (count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors in %s", count, test_name);
+        $finish;
+    endtask
+
+    // Watchdog, and an early stop once errors pile up
+    initial begin
+        forever begin
+            #1000;
+            if ($realtime > deadline) begin
+                fail($sformatf("watchdog: run still going at %0t, %0d of %0d segments accounted",
+                               $time, u_score.item, u_score.item_count));
+                finish_run();
+            end
+            if (total_errors() > 60) begin
+                $display("bench: stopping after too many errors");
+                finish_run();
+            end
+        end
+    end
+
+    function automatic void extend_deadline(input longint core_cycles);
+        deadline = $realtime + real'(core_cycles) * period_ns;
+    endfunction
+
+    // REGISTER ACCESS
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+        u_cfg.write(address, data);
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+        u_cfg.read(address, data);
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string name,
+                              input logic [31:0] mask = '1);
+        u_cfg.expect_read(address, value, mask, name);
+    endtask
+
+    task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                        input string what, input int tries = 200);
+        logic [31:0] data;
+        for (int i = 0; i < tries; i++) begin
+            reg_read(address, data);
+            if ((data & mask) == value)
+                return;
+        end
+        fail($sformatf("%s: register 0x%03h still 0x%08h after %0d reads", what, address, data, tries));
+    endtask
+
+    // CASE LOADING
+    task automatic load_case(input string name);
+        int limit;
+        case_name = name;
+        case_path = {"tests/cases/", name};
+        for (int i = 0; i < 16; i++)
+            params[i] = '0;
+        $readmemh({case_path, "/params.hex"}, params);
+        if (params[2] == 0 || params[7] == 0) begin
+            fail($sformatf("case %s is missing or empty", case_path));
+            finish_run();
+        end
+        u_trace.load({case_path, "/trace.hex"}, int'(params[2]));
+        u_fill.load({case_path, "/image.hex"}, params[0], int'(params[1]), params[8], params[9]);
+        u_score.load(case_path, int'(params[3]), int'(params[7]));
+        for (int i = 0; i < 1024; i++)
+            coverage_expected[i] = '0;
+        if (params[13] != 0)
+            $readmemh({case_path, "/cover.hex"}, coverage_expected);
+
+        if (u_score.check_case() != 0)
+            fail($sformatf("case %s: expect.hex and segs.hex disagree", name));
+        if (u_trace.sync_count == int'(params[7]) + 1)
+            open_at_end = 1'b1;
+        else if (u_trace.sync_count == int'(params[7]))
+            open_at_end = 1'b0;
+        else
+            fail($sformatf("case %s: trace holds %0d syncs for %0d segments", name, u_trace.sync_count, params[7]));
+
+        // Optional cut to the first N segments, ending the played trace just after the next sync
+        segments_used = int'(params[7]);
+        lines_used = int'(params[2]);
+        if ($value$plusargs("segments=%d", limit) && limit < segments_used) begin
+            segments_used = limit;
+            lines_used = u_trace.line_of_byte(u_trace.sync_byte[limit] + 14) + 1;
+            open_at_end = 1'b1;
+        end
+        u_score.segment_count = segments_used;
+
+        $display("bench: case %s, %0d trace lines (%0d played), %0d segments (%0d played), %0d records, image 0x%08h + %0d words",
+                 name, params[2], lines_used, params[7], segments_used, params[3], params[0], params[1]);
+    endtask
+
+    // Expected counters from the case's own records, for the segments this run plays
+    function automatic longint case_branches();
+        longint total;
+        total = 0;
+        for (int s = 0; s < segments_used; s++)
+            total += longint'(end_record(s)[55:32]);
+        return total;
+    endfunction
+
+    function automatic int case_cuts();
+        int total;
+        total = 0;
+        for (int s = 0; s < segments_used; s++)
+            total += int'(end_record(s)[56]);
+        return total;
+    endfunction
+
+    function automatic logic [63:0] end_record(input int segment);
+        return u_score.expected[u_score.first_record(segment) + u_score.records_of(segment) - 1];
+    endfunction
+
+    function automatic logic [63:0] start_record(input int segment);
+        return u_score.expected[u_score.first_record(segment)];
+    endfunction
+
+    // Bytes dropped after cuts, from the sync positions: a cut segment keeps 4,096 bytes.
+    function automatic longint cut_tails(input int count);
+        longint total;
+        total = 0;
+        for (int s = 0; s < count; s++) begin
+            if (end_record(s)[56] && s + 1 < u_trace.sync_count)
+                total += u_trace.sync_byte[s + 1] - u_trace.sync_byte[s] - 4096;
+        end
+        return total;
+    endfunction
+
+    // BRING-UP
+    task automatic power_on_reset();
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        #100.0;
+        #3.1 cfg_rst_n = 1'b1;
+        #4.6 core_rst_n = 1'b1;
+        u_fill.armed = 1'b1;
+        u_sink.armed = 1'b1;
+        u_score.armed = 1'b1;
+        u_cfg.armed = 1'b1;
+    endtask
+
+    task automatic wait_configured(input string what);
+        poll(CFG_STATUS, 32'h3, 32'h1, what);
+    endtask
+
+    task automatic configure(input logic [31:0] control, input logic [31:0] base);
+        reg_write(CTRL, control);
+        reg_write(COV_BASE, base);
+        reg_expect(CTRL, control, "CTRL", 32'h3);
+        reg_expect(COV_BASE, base & 32'hFFFF_0000, "COV_BASE");
+        wait_configured("configuration copy");
+    endtask
+
+    task automatic clear_coverage();
+        reg_write(COV_CLEAR, 32'h1);
+        poll(CORE_STATUS, 32'h100, 32'h0, "coverage clear");
+    endtask
+
+    task automatic bring_up(input string name);
+        load_case(name);
+        extend_deadline(200000);
+        power_on_reset();
+        configure(params[5], params[6]);
+        clear_coverage();
+    endtask
+
+    // Response timing of the fill port and back-pressure on the result stream, from plusargs
+    task automatic apply_knobs(input int latency_min, input int latency_max, input int ready_percent,
+                               input bit any_order, input bit mixed, input int tready_mode, input int tready_percent);
+        int value;
+        if ($value$plusargs("latency_min=%d", value)) latency_min = value;
+        if ($value$plusargs("latency_max=%d", value)) latency_max = value;
+        if ($value$plusargs("arready=%d", value)) ready_percent = value;
+        if ($value$plusargs("reorder=%d", value)) any_order = value != 0;
+        if ($value$plusargs("interleave=%d", value)) mixed = value != 0;
+        if ($value$plusargs("tready_mode=%d", value)) tready_mode = value;
+        if ($value$plusargs("tready=%d", value)) tready_percent = value;
+        if (latency_max < latency_min)
+            latency_max = latency_min;
+        u_fill.set_timing(latency_min, latency_max, ready_percent, any_order, mixed);
+        u_sink.set_pattern(tready_mode, tready_percent);
+    endtask
+
+    // TRACE PLAYBACK
+    // A sync closes the last segment. When the case does not end with one, the bench sends it
+    // once every other segment has come out, so that a tile is free for it.
+    logic [15:0] closing_sequence;
+    logic [7:0]  closing_depth;
+    logic [31:0] closing_address;
+
+    task automatic play_pass(input bit pad);
+        u_trace.play(0, lines_used - 1, pad);
+        if (open_at_end) begin
+            read_sync_payload(segments_used, closing_sequence, closing_depth, closing_address);
+        end else begin
+            logic [63:0] first;
+            logic [63:0] last;
+            first = start_record(0);
+            last = start_record(segments_used - 1);
+            closing_sequence = last[55:40] + 16'd1;
+            closing_depth = first[39:32];
+            closing_address = first[31:0];
+            for (int i = 0; i < 6000 && u_score.next_item() < u_score.item_count - 1; i++)
+                u_trace.idle(1);
+            u_trace.send_sync(closing_sequence, closing_depth, closing_address);
+        end
+        u_trace.stop();
+    endtask
+
+    task automatic read_sync_payload(input int sync, output logic [15:0] sequence_number, output logic [7:0] depth,
+                                     output logic [31:0] address);
+        logic [7:0] payload [7];
+        for (int k = 0; k < 7; k++)
+            payload[k] = u_trace.stream_byte(u_trace.sync_byte[sync] + 8 + k);
+        sequence_number = {payload[1], payload[0]};
+        depth = payload[2];
+        address = {payload[6], payload[5], payload[4], payload[3]};
+    endtask
+
+    task automatic wait_drained(input string what, input longint limit = 400000);
+        longint waited;
+        waited = 0;
+        while (!u_score.finished() && waited < limit) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (!u_score.finished())
+            fail($sformatf("%s: %0d of %0d segments accounted after %0d cycles", what, u_score.item,
+                           u_score.item_count, waited));
+        // Nothing more may follow.
+        repeat (200) @(posedge core_clk);
+    endtask
+
+    // CHECKS AFTER A RUN
+    task automatic check_idle_status();
+        logic [31:0] data;
+        reg_read(CORE_STATUS, data);
+        if (data[8])
+            fail($sformatf("CORE_STATUS 0x%08h: coverage clear still running", data));
+        if ($countones(data[7:0]) > (open_at_end ? 1 : 0))
+            fail($sformatf("CORE_STATUS 0x%08h: tiles still busy after the last record", data));
+        if (data[31:9] != 0)
+            fail($sformatf("CORE_STATUS 0x%08h: reserved bits set", data));
+        if (u_fill.outstanding != 0)
+            fail($sformatf("%0d fill bursts never ended", u_fill.outstanding));
+    endtask
+
+    task automatic check_counter(input logic [11:0] address, input string name, input longint value);
+        reg_expect(address, 32'(value), name);
+    endtask
+
+    task automatic check_fill_errors();
+        check_counter(FILL_ERRORS, "FILL_ERRORS", u_fill.error_bursts);
+    endtask
+
+    // Reads coverage words back: every word (full), or the words the case sets and a sample of the rest.
+    // With subset set, bits outside the expected ones are errors and missing bits are not.
+    task automatic check_coverage(input bit full, input bit subset);
+        int words;
+        int wrong;
+        if (params[13] == 0 && params[5][1]) begin
+            $display("bench: coverage not checked, the case gives none");
+            return;
+        end
+        words = 0;
+        wrong = 0;
+        for (int w = 0; w < 1024; w++) begin
+            logic [31:0] low;
+            logic [31:0] high;
+            logic [63:0] word;
+            if (!full && coverage_expected[w] == 0 && (w % 64) != 37)
+                continue;
+            reg_write(COV_ADDR, 32'(w));
+            reg_read(COV_DATA_LO, low);
+            reg_read(COV_DATA_HI, high);
+            word = {high, low};
+            words++;
+            if (subset ? (word & ~coverage_expected[w]) != 0 : word != coverage_expected[w]) begin
+                wrong++;
+                fail($sformatf("coverage slice %0d word %0d: expected 0x%016h got 0x%016h", w / 128, w % 128,
+                               coverage_expected[w], word));
+            end
+        end
+        $display("bench: %0d coverage words read, %0d wrong", words, wrong);
+    endtask
+
+    // Counters of a run whose every segment came out once, in one epoch
+    task automatic check_counters_clean(input longint drop_bytes);
+        check_counter(SEG_COUNT, "SEG_COUNT", u_score.epoch_segments + (open_at_end ? 1 : 0));
+        check_counter(LOST_COUNT, "LOST_COUNT", 0);
+        check_counter(CUT_COUNT, "CUT_COUNT", u_score.epoch_cuts);
+        check_counter(BRANCHES, "BRANCHES", u_score.epoch_branches);
+        if (drop_bytes >= 0)
+            check_counter(DROP_BYTES, "DROP_BYTES", drop_bytes);
+    endtask
+
+    // Dropped bytes of a full pass over the played segments: the case's figure, or ahead of the first
+    // sync plus cut tails when the run plays part of the case.
+    function automatic longint pass_drop_bytes();
+        if (params[12] == 32'hFFFF_FFFF)
+            return -1;
+        if (segments_used == int'(params[7]))
+            return longint'(params[12]);
+        return longint'(params[12]) - cut_tails(int'(params[7])) + cut_tails(segments_used);
+    endfunction
+
+    task automatic check_case_totals();
+        if (segments_used == int'(params[7])) begin
+            if (case_branches() != longint'(params[4]))
+                fail($sformatf("case: END records carry %0d branches, params say %0d", case_branches(), params[4]));
+            if (case_cuts() != int'(params[11]))
+                fail($sformatf("case: %0d cut segments, params say %0d", case_cuts(), params[11]));
+        end
+    endtask
+
+    // RUNS
+    task automatic run_replay(input bit check_cover_full);
+        bring_up(case_name);
+        case (test_name)
+            "fill_error": apply_knobs(2, 40, 70, 1, 1, 1, 60);
+            "coverage": apply_knobs(4, 16, 90, 1, 0, 2, 50);
+            "smoke": apply_knobs(4, 4, 100, 0, 0, 0, 100);
+            default: apply_knobs(3, 24, 80, 1, 1, 0, 100);
+        endcase
+        check_case_totals();
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 3 + 60000);
+        play_pass(1'b0);
+        wait_drained("replay");
+        if (u_score.lost_segments != 0 || params[10] != 0)
+            fail($sformatf("%0d segments lost, the case expects %0d", u_score.lost_segments, params[10]));
+        check_counters_clean(pass_drop_bytes());
+        check_fill_errors();
+        check_idle_status();
+        if (params[8] != params[9] && u_fill.error_bursts == 0)
+            fail("the fill-error region was never read");
+        extend_deadline(1500000);
+        check_coverage(check_cover_full, 1'b0);
+    endtask
+
+    task automatic run_workload();
+        longint figure;
+        bring_up(case_name);
+        apply_knobs(4, 12, 100, 1, 0, 0, 100);
+        check_case_totals();
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 3 + 60000);
+        play_pass(1'b0);
+        wait_drained("workload");
+        figure = u_score.branches * 1000 / longint'(u_trace.words_driven - (open_at_end ? 0 : 1));
+        $display("FIGURE branches_per_kcycle %0d", figure);
+        if (u_score.lost_segments != 0)
+            fail($sformatf("workload lost %0d segments", u_score.lost_segments));
+        check_counters_clean(pass_drop_bytes());
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
+    task automatic run_fetch();
+        logic [31:0] fetch;
+        bring_up(case_name);
+        apply_knobs(4, 4, 100, 0, 0, 0, 100);
+        check_case_totals();
+
+        // First pass brings the lines into the cache.
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 6 + 80000);
+        play_pass(1'b0);
+        wait_drained("fetch, first pass");
+        reg_read(FETCH_MAX, fetch);
+        $display("bench: FETCH_MAX 0x%08h after the cold pass", fetch);
+        if (fetch[5:0] == 0)
+            fail("FETCH_MAX is zero after lines were fetched");
+        reg_write(FETCH_MAX, 32'h0);
+        reg_expect(FETCH_MAX, 32'h0, "FETCH_MAX after a write");
+
+        // Second pass, after the sync that closed the first, hits in every bank.
+        u_score.add_empty_segment(closing_sequence, closing_depth, closing_address);
+        u_score.add_pass(1);
+        play_pass(1'b1);
+        wait_drained("fetch, second pass");
+        reg_read(FETCH_MAX, fetch);
+        $display("FIGURE remote_fetch_cycles %0d", fetch[5:0]);
+        if (fetch[5:0] == 0)
+            fail("FETCH_MAX is zero after the warm pass");
+        if (fetch[31:6] != 0)
+            fail($sformatf("FETCH_MAX 0x%08h has bits above 5:0", fetch));
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
+    task automatic run_loss();
+        bring_up(case_name);
+        apply_knobs(4, 8, 100, 1, 0, 0, 100);
+        u_score.loss_allowed = 1'b1;
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 4 + 60000);
+        play_pass(1'b0);
+        wait_drained("loss");
+        $display("bench: %0d segments lost in %0d LOSS records, the case model says %0d",
+                 u_score.lost_segments, u_score.loss_records, params[10]);
+        if (u_score.lost_segments != int'(params[10]))
+            fail($sformatf("%0d segments lost, the case is built to lose %0d", u_score.lost_segments, params[10]));
+        check_counter(SEG_COUNT, "SEG_COUNT", u_score.complete_segments + (open_at_end ? 1 : 0));
+        check_counter(LOST_COUNT, "LOST_COUNT", u_score.lost_segments);
+        check_counter(CUT_COUNT, "CUT_COUNT", u_score.cuts);
+        check_counter(BRANCHES, "BRANCHES", u_score.branches);
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
+    task automatic core_reset_pulse(input int cycles, input bit between_cfg_edges, output int release_line);
+        realtime asserted;
+        if (between_cfg_edges) begin
+            @(posedge cfg_clk);
+            #0.3;
+        end
+        @(posedge core_clk);
+        #0.2 core_rst_n = 1'b0;
+        asserted = $realtime;
+        repeat (cycles) @(posedge core_clk);
+        #0.2 core_rst_n = 1'b1;
+        release_line = u_trace.position;
+        u_score.core_reset();
+        if (between_cfg_edges && $realtime - asserted >= 10.0)
+            fail("the short core reset spans a cfg_clk edge");
+    endtask
+
+    // Each resync after a core reset lands on a segment that began after the release, and no segment
+    // that began after the copy may be missing.
+    task automatic check_reset_epochs(input int releases [2]);
+        if (u_score.landed.size() != 2) begin
+            fail($sformatf("%0d segments opened epochs after two core resets", u_score.landed.size()));
+            return;
+        end
+        for (int k = 0; k < 2; k++) begin
+            int landing;
+            int from;
+            landing = u_score.landed[k];
+            from = (k == 0) ? 0 : u_score.landed[k - 1];
+            if (u_trace.sync_line[u_score.item_segment[landing]] < releases[k])
+                fail($sformatf("segment %0d came out after core reset %0d, but began before its release at line %0d",
+                               u_score.item_segment[landing], k, releases[k]));
+            for (int i = from; i < landing; i++)
+                if (u_score.item_status[i] == 4 && u_trace.sync_line[u_score.item_segment[i]] > releases[k] + COPY_BOUND)
+                    fail($sformatf("segment %0d (sync at line %0d) is missing after core reset %0d released at line %0d",
+                                   u_score.item_segment[i], u_trace.sync_line[u_score.item_segment[i]], k, releases[k]));
+        end
+    endtask
+
+    task automatic run_reset_core();
+        int          releases [2];
+        int          first;
+        logic [31:0] data;
+        bring_up(case_name);
+        apply_knobs(30, 90, 50, 1, 1, 0, 100);
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 4 + 200000);
+        playing = 1'b1;
+        fork
+            begin
+                play_pass(1'b0);
+                playing = 1'b0;
+            end
+        join_none
+
+        // Long core reset with fill bursts outstanding
+        for (int i = 0; i < 100000 && !(u_score.complete_segments >= 2 && u_fill.outstanding >= 2); i++)
+            @(posedge core_clk);
+        if (u_fill.outstanding < 2)
+            fail("no fill bursts outstanding for the core reset");
+        $display("bench: core reset at line %0d with %0d fill bursts outstanding", u_trace.position, u_fill.outstanding);
+        fork
+            core_reset_pulse(64, 1'b0, releases[0]);
+            begin
+                #2.0;
+                reg_expect(CTRL, params[5], "CTRL during a core reset", 32'h3);
+                reg_expect(COV_BASE, params[6] & 32'hFFFF_0000, "COV_BASE during a core reset");
+            end
+        join
+
+        // Access in the first cfg_clk cycle after the release, served once the copy is done
+        reg_write(COV_ADDR, 32'h155);
+        reg_expect(COV_ADDR, 32'h155, "COV_ADDR after a core reset", 32'h3FF);
+        reg_expect(LOST_COUNT, 0, "LOST_COUNT after a core reset");
+        reg_expect(CFG_STATUS, 32'h1, "CFG_STATUS after a core reset");
+        reg_expect(CTRL, params[5], "CTRL after a core reset", 32'h3);
+
+        // Four-cycle core reset between two cfg_clk edges
+        for (int i = 0; i < 100000 && u_score.epoch_segments < 2; i++)
+            @(posedge core_clk);
+        core_reset_pulse(4, 1'b1, releases[1]);
+        $display("bench: short core reset ends at line %0d", releases[1]);
+        reg_write(COV_ADDR, 32'h2AA);
+        reg_expect(COV_ADDR, 32'h2AA, "COV_ADDR after a short core reset", 32'h3FF);
+        reg_expect(CFG_STATUS, 32'h1, "CFG_STATUS after a short core reset");
+
+        while (playing)
+            @(posedge core_clk);
+        wait_drained("core resets");
+        check_reset_epochs(releases);
+
+        // Bytes from the short reset's release up to the first segment decoded after it
+        if (u_score.landed.size() == 2) begin
+            longint dropped;
+            first = u_score.item_segment[u_score.landed[1]];
+            dropped = u_trace.sync_byte[first] - 16 * u_trace.valid_lines_before(releases[1]);
+            reg_read(DROP_BYTES, data);
+            if (longint'(data) > dropped || longint'(data) < dropped - 16 * 8)
+                fail($sformatf("DROP_BYTES %0d after the short core reset, expected %0d less at most 128", data, dropped));
+        end
+        check_counter(SEG_COUNT, "SEG_COUNT", u_score.epoch_segments + (open_at_end ? 1 : 0));
+        check_counter(LOST_COUNT, "LOST_COUNT", 0);
+        check_counter(CUT_COUNT, "CUT_COUNT", u_score.epoch_cuts);
+        check_counter(BRANCHES, "BRANCHES", u_score.epoch_branches);
+        check_idle_status();
+        check_coverage(1'b0, 1'b1);
+    endtask
+
+    task automatic run_reset_cfg();
+        int          assert_line;
+        int          write_line;
+        int          enable_line;
+        int          gap_first;
+        int          gap_last;
+        logic [31:0] data;
+        logic        err;
+        bit          timed_out;
+        bring_up(case_name);
+        apply_knobs(4, 20, 80, 1, 0, 0, 100);
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 4 + 200000);
+        playing = 1'b1;
+        fork
+            begin
+                play_pass(1'b0);
+                playing = 1'b0;
+            end
+        join_none
+
+        for (int i = 0; i < 100000 && u_score.complete_segments < 2; i++)
+            @(posedge core_clk);
+        @(posedge cfg_clk);
+        #2.3 cfg_rst_n = 1'b0;
+        assert_line = u_trace.position;
+        u_score.allow_gap();
+        $display("bench: cfg_clk reset at line %0d", assert_line);
+
+        // A request raised during the reset is served only after it.
+        repeat (4) @(posedge cfg_clk);
+        fork
+            u_cfg.access(1'b0, CTRL, '0, data, err, timed_out);
+            begin
+                repeat (6) @(posedge cfg_clk);
+                #1.7 cfg_rst_n = 1'b1;
+            end
+        join
+        if (timed_out || err || data[1:0] != 2'b00)
+            fail($sformatf("CTRL read across the cfg_clk reset: 0x%08h err %0d timeout %0d, expected the default 0",
+                           data, err, timed_out));
+        reg_expect(COV_BASE, 32'h0, "COV_BASE after a cfg_clk reset");
+        reg_expect(ID, ID_VALUE, "ID after a cfg_clk reset");
+
+        // Core-side registers were not reset; the request waits for the copy.
+        reg_read(SEG_COUNT, data);
+        if (int'(data) < u_score.complete_segments)
+            fail($sformatf("SEG_COUNT %0d after a cfg_clk reset, %0d segments had come out", data,
+                           u_score.complete_segments));
+
+        // Let a sync pass while decode is off, then configure again.
+        for (int s = 0; s < segments_used; s++) begin
+            if (u_trace.sync_line[s] > assert_line + 100) begin
+                while (u_trace.position <= u_trace.sync_line[s] + 2 && u_trace.busy)
+                    @(posedge core_clk);
+                break;
+            end
+        end
+        write_line = u_trace.position;
+        reg_write(CTRL, params[5]);
+        reg_write(COV_BASE, params[6]);
+        wait_configured("copy after a cfg_clk reset");
+        enable_line = u_trace.position;
+        u_score.close_gap();
+        $display("bench: configuration written at line %0d, in the core by line %0d", write_line, enable_line);
+
+        while (playing)
+            @(posedge core_clk);
+        wait_drained("cfg_clk reset");
+
+        gap_first = -1;
+        gap_last = -1;
+        for (int s = 0; s < segments_used; s++) begin
+            int line;
+            line = u_trace.sync_line[s];
+            if (u_score.item_status[s] == 4) begin
+                if (gap_first < 0)
+                    gap_first = s;
+                gap_last = s;
+                if (line < assert_line || line > enable_line + COPY_BOUND)
+                    fail($sformatf("segment %0d (sync at line %0d) is missing, decode was off from line %0d to %0d",
+                                   s, line, assert_line, enable_line));
+            end
+            if (u_score.item_status[s] == 1 && line > assert_line + 100 && line < write_line)
+                fail($sformatf("segment %0d (sync at line %0d) was decoded while the configuration was missing", s, line));
+        end
+        if (gap_first < 0) begin
+            fail("no segment was dropped around the cfg_clk reset");
+        end else if (pass_drop_bytes() >= 0 && gap_last + 1 < u_trace.sync_count) begin
+            longint dropped;
+            dropped = pass_drop_bytes() + u_trace.sync_byte[gap_last + 1] - u_trace.sync_byte[gap_first];
+            for (int s = gap_first; s <= gap_last; s++)
+                if (end_record(s)[56])
+                    dropped -= u_trace.sync_byte[s + 1] - u_trace.sync_byte[s] - 4096;
+            check_counter(DROP_BYTES, "DROP_BYTES", dropped);
+        end
+        check_counter(SEG_COUNT, "SEG_COUNT", u_score.complete_segments + (open_at_end ? 1 : 0));
+        check_counter(LOST_COUNT, "LOST_COUNT", 0);
+        check_counter(CUT_COUNT, "CUT_COUNT", u_score.cuts);
+        check_counter(BRANCHES, "BRANCHES", u_score.branches);
+        check_idle_status();
+        check_coverage(1'b0, 1'b1);
+    endtask
+
+    // Register map, decode of every address bit, and the decode enable
+    task automatic run_registers();
+        logic [31:0] data;
+        logic        err;
+        bit          timed_out;
+        logic [11:0] mapped [16];
+        load_case(case_name);
+        extend_deadline(400000);
+        power_on_reset();
+        apply_knobs(4, 4, 100, 0, 0, 0, 100);
+
+        // Reset values
+        reg_expect(ID, ID_VALUE, "ID");
+        reg_expect(CTRL, 32'h0, "CTRL after reset", 32'h3);
+        reg_expect(COV_BASE, 32'h0, "COV_BASE after reset");
+        wait_configured("copy after power-on reset");
+        foreach (mapped[i])
+            mapped[i] = 12'(4 * i);
+        for (int i = 4; i < 16; i++)
+            mapped[i] = 12'h100 + 12'(4 * (i - 4));
+        for (int i = 4; i < 13; i++)
+            if (mapped[i] != COV_CLEAR)
+                reg_expect(mapped[i], 32'h0, $sformatf("core register 0x%03h after reset", mapped[i]));
+        reg_expect(COV_ADDR, 32'h0, "COV_ADDR after reset");
+
+        // Read and write fields
+        reg_write(CTRL, 32'hFFFF_FFFF);
+        reg_expect(CTRL, 32'h3, "CTRL all ones", 32'h3);
+        reg_write(CTRL, 32'h0000_0002);
+        reg_expect(CTRL, 32'h2, "CTRL", 32'h3);
+        reg_write(COV_BASE, 32'hFFFF_FFFF);
+        reg_expect(COV_BASE, 32'hFFFF_0000, "COV_BASE all ones");
+        reg_write(COV_BASE, 32'h1234_5678);
+        reg_expect(COV_BASE, 32'h1234_0000, "COV_BASE");
+        reg_write(COV_ADDR, 32'h0000_03FF);
+        reg_expect(COV_ADDR, 32'h3FF, "COV_ADDR", 32'h3FF);
+        reg_write(COV_ADDR, 32'h0000_0281);
+        reg_expect(COV_ADDR, 32'h281, "COV_ADDR", 32'h3FF);
+
+        // Writes to read-only registers are acknowledged and change nothing.
+        for (int i = 0; i < 16; i++) begin
+            if (mapped[i] == CTRL || mapped[i] == COV_BASE || mapped[i] == COV_ADDR || mapped[i] == COV_CLEAR
+                || mapped[i] == FETCH_MAX || mapped[i] == COV_DATA_LO || mapped[i] == COV_DATA_HI)
+                continue;
+            reg_write(mapped[i], 32'hFFFF_FFFF);
+        end
+        reg_expect(ID, ID_VALUE, "ID after a write");
+        reg_expect(CFG_STATUS, 32'h1, "CFG_STATUS after a write");
+        for (int i = 5; i < 11; i++)
+            reg_expect(mapped[i], 32'h0, $sformatf("counter 0x%03h after a write", mapped[i]));
+
+        // Every address one bit away from a register, and a few others, is unmapped.
+        for (int i = 0; i < 16; i++) begin
+            for (int b = 2; b < 12; b++) begin
+                logic [11:0] address;
+                bit          hit;
+                address = mapped[i] ^ (12'd1 << b);
+                hit = 1'b0;
+                foreach (mapped[j])
+                    if (mapped[j] == address)
+                        hit = 1'b1;
+                if (hit)
+                    continue;
+                u_cfg.access(b[0], address, 32'hFFFF_FFFF, data, err, timed_out);
+                if (timed_out || !err || data != 0)
+                    fail($sformatf("%s 0x%03h: err %0d rdata 0x%08h timeout %0d, expected an error and 0",
+                                   b[0] ? "write" : "read", address, err, data, timed_out));
+            end
+        end
+        reg_expect(CTRL, 32'h2, "CTRL after unmapped writes", 32'h3);
+        reg_expect(COV_BASE, 32'h1234_0000, "COV_BASE after unmapped writes");
+        reg_expect(COV_ADDR, 32'h281, "COV_ADDR after unmapped writes", 32'h3FF);
+        u_cfg.access(1'b0, COV_CLEAR, '0, data, err, timed_out);
+        if (timed_out || err)
+            fail("read of COV_CLEAR not acknowledged without error");
+
+        // Decode disabled: every byte is dropped and counted.
+        configure(params[5] & ~32'h1, params[6]);
+        clear_coverage();
+        play_pass(1'b0);
+        repeat (3000) @(posedge core_clk);
+        if (u_score.received != 0)
+            fail($sformatf("%0d records with DECODE_EN = 0", u_score.received));
+        check_counter(SEG_COUNT, "SEG_COUNT with DECODE_EN = 0", 0);
+        check_counter(DROP_BYTES, "DROP_BYTES with DECODE_EN = 0", u_trace.bytes_driven);
+
+        // Decode enabled: the same trace, then every counter
+        begin
+            longint dropped_before;
+            dropped_before = u_trace.bytes_driven;
+            configure(params[5], params[6]);
+            u_score.add_pass(0);
+            extend_deadline(longint'(lines_used) * 3 + 400000);
+            play_pass(1'b0);
+            wait_drained("registers");
+            check_counters_clean(pass_drop_bytes() < 0 ? -1 : dropped_before + pass_drop_bytes());
+        end
+        check_fill_errors();
+        reg_read(FETCH_MAX, data);
+        if (data[5:0] == 0)
+            fail("FETCH_MAX is zero after a decode");
+        reg_write(FETCH_MAX, 32'h1234_5678);
+        reg_expect(FETCH_MAX, 32'h0, "FETCH_MAX after a write");
+        check_idle_status();
+        check_coverage(1'b0, 1'b0);
+
+        // Clear, with a coverage read while it runs
+        reg_write(COV_CLEAR, 32'h1);
+        reg_write(COV_ADDR, 32'h0);
+        poll(CORE_STATUS, 32'h100, 32'h0, "coverage clear");
+        for (int w = 0; w < 1024; w += 73) begin
+            logic [31:0] low;
+            logic [31:0] high;
+            reg_write(COV_ADDR, 32'(w));
+            reg_read(COV_DATA_LO, low);
+            reg_read(COV_DATA_HI, high);
+            if ({high, low} != 0)
+                fail($sformatf("coverage word %0d is 0x%08h%08h after a clear", w, high, low));
+        end
+    endtask
+
+    task automatic run_coverage();
+        run_replay(1'b1);
+
+        // A clear with a read of the same slice words while it runs
+        reg_write(COV_CLEAR, 32'h1);
+        for (int w = 0; w < 1024; w += 128)
+            reg_write(COV_ADDR, 32'(w));
+        poll(CORE_STATUS, 32'h100, 32'h0, "coverage clear");
+        for (int w = 0; w < 1024; w++) begin
+            logic [31:0] low;
+            logic [31:0] high;
+            if (coverage_expected[w] == 0)
+                continue;
+            reg_write(COV_ADDR, 32'(w));
+            reg_read(COV_DATA_LO, low);
+            reg_read(COV_DATA_HI, high);
+            if ({high, low} != 0)
+                fail($sformatf("coverage word %0d is 0x%08h%08h after a clear", w, high, low));
+        end
+    endtask
+
+    // MAIN
+    initial begin
+        int seed;
+        $timeformat(-9, 1, " ns", 0);
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "smoke";
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = test_name;
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+        $display("bench: test %s, case %s, core_clk period %0.4f ns", test_name, case_name, period_ns);
+
+        case (test_name)
+            "workload": run_workload();
+            "fetch": run_fetch();
+            "loss": run_loss();
+            "reset_core": run_reset_core();
+            "reset_cfg": run_reset_cfg();
+            "registers": run_registers();
+            "coverage": run_coverage();
+            "smoke", "replay", "fill_error": run_replay(1'b0);
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule

@@ -1,0 +1,461 @@
+module tdu_tb_scoreboard #(
+    parameter int MAX_RECORDS = 65536,
+    parameter int MAX_SEGMENTS = 4096,
+    parameter int MAX_ITEMS = 8200
+) (
+    input  logic         core_clk,
+    input  logic         res_tvalid,
+    input  logic         res_tready,
+    input  logic [127:0] res_tdata,
+    input  logic [15:0]  res_tkeep
+);
+
+    localparam logic [3:0] START = 4'd1;
+    localparam logic [3:0] CALL = 4'd2;
+    localparam logic [3:0] RET = 4'd4;
+    localparam logic [3:0] END = 4'd5;
+    localparam logic [3:0] ERR = 4'd6;
+    localparam logic [3:0] LOSS = 4'd7;
+    localparam logic [63:0] DEPTH_ERROR = 64'h6400_0000_0000_0000;
+
+    localparam int PENDING = 0;
+    localparam int COMPLETE = 1;
+    localparam int PARTIAL = 2;
+    localparam int LOST = 3;
+    localparam int SKIPPED = 4;
+    localparam int WRONG = 5;
+
+    // CASE RECORDS
+    logic [63:0] expected [0:MAX_RECORDS-1];
+    logic [31:0] segment_table [0:MAX_SEGMENTS-1];
+    int          record_count;
+    int          segment_count;
+
+    // Items expected in order: a case segment in some pass, or a segment the bench made up
+    int          item_count;
+    int          item_segment [0:MAX_ITEMS-1];       // -1 for a made-up segment
+    int          item_pass [0:MAX_ITEMS-1];
+    int          item_status [0:MAX_ITEMS-1];
+    longint      item_start_cycle [0:MAX_ITEMS-1];
+    logic [63:0] extra_start [0:MAX_ITEMS-1];
+    logic [63:0] extra_end [0:MAX_ITEMS-1];
+
+    // Cursor
+    bit          armed;
+    int          item;
+    int          position;                          // -1 between segments
+    logic [63:0] current [$];
+    bit          exact;                             // expect.hex holds the merge unit's fields as they will come
+    bit          resync;                            // segments may be missing ahead of the next START
+    bit          gap_open;                          // trace is being dropped, so that may happen at every START
+    int          landed [$];                        // item found by each resync
+    bit          loss_allowed;
+    bit          discarding;
+
+    // Merge unit model
+    logic [31:0] stack_address [16];
+    bit          stack_known [16];
+    int          stack_size;
+    int          depth;
+    bit          depth_checked;
+
+    // Results
+    int          errors;
+    int          notes;
+    longint      cycle;
+    longint      received;
+    int          lost_segments;
+    int          loss_records;
+    int          complete_segments;
+    longint      branches;
+    int          cuts;
+    int          epoch_segments;                   // counters since the last core reset
+    longint      epoch_branches;
+    int          epoch_cuts;
+    int          epoch_lost;
+
+    initial begin
+        armed = 1'b0;
+        errors = 0;
+        notes = 0;
+        cycle = 0;
+        record_count = 0;
+        segment_count = 0;
+        item_count = 0;
+        restart();
+    end
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= 30)
+            $display("ERROR %0t records: %s", $time, message);
+    endfunction
+
+    function automatic void note(input string message);
+        notes++;
+        if (notes <= 10)
+            $display("note %0t records: %s", $time, message);
+    endfunction
+
+    task automatic load(input string directory, input int records, input int segments);
+        $readmemh({directory, "/expect.hex"}, expected);
+        $readmemh({directory, "/segs.hex"}, segment_table);
+        record_count = records;
+        segment_count = segments;
+    endtask
+
+    function automatic int first_record(input int segment);
+        return int'(segment_table[segment][31:16]);
+    endfunction
+
+    function automatic int records_of(input int segment);
+        return int'(segment_table[segment][15:0]);
+    endfunction
+
+    // Checks that segs.hex tiles expect.hex and that each segment runs START to END.
+    function automatic int check_case();
+        int problems;
+        int next;
+        problems = 0;
+        next = 0;
+        for (int s = 0; s < segment_count; s++) begin
+            int first;
+            int count;
+            first = first_record(s);
+            count = records_of(s);
+            if (first != next || count < 2 || first + count > record_count) begin
+                problems++;
+                if (problems <= 5)
+                    $display("ERROR case: segment %0d at record %0d with %0d records", s, first, count);
+            end else if (expected[first][63:60] != START || expected[first + count - 1][63:60] != END) begin
+                problems++;
+                if (problems <= 5)
+                    $display("ERROR case: segment %0d does not run from START to END", s);
+            end
+            next = first + count;
+        end
+        if (next != record_count) begin
+            problems++;
+            $display("ERROR case: segments cover %0d of %0d records", next, record_count);
+        end
+        return problems;
+    endfunction
+
+    // EXPECTED ORDER
+    function automatic void restart();
+        item = 0;
+        position = -1;
+        current.delete();
+        exact = 1'b1;
+        resync = 1'b0;
+        gap_open = 1'b0;
+        landed.delete();
+        loss_allowed = 1'b0;
+        discarding = 1'b0;
+        received = 0;
+        lost_segments = 0;
+        loss_records = 0;
+        complete_segments = 0;
+        branches = 0;
+        cuts = 0;
+        epoch_segments = 0;
+        epoch_branches = 0;
+        epoch_cuts = 0;
+        epoch_lost = 0;
+        merge_reset();
+    endfunction
+
+    function automatic void add_pass(input int pass);
+        for (int s = 0; s < segment_count && item_count < MAX_ITEMS; s++) begin
+            item_segment[item_count] = s;
+            item_pass[item_count] = pass;
+            item_status[item_count] = PENDING;
+            item_count++;
+        end
+    endfunction
+
+    // A segment of one sync and padding: START, then END with no branches at the sync address
+    function automatic void add_empty_segment(input logic [15:0] sequence_number, input logic [7:0] sync_depth,
+                                              input logic [31:0] address);
+        item_segment[item_count] = -1;
+        item_pass[item_count] = -1;
+        item_status[item_count] = PENDING;
+        extra_start[item_count] = {START, 4'd0, sequence_number, sync_depth, address};
+        extra_end[item_count] = {END, 4'd0, 24'd0, address};
+        item_count++;
+    endfunction
+
+    function automatic bit finished();
+        return item >= item_count && position < 0 && !discarding;
+    endfunction
+
+    // Segment that the next START opens, for the bench's own waits
+    function automatic int next_item();
+        return item;
+    endfunction
+
+    // A core reset: the segment in flight is cut short, the merge unit starts empty,
+    // and segments whose sync came before the configuration copy never appear.
+    function automatic void core_reset();
+        if (position >= 0 && item < item_count) begin
+            item_status[item] = PARTIAL;
+            item++;
+        end
+        if (discarding && item < item_count) begin
+            item++;
+            discarding = 1'b0;
+        end
+        position = -1;
+        current.delete();
+        resync = 1'b1;
+        exact = 1'b0;
+        merge_reset();
+        epoch_segments = 0;
+        epoch_branches = 0;
+        epoch_cuts = 0;
+        epoch_lost = 0;
+    endfunction
+
+    // Trace dropped for want of a configuration, with the merge unit left running
+    function automatic void allow_gap();
+        resync = 1'b1;
+        gap_open = 1'b1;
+        exact = 1'b0;
+    endfunction
+
+    function automatic void close_gap();
+        gap_open = 1'b0;
+    endfunction
+
+    // MERGE UNIT MODEL
+    function automatic void merge_reset();
+        stack_size = 0;
+        depth = 0;
+        depth_checked = 1'b0;
+    endfunction
+
+    function automatic void merge_forget();
+        for (int i = 0; i < 16; i++)
+            stack_known[i] = 1'b0;
+    endfunction
+
+    function automatic void merge_record(input logic [63:0] record, ref logic [63:0] out [$]);
+        case (record[63:60])
+            START: begin
+                out.push_back(record);
+                if (depth_checked && depth != int'(record[39:32])) begin
+                    out.push_back(DEPTH_ERROR);
+                    merge_forget();
+                end
+                depth = int'(record[39:32]);
+                depth_checked = 1'b1;
+            end
+            CALL: begin
+                if (stack_size == 16) begin
+                    for (int i = 0; i < 15; i++) begin
+                        stack_address[i] = stack_address[i + 1];
+                        stack_known[i] = stack_known[i + 1];
+                    end
+                    stack_size = 15;
+                end
+                stack_address[stack_size] = record[31:0];
+                stack_known[stack_size] = 1'b1;
+                stack_size++;
+                if (depth < 255)
+                    depth++;
+                out.push_back(record);
+            end
+            RET: begin
+                logic [1:0] resolution;
+                resolution = 2'd0;
+                if (stack_size == 0) begin
+                    if (record[56])
+                        resolution = 2'd2;
+                end else begin
+                    stack_size--;
+                    if (record[56])
+                        resolution = !stack_known[stack_size] ? 2'd2
+                                   : (stack_address[stack_size] == record[31:0] ? 2'd1 : 2'd3);
+                end
+                if (depth > 0)
+                    depth--;
+                out.push_back({record[63:59], resolution, record[56:0]});
+            end
+            END: begin
+                out.push_back(record);
+                if (record[56] || record[57]) begin
+                    merge_forget();
+                    depth_checked = 1'b0;
+                end
+            end
+            default:
+                out.push_back(record);
+        endcase
+    endfunction
+
+    function automatic void merge_loss();
+        merge_forget();
+        depth_checked = 1'b0;
+    endfunction
+
+    // Records of one item as the merge unit gives them, from the model or verbatim from the case
+    function automatic void build_item(input int index);
+        logic [63:0] modelled [$];
+        int          segment;
+        modelled.delete();
+        current.delete();
+        segment = item_segment[index];
+        if (segment < 0) begin
+            merge_record(extra_start[index], modelled);
+            merge_record(extra_end[index], modelled);
+        end else begin
+            for (int r = first_record(segment); r < first_record(segment) + records_of(segment); r++) begin
+                logic [63:0] record;
+                record = expected[r];
+                if (record == DEPTH_ERROR)
+                    continue;
+                if (record[63:60] == RET)
+                    record[58:57] = 2'd0;
+                merge_record(record, modelled);
+            end
+        end
+        if (exact && segment >= 0) begin
+            for (int r = first_record(segment); r < first_record(segment) + records_of(segment); r++)
+                current.push_back(expected[r]);
+            if (!same(modelled, current))
+                note($sformatf("merge fields of segment %0d differ from the bench's reading of the merge rules", segment));
+        end else begin
+            current = modelled;
+        end
+    endfunction
+
+    function automatic bit same(ref logic [63:0] a [$], ref logic [63:0] b [$]);
+        if (a.size() != b.size())
+            return 1'b0;
+        foreach (a[i])
+            if (a[i] !== b[i])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic string describe(input int index);
+        if (item_segment[index] < 0)
+            return $sformatf("bench segment (item %0d)", index);
+        return $sformatf("segment %0d of pass %0d", item_segment[index], item_pass[index]);
+    endfunction
+
+    // RECORD CHECK
+    function automatic void account_end(input logic [63:0] record);
+        complete_segments++;
+        epoch_segments++;
+        branches += longint'(record[55:32]);
+        epoch_branches += longint'(record[55:32]);
+        if (record[56]) begin
+            cuts++;
+            epoch_cuts++;
+        end
+    endfunction
+
+    function automatic void take(input logic [63:0] record);
+        received++;
+
+        if (discarding) begin
+            if (record[63:60] == END) begin
+                discarding = 1'b0;
+                item++;
+                return;
+            end
+            if (record[63:60] != START && record[63:60] != LOSS)
+                return;
+            discarding = 1'b0;
+            item++;
+        end
+
+        if (position < 0) begin
+            if (record[63:60] == LOSS) begin
+                int count;
+                count = int'(record[55:32]);
+                loss_records++;
+                if (!loss_allowed)
+                    fail($sformatf("LOSS 0x%016h ahead of %s in a run that must not lose segments",
+                                   record, item < item_count ? describe(item) : "the end"));
+                if (count == 0 || record[59:56] != 4'd0 || record[31:0] != 32'd0)
+                    fail($sformatf("malformed LOSS 0x%016h", record));
+                if (item + count > item_count)
+                    fail($sformatf("LOSS 0x%016h counts past the last segment", record));
+                for (int k = 0; k < count && item < item_count; k++) begin
+                    item_status[item] = LOST;
+                    item++;
+                end
+                lost_segments += count;
+                epoch_lost += count;
+                exact = 1'b0;
+                merge_loss();
+                return;
+            end
+            if (record[63:60] != START) begin
+                fail($sformatf("0x%016h where a START or LOSS was due (%s)", record,
+                               item < item_count ? describe(item) : "after the last segment"));
+                discarding = item < item_count;
+                return;
+            end
+            if (resync) begin
+                int found;
+                found = -1;
+                for (int i = item; i < item_count && found < 0; i++) begin
+                    logic [63:0] opening;
+                    opening = item_segment[i] < 0 ? extra_start[i] : expected[first_record(item_segment[i])];
+                    if (opening == record)
+                        found = i;
+                end
+                if (found < 0) begin
+                    fail($sformatf("START 0x%016h matches no segment from %s on", record,
+                                   item < item_count ? describe(item) : "the end"));
+                    discarding = item < item_count;
+                    return;
+                end
+                for (int i = item; i < found; i++)
+                    item_status[i] = SKIPPED;
+                item = found;
+                landed.push_back(found);
+                resync = gap_open;
+            end
+            if (item >= item_count) begin
+                fail($sformatf("START 0x%016h after the last segment", record));
+                return;
+            end
+            build_item(item);
+            position = 0;
+            item_start_cycle[item] = cycle;
+        end
+
+        if (record !== current[position]) begin
+            fail($sformatf("%s record %0d: expected 0x%016h got 0x%016h", describe(item), position,
+                           current[position], record));
+            item_status[item] = WRONG;
+            position = -1;
+            discarding = record[63:60] != END;
+            if (!discarding)
+                item++;
+            return;
+        end
+
+        position++;
+        if (position == current.size()) begin
+            item_status[item] = COMPLETE;
+            account_end(record);
+            item++;
+            position = -1;
+        end
+    endfunction
+
+    always @(posedge core_clk) begin
+        cycle = cycle + 1;
+        if (armed && res_tvalid && res_tready) begin
+            take(res_tdata[63:0]);
+            if (res_tkeep == 16'hFFFF)
+                take(res_tdata[127:64]);
+        end
+    end
+
+endmodule
