@@ -116,15 +116,18 @@ Source rules, which the decoder relies on:
 * Every branch in program order has exactly one atom.
 * Each taken indirect branch or indirect call, and each taken return whose call is not on the
   source's return stack, has exactly one indirect target packet. Target packets are in program
-  order, and the packet of a branch comes before the second atom byte that follows the byte
-  holding its atom.
+  order. The packet of a branch comes after the atom byte that holds its atom and before the
+  second atom byte that follows it, so a small target queue never deadlocks.
 * The source's return stack has eight entries. It is emptied at each sync, and a call pushed onto a
   full stack drops the oldest entry. A taken return pops the stack. It is compressed (no target
   packet) only when the stack was not empty; a return whose call was dropped, or came before the
   sync, is therefore traced as an indirect target. The walker keeps the same stack, so the two
   always agree.
 * The source emits a sync at least every 4,096 bytes. A longer segment is cut at 4,096 bytes and
-  flagged. Its bytes up to the next sync are dropped and counted.
+  flagged. Its bytes up to the next sync are dropped and counted, as are bytes before the first
+  sync.
+* A segment is handed over when the next sync's 0x80 arrives, or at 4,096 bytes, so a trace ends
+  with a sync whose segment stays open.
 
 Program image
 -------------
@@ -166,7 +169,8 @@ entries, entry 0 at the lowest address. The line address is byte address bits 31
      - ``HALT``
      - reserved; the walker stops with a format error if its path reaches it
 
-Every branch uses one atom. A taken branch goes to its target, a not-taken one to its fall-through
+Bits 12:0 of a ``PLAIN`` entry and bits 11:0 of ``JMPI``, ``CALLI`` and ``RET`` entries carry no
+meaning. Every branch uses one atom. A taken branch goes to its target, a not-taken one to its fall-through
 (entry address + size). A taken call pushes its fall-through onto the walker's return stack. A far
 branch costs one extra cycle, because its target is added in the walker's second stage; near
 targets are precomputed when a line enters the line buffer.
@@ -274,15 +278,27 @@ outstanding line requests.
 * Errors: a response with the error bit marks its slot. The segment closes with ``ERR`` (fill
   error) only when the decoded path enters that line. An error in a slot that is replaced before
   it is entered is discarded.
-* A walk that crosses 64 lines without a branch stops with ``ERR`` (64 lines without a branch).
-* The walk ends when the atom queue is empty and the parser has decoded the whole segment. The
-  ``END`` record carries the PC at which the walk stopped: the start of the block whose branch
-  would have needed the next atom.
+* A block is searched through the PC's line and at most 63 further lines. If none holds a branch
+  at or after the PC, the walk stops with ``ERR`` code 2 at the first address of the next line.
+* The walker looks ahead only while an atom remains. When the segment has no atom left, the walk
+  ends at the PC, even if the PC lies in a failing line, before a ``HALT`` or in a region without
+  branches. The ``END`` record carries that PC, the start of the block whose branch would have
+  needed the next atom.
+* ``ERR`` code 1 carries the first address of the path in the failing line: the PC, or the line's
+  first address when the path falls into it or needs it for the second half of a ``FAR`` at
+  entry 15. ``ERR`` code 3 carries the ``HALT``'s address, or the PC for a packet error. After an
+  error, ``END`` carries the ``ERR`` record's address.
+* A reserved header ends the packets. The walker decodes every atom before it, then stops with
+  ``ERR`` code 3. A taken indirect branch, indirect call or cross return whose target packet is
+  missing stops the walk at the start of its block, and the branch is not counted. In a cut
+  segment this is a normal end, otherwise a format error. A packet cut short by the end of a
+  segment is dropped in a cut segment and is a format error in any other.
 
 Coverage: the walker sets two bits for each branch it resolves, one for taken and one for not
 taken, for branches within the 64 KB window that starts at ``COV_BASE``. Offset = PC - base;
 slice = offset bits 8:6, word = offset bits 15:9, entry e = offset bits 5:1; bit 2e is taken and
-bit 2e+1 not taken. The walker merges successive updates to one word and sends a word's mask when
+bit 2e+1 not taken. A branch's bits are those of its own entry (the first entry of a ``FAR``).
+The walker merges successive updates to one word and sends a word's mask when
 the word changes or when it has been idle for eight cycles.
 
 Cache bank
@@ -365,15 +381,18 @@ The merge unit drains the result buffers in segment order, which the dispatcher 
 an order queue (a tile number, or a count of lost segments). It keeps a 16-entry stack of return
 addresses and a call depth across segments:
 
-* ``CALL`` pushes its return address; a full stack drops its oldest entry.
+* ``CALL`` pushes its return address; a full stack drops its oldest entry. The depth counts up at
+  each ``CALL`` and down at each ``RET``, within 0 and 255.
 * ``RET`` pops. For a cross return it sets the resolution bits: resolved if the popped entry is
   known and equals the return target, mismatch if it is known and differs, unresolved if the
   stack is empty or the entry unknown.
 * ``START`` checks the sync's depth against the merge unit's own. A difference emits ``ERR``
-  (depth mismatch) and marks every entry unknown. The sync's depth is then taken.
+  (depth mismatch) right after the ``START`` and marks every entry unknown. The sync's depth is
+  then taken. The first ``START`` after reset is taken without a check.
 * After a lost or cut segment, or one closed by an error, every existing entry is marked
   unknown and the next sync's depth is taken without a check. Returns that reach those entries
-  are reported as unresolved.
+  are reported as unresolved. Consecutive lost segments give one ``LOSS`` record that carries
+  their count.
 
 Register port
 ~~~~~~~~~~~~~
