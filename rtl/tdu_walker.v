@@ -107,7 +107,7 @@ module tdu_walker (
     wire [15:0]   slot_first_index;
     wire [63:0]   slot_first_raw;
     wire [123:0]  slot_first_target;
-    wire [123:0]  slot_first_fall;
+    wire [19:0]   slot_first_fall;
     wire [63:0]   slot_first_low;
     wire [3:0]    slot_first_low_valid;
     wire [23:0]   slot_age;
@@ -117,6 +117,10 @@ module tdu_walker (
     wire [3:0]    victim;
     wire [26:0]   request_line;
     wire [26:0]   request_line_next = request_line + 27'd1;
+    wire [17:0]   request_high_up = request_line[26:9] + 18'd1;
+    wire [17:0]   request_high_down = request_line[26:9] - 18'd1;
+    wire [71:0]   slot_high_up;
+    wire [71:0]   slot_high_down;
     wire          drop_errors = state == S_START;
 
     // FILL PRECOMPUTE
@@ -125,7 +129,7 @@ module tdu_walker (
     wire [2:0]   beat_first_index;
     wire [15:0]  beat_first_raw;
     wire [30:0]  beat_first_target;
-    wire [30:0]  beat_first_fall;
+    wire [4:0]   beat_first_fall;
     wire [15:0]  beat_first_low;
     wire         beat_first_low_valid;
 
@@ -133,7 +137,8 @@ module tdu_walker (
         .beat            (lrsp_beat),
         .raw             (lrsp_data),
         .line            (slot_line[27*lrsp_slot +: 27]),
-        .line_next       (slot_line_next[27*lrsp_slot +: 27]),
+        .high_up         (slot_high_up[18*lrsp_slot +: 18]),
+        .high_down       (slot_high_down[18*lrsp_slot +: 18]),
         .targets         (beat_targets),
         .first_valid     (beat_first_valid),
         .first_index     (beat_first_index),
@@ -153,6 +158,8 @@ module tdu_walker (
                 .alloc                (alloc[s]),
                 .alloc_line           (request_line),
                 .alloc_line_next      (request_line_next),
+                .alloc_high_up        (request_high_up),
+                .alloc_high_down      (request_high_down),
                 .drop_error           (drop_errors),
                 .beat_valid           (lrsp_valid && lrsp_slot == s),
                 .beat                 (lrsp_beat),
@@ -172,6 +179,8 @@ module tdu_walker (
                 .error                (slot_error[s]),
                 .line                 (slot_line[27*s +: 27]),
                 .line_next            (slot_line_next[27*s +: 27]),
+                .high_up              (slot_high_up[18*s +: 18]),
+                .high_down            (slot_high_down[18*s +: 18]),
                 .raw                  (slot_raw[256*s +: 256]),
                 .branches             (slot_branches[16*s +: 16]),
                 .targets              (slot_targets[496*s +: 496]),
@@ -179,7 +188,7 @@ module tdu_walker (
                 .first_index          (slot_first_index[4*s +: 4]),
                 .first_raw            (slot_first_raw[16*s +: 16]),
                 .first_target         (slot_first_target[31*s +: 31]),
-                .first_fall           (slot_first_fall[31*s +: 31]),
+                .first_fall           (slot_first_fall[5*s +: 5]),
                 .first_low            (slot_first_low[16*s +: 16]),
                 .first_low_valid      (slot_first_low_valid[s]),
                 .age                  (slot_age[6*s +: 6])
@@ -246,7 +255,8 @@ module tdu_walker (
     reg  [15:0] n_raw;
     reg  [3:0]  n_index;
     reg  [30:0] n_target;
-    reg  [30:0] n_fall;
+    reg  [4:0]  n_fall;
+    reg  [26:0] n_line_next;
     reg  [15:0] n_low;
     reg         n_low_valid;
     reg         n_first_valid;
@@ -256,7 +266,8 @@ module tdu_walker (
         n_raw = 16'd0;
         n_index = 4'd0;
         n_target = 31'd0;
-        n_fall = 31'd0;
+        n_fall = 5'd0;
+        n_line_next = 27'd0;
         n_low = 16'd0;
         n_low_valid = 1'b0;
         n_first_valid = 1'b0;
@@ -266,7 +277,8 @@ module tdu_walker (
                 n_raw = n_raw | slot_first_raw[16*i +: 16];
                 n_index = n_index | slot_first_index[4*i +: 4];
                 n_target = n_target | slot_first_target[31*i +: 31];
-                n_fall = n_fall | slot_first_fall[31*i +: 31];
+                n_fall = n_fall | slot_first_fall[5*i +: 5];
+                n_line_next = n_line_next | slot_line_next[27*i +: 27];
                 n_low = n_low | slot_first_low[16*i +: 16];
                 n_low_valid = n_low_valid | slot_first_low_valid[i];
                 n_first_valid = n_first_valid | slot_first_valid[i];
@@ -284,7 +296,8 @@ module tdu_walker (
     wire [10:0] far_high = found ? c_raw[10:0] : n_raw[10:0];
     wire [2:0]  kind = br_head[3:1];
     wire [30:0] br_pc = found ? {cur_line, c_index} : {cur_line_next, n_index};
-    wire [30:0] fall_pc = found ? {c_fall[4] ? cur_line_next : cur_line, c_fall[3:0]} : n_fall;
+    wire [30:0] fall_pc = found ? {c_fall[4] ? cur_line_next : cur_line, c_fall[3:0]} :
+                                  {n_fall[4] ? n_line_next : cur_line_next, n_fall[3:0]};
     wire [30:0] near_pc = found ? c_target : n_target;
     wire [15:0] far_low = !found ? n_low : (c_index != 4'd15) ? c_following : n_entry0;
 

@@ -3,13 +3,14 @@ module tdu_walker_fill (
     input  wire         beat,
     input  wire [127:0] raw,
     input  wire [26:0]  line,
-    input  wire [26:0]  line_next,
+    input  wire [17:0]  high_up,
+    input  wire [17:0]  high_down,
     output reg  [247:0] targets,
     output reg          first_valid,
     output reg  [2:0]   first_index,
     output reg  [15:0]  first_raw,
     output reg  [30:0]  first_target,
-    output reg  [30:0]  first_fall,
+    output reg  [4:0]   first_fall,
     output reg  [15:0]  first_low,
     output reg          first_low_valid
 );
@@ -17,18 +18,21 @@ module tdu_walker_fill (
     localparam K_FAR = 3'd6;
 
     integer k;
-    reg [30:0] address;
     reg [11:0] offset;
-    reg [4:0]  fall;
+    reg [12:0] sum;
+    reg [10:0] low;
 
     wire [127:0] following = {16'd0, raw[127:16]};
 
     // NEAR TARGETS
+    // An offset moves the line by at most 128, so the upper 18 bits of a target are the
+    // line's own or one of the two neighbours precomputed at the request.
     always @* begin
         for (k = 0; k < 8; k = k + 1) begin
-            address = {line, beat, k[2:0]};
             offset = raw[16*k +: 12];
-            targets[31*k +: 31] = address + {{19{offset[11]}}, offset};
+            sum = {9'd0, beat, k[2:0]} + {offset[11], offset};
+            low = {2'b00, line[8:0]} + {{2{sum[12]}}, sum[12:4]};
+            targets[31*k +: 31] = {low[10] ? high_down : low[9] ? high_up : line[26:9], low[8:0], sum[3:0]};
         end
     end
 
@@ -50,8 +54,7 @@ module tdu_walker_fill (
                 first_low_valid = (k < 7);
             end
         end
-        fall = {1'b0, beat, first_index} + ((first_raw[12] || first_raw[15:13] == K_FAR) ? 5'd2 : 5'd1);
-        first_fall = {fall[4] ? line_next : line, fall[3:0]};
+        first_fall = {1'b0, beat, first_index} + ((first_raw[12] || first_raw[15:13] == K_FAR) ? 5'd2 : 5'd1);
     end
 
 endmodule

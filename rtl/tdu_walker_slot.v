@@ -6,6 +6,8 @@ module tdu_walker_slot (
     input  wire         alloc,
     input  wire [26:0]  alloc_line,
     input  wire [26:0]  alloc_line_next,
+    input  wire [17:0]  alloc_high_up,
+    input  wire [17:0]  alloc_high_down,
     input  wire         drop_error,
     input  wire         beat_valid,
     input  wire         beat,
@@ -16,7 +18,7 @@ module tdu_walker_slot (
     input  wire [2:0]   beat_first_index,
     input  wire [15:0]  beat_first_raw,
     input  wire [30:0]  beat_first_target,
-    input  wire [30:0]  beat_first_fall,
+    input  wire [4:0]   beat_first_fall,
     input  wire [15:0]  beat_first_low,
     input  wire         beat_first_low_valid,
     output reg          valid,
@@ -25,6 +27,8 @@ module tdu_walker_slot (
     output reg          error,
     output reg  [26:0]  line,
     output reg  [26:0]  line_next,
+    output reg  [17:0]  high_up,              // line bits 26:9 plus one
+    output reg  [17:0]  high_down,            // and minus one
     output wire [255:0] raw,
     output wire [15:0]  branches,
     output wire [495:0] targets,
@@ -32,7 +36,7 @@ module tdu_walker_slot (
     output reg  [3:0]   first_index,
     output reg  [15:0]  first_raw,
     output reg  [30:0]  first_target,
-    output reg  [30:0]  first_fall,
+    output reg  [4:0]   first_fall,           // entry after the branch, 16 and up in the line after
     output reg  [15:0]  first_low,
     output reg          first_low_valid,
     output reg  [5:0]   age
@@ -123,6 +127,8 @@ module tdu_walker_slot (
     always @(posedge line_clk) begin
         line <= alloc_line;
         line_next <= alloc_line_next;
+        high_up <= alloc_high_up;
+        high_down <= alloc_high_down;
     end
 
     // ENTRIES AND NEAR TARGETS

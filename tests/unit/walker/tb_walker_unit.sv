@@ -158,6 +158,7 @@ module tb_walker_unit;
     endfunction
 
     always @(posedge clk) begin
+        lreq_ready <= (cycle % 5) != 0;
         if (lreq_valid)
             requests.push_back('{lreq_line, lreq_slot, cycle + 9 + (lreq_line[0] ? 4 : 0)});
         lrsp_valid <= 1'b0;
@@ -290,6 +291,48 @@ module tb_walker_unit;
     localparam logic [2:0] RET = 3'd5;
     localparam logic [2:0] HALT = 3'd7;
 
+    // FILL TARGETS AGAINST A PLAIN ADD
+    logic         fill_beat;
+    logic [127:0] fill_raw;
+    logic [26:0]  fill_line;
+    logic [247:0] fill_targets;
+
+    tdu_walker_fill u_fill_check (
+        .beat            (fill_beat),
+        .raw             (fill_raw),
+        .line            (fill_line),
+        .high_up         (fill_line[26:9] + 18'd1),
+        .high_down       (fill_line[26:9] - 18'd1),
+        .targets         (fill_targets),
+        .first_valid     (),
+        .first_index     (),
+        .first_raw       (),
+        .first_target    (),
+        .first_fall      (),
+        .first_low       (),
+        .first_low_valid ()
+    );
+
+    task automatic check_fill();
+        logic [30:0] want;
+        for (int n = 0; n < 2000; n++) begin
+            fill_beat = 1'($urandom);
+            fill_raw = {$urandom, $urandom, $urandom, $urandom};
+            fill_line = 27'($urandom);
+            if (n % 4 == 0)
+                fill_line[8:0] = (n % 8 == 4) ? 9'h1FF - 9'($urandom_range(0, 3)) : 9'($urandom_range(0, 3));
+            #1;
+            for (int k = 0; k < 8; k++) begin
+                want = {fill_line, fill_beat, 3'(k)} + {{19{fill_raw[16*k+11]}}, fill_raw[16*k +: 12]};
+                if (fill_targets[31*k +: 31] !== want) begin
+                    $display("FAIL fill target %08h for line %07h entry %0d, expected %08h",
+                             fill_targets[31*k +: 31], fill_line, k, want);
+                    errors++;
+                end
+            end
+        end
+    endtask
+
     // CASES
     bytes_t q;
     longint loop_pops[$];
@@ -329,10 +372,17 @@ module tb_walker_unit;
         put(32'h1000_0D10, HALT, 0, 0);
         // far branch in the last entry of a line
         put_far(32'h1000_0E1E, 1'b0, 32'h1000_0F00);
+        // recursion ten calls deep, two more than the return stack holds
+        put(32'h1000_2000, CALL, 0, 'h80);
+        put(32'h1000_2100, BR, 0, 4);
+        put(32'h1000_2102, CALL, 0, -1);
+        put(32'h1000_2104, BR, 0, 2);
+        put(32'h1000_2108, RET, 0, 0);
         // six indirect branches whose targets all come before their atoms
         for (int k = 0; k < 6; k++)
             put(32'h1000_1000 + 32'h100 * k, JMPI, 0, 0);
 
+        check_fill();
         repeat (5) @(posedge clk);
         rst_n = 1'b1;
 
@@ -440,7 +490,29 @@ module tb_walker_unit;
         for (int k = 1; k <= 6; k++)
             expected.push_back(record(3, 0, 0, 32'h1000_1000 + 32'h100 * k));
         expected.push_back(record(5, 0, 6, 32'h1000_1600));
-        segments = 13;
+
+        sync_header(q, 16'h000E, 8'd0, 32'h1000_2000);
+        atoms(q, {"E", {9{"NE"}}, {10{"EE"}}});
+        target(q, 32'h1000_2104, 2);
+        target(q, 32'h1000_2002, 2);
+        send(q, 1'b0);
+        expected.push_back(record(1, 0, 'h000E00, 32'h1000_2000));
+        expected.push_back(record(2, 0, 0, 32'h1000_2002));
+        for (int k = 0; k < 9; k++)
+            expected.push_back(record(2, 0, 0, 32'h1000_2104));
+        for (int k = 0; k < 8; k++)
+            expected.push_back(record(4, 0, 0, 32'h1000_2104));
+        expected.push_back(record(4, 1, 0, 32'h1000_2104));
+        expected.push_back(record(4, 1, 0, 32'h1000_2002));
+        expected.push_back(record(5, 0, 39, 32'h1000_2002));
+
+        sync_header(q, 16'h000F, 8'd0, 32'h1000_1000);
+        atoms(q, "E");
+        send(q, 1'b0);
+        expected.push_back(record(1, 0, 'h000F00, 32'h1000_1000));
+        expected.push_back(record(6, 3, 0, 32'h1000_1000));
+        expected.push_back(record(5, 2, 0, 32'h1000_1000));
+        segments = 15;
 
         while (ends < segments && cycle < 20000)
             @(posedge clk);
