@@ -91,6 +91,7 @@ module tdu_walker (
     reg  [15:0]  cur_branches;
     reg  [495:0] cur_targets;
     reg  [3:0]   cur_slot;
+    reg          cur_known;           // a line has been loaded since reset
     reg  [15:0]  scan_from;           // entries at or after the scan position
 
     // LINE BUFFER SLOTS
@@ -396,10 +397,13 @@ module tdu_walker (
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             cur_slot <= 4'd0;
-        else if (cur_load)
+            cur_known <= 1'b0;
+        end else if (cur_load) begin
             cur_slot <= load_sel;
+            cur_known <= 1'b1;
+        end
     end
 
     // WALK CONTROL
@@ -643,7 +647,7 @@ module tdu_walker (
     wire       want_target = in_run && prefetch_valid && !(|prefetch_match);
     wire [2:0] pending_count = {2'd0, slot_pending[0]} + {2'd0, slot_pending[1]} +
                                {2'd0, slot_pending[2]} + {2'd0, slot_pending[3]};
-    wire [3:0] eligible = ~slot_pending & ~cur_slot & ~next_match;
+    wire [3:0] eligible = ~slot_pending & ~cur_slot & ~(next_match & {4{cur_known}});
     wire [3:0] spare = eligible & (~slot_valid | (slot_filled & slot_error));
     wire       issue = lreq_ready && (demand || want_next || want_target) && pending_count < 3'd3 && |victim;
 
