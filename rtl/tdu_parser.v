@@ -1,4 +1,4 @@
-// Trace parser: segment buffer, packet decode four bytes a cycle, atom and target queues.
+// Trace parser that decodes a buffered segment four bytes a cycle into atom and target queues.
 module tdu_parser (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,4 +1,4 @@
-// Atom queue: 64 taken bits, oldest at bit 0, up to 24 added a cycle.
+// Atom queue of 64 taken bits, oldest at bit 0, taking up to 24 a cycle.
 module tdu_parser_atoms (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,4 +1,4 @@
-// Target queue: eight decompressed targets, oldest in entry 0, up to two added a cycle.
+// Target queue of eight decompressed targets, oldest in entry 0, taking up to two a cycle.
 module tdu_parser_targets (
     input  wire        clk,
     input  wire        rst_n,

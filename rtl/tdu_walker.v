@@ -1,4 +1,4 @@
-// Branch walker: four-line buffer, one-branch-a-cycle next-PC select, return stack, records and coverage.
+// Branch walker with a four-line buffer, one-branch-a-cycle next-PC select, return stack, records and coverage.
 module tdu_walker (
     input  wire         clk,
     input  wire         rst_n,
@@ -82,7 +82,7 @@ module tdu_walker (
     reg  [30:0]  stop_pc;
     reg          prefetch_valid;
     reg  [26:0]  prefetch_line;
-    reg  [5:0]   order;               // one bit a pair of slots: the lower slot was used last
+    reg  [5:0]   order;               // set where the lower slot of a pair was used last
 
     // CURRENT LINE REGISTER
     reg  [26:0]  cur_line;
@@ -654,7 +654,7 @@ module tdu_walker (
     assign request_line = demand ? redirect_line : want_next ? cur_line_next : prefetch_line;
     assign alloc = issue ? victim : 4'd0;
 
-    // Oldest eligible slot by the use order; a free or failed slot goes first.
+    // A free or failed slot goes first, then the eligible slot used longest ago.
     function used_after;
         input [1:0] a;
         input [1:0] b;

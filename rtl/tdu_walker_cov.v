@@ -1,4 +1,4 @@
-// Coverage merge: one word of taken and not-taken bits held until the word changes.
+// Coverage merge that holds one word of taken and not-taken bits until the word changes.
 module tdu_walker_cov (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,4 +1,3 @@
-// Parser and walker against hand-derived records for a few short segments.
 module tb_walker_unit;
 
     // CLOCK AND RESET
@@ -139,7 +138,7 @@ module tb_walker_unit;
         image[addr[31:1] + 31'd1] = offset[15:0];
     endtask
 
-    // LINE SERVER: BEAT 1 TEN CYCLES AFTER THE REQUEST, ODD LINES FOUR LATER
+    // LINE SERVER, ODD LINES FOUR CYCLES SLOWER
     typedef struct {
         logic [26:0] line;
         logic [1:0]  slot;
