@@ -44,6 +44,7 @@ module tb_walker_unit;
     logic         cov_valid;
     logic [9:0]   cov_addr;
     logic [63:0]  cov_mask;
+    logic         cov_ready = 1'b1;
     logic         rec_wvalid;
     logic [63:0]  rec_wdata;
     logic         rec_wready = 1'b1;
@@ -110,7 +111,7 @@ module tb_walker_unit;
         .cov_valid      (cov_valid),
         .cov_addr       (cov_addr),
         .cov_mask       (cov_mask),
-        .cov_ready      (1'b1),
+        .cov_ready      (cov_ready),
         .rec_wvalid     (rec_wvalid),
         .rec_wdata      (rec_wdata),
         .rec_wready     (rec_wready),
@@ -221,6 +222,7 @@ module tb_walker_unit;
     longint      pops[$];
 
     always @(posedge clk) begin
+        cov_ready <= (cycle % 3) != 0;
         if (cov_valid)
             coverage[cov_addr] = (coverage.exists(cov_addr) ? coverage[cov_addr] : 64'd0) | cov_mask;
         if (atom_pop && sync_seq == 16'h0008)
@@ -511,9 +513,17 @@ module tb_walker_unit;
         expected.push_back(record(1, 0, 'h000F00, 32'h1000_1000));
         expected.push_back(record(6, 3, 0, 32'h1000_1000));
         expected.push_back(record(5, 2, 0, 32'h1000_1000));
-        segments = 15;
 
-        while (ends < segments && cycle < 20000)
+        sync_header(q, 16'h0010, 8'd0, 32'h1000_0000);
+        for (int k = 0; k < 4080; k++)
+            q.push_back(8'hFF);
+        atoms(q, "N");
+        send(q, 1'b1);
+        expected.push_back(record(1, 0, 'h001000, 32'h1000_0000));
+        expected.push_back(record(5, 1, 24481, 32'h1000_0012));
+        segments = 16;
+
+        while (ends < segments && cycle < 100000)
             @(posedge clk);
         repeat (20) @(posedge clk);
 
