@@ -44,7 +44,7 @@ module tdu_fill_engine (
     reg  [7:0]  outstanding;                  // burst issued, last beat not yet seen
     reg  [7:0]  discard;                      // burst issued before a core reset
     reg  [7:0]  beat0_bad;                    // beat 0 of the open burst failed
-    reg  [2:0]  next_bank;
+    reg  [7:0]  priority_mask;               // banks after the last grant
     reg  [2:0]  ar_bank;
     reg  [26:0] ar_line;
     wire        ar_clk;
@@ -62,21 +62,28 @@ module tdu_fill_engine (
     wire [7:0] candidates = pending & ~outstanding;
     wire       ar_free = !fill_arvalid || fill_arready;
     wire       issue = ar_free && (candidates != 8'd0) && !core_in_reset;
-    wire [15:0] rotated = {candidates, candidates} >> next_bank;
-    reg  [2:0]  offset;
+
+    // Round robin by a mask of the banks after the last grant, so the line
+    // select is a one-hot AND-OR and no adder sits before it.
+    wire [7:0] after_last = candidates & priority_mask;
+    wire [7:0] pick_from = (after_last != 8'd0) ? after_last : candidates;
+    wire [7:0] grant_onehot = pick_from & ~(pick_from - 8'd1);
+    reg  [2:0] grant;
+    reg  [26:0] grant_line;
     integer     i;
 
     always @(*) begin
-        offset = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (rotated[i]) begin
-                offset = i[2:0];
+        grant = 3'd0;
+        grant_line = 27'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (grant_onehot[i]) begin
+                grant = i[2:0];
             end
+            grant_line = grant_line | (pending_lines[27*i +: 27] & {27{grant_onehot[i]}});
         end
     end
 
-    wire [2:0] grant = next_bank + offset;
-    wire [7:0] issued = issue ? (8'd1 << grant) : 8'd0;
+    wire [7:0] issued = issue ? grant_onehot : 8'd0;
 
     // MISS INTAKE
     genvar b;
@@ -118,17 +125,17 @@ module tdu_fill_engine (
     );
 
     always @(posedge ar_clk) begin
-        ar_line <= pending_lines[27*grant +: 27];
+        ar_line <= grant_line;
         ar_bank <= grant;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_arvalid <= 1'b0;
-            next_bank <= 3'd0;
+            priority_mask <= 8'hFF;
         end else if (issue) begin
             fill_arvalid <= 1'b1;
-            next_bank <= grant + 3'd1;
+            priority_mask <= ~(grant_onehot | (grant_onehot - 8'd1));
         end else if (fill_arready) begin
             fill_arvalid <= 1'b0;
         end

@@ -43,7 +43,20 @@ module tdu_merge_queue (
         end
     endgenerate
 
-    assign head = entries[64*read_ptr +: 64];
+    reg [63:0] head_record;
+
+    always @(*) begin
+        case (read_ptr)
+            3'd1: head_record = entries[64 +: 64];
+            3'd2: head_record = entries[128 +: 64];
+            3'd3: head_record = entries[192 +: 64];
+            3'd4: head_record = entries[256 +: 64];
+            3'd5: head_record = entries[320 +: 64];
+            default: head_record = entries[0 +: 64];
+        endcase
+    end
+
+    assign head = head_record;
     assign nonempty = (count != 3'd0);
 
     // POINTERS
