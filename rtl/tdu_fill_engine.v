@@ -126,15 +126,16 @@ module tdu_fill_engine (
 
     always @(posedge ar_clk) begin
         ar_line <= grant_line;
-        ar_bank <= grant;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_arvalid <= 1'b0;
             priority_mask <= 8'hFF;
+            ar_bank <= 3'd0;
         end else if (issue) begin
             fill_arvalid <= 1'b1;
+            ar_bank <= grant;
             priority_mask <= ~(grant_onehot | (grant_onehot - 8'd1));
         end else if (fill_arready) begin
             fill_arvalid <= 1'b0;

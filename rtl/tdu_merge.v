@@ -318,14 +318,17 @@ module tdu_merge (
     );
 
     always @(posedge out_clk) begin
-        if (skid_valid) begin
-            out_data <= skid_data;
-            out_full <= skid_full;
-            out_last <= skid_last;
-        end else begin
-            out_data <= beat_data;
-            out_full <= beat_full;
-            out_last <= beat_last;
+        out_data <= skid_valid ? skid_data : beat_data;
+    end
+
+    // Keep and last are reset so that no stream control pin is unknown before the first beat.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_full <= 1'b0;
+            out_last <= 1'b0;
+        end else if (out_load) begin
+            out_full <= skid_valid ? skid_full : beat_full;
+            out_last <= skid_valid ? skid_last : beat_last;
         end
     end
 

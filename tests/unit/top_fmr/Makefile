@@ -28,6 +28,6 @@ regport_slow: regport
 	grep -q "^PASS tb_regport" $(BUILD)/regport_slow.log
 
 lint:
-	$(VERILATOR) --lint-only -Wall $(SRC_fill_engine) --top-module tdu_fill_engine
-	$(VERILATOR) --lint-only -Wall $(SRC_merge) --top-module tdu_merge
-	$(VERILATOR) --lint-only -Wall $(SRC_regport) --top-module tdu_regport
+	$(VERILATOR) --lint-only -Wall $(SRC_fill_engine) $(MODELS) --top-module tdu_fill_engine
+	$(VERILATOR) --lint-only -Wall $(SRC_merge) $(MODELS) --top-module tdu_merge
+	$(VERILATOR) --lint-only -Wall $(SRC_regport) $(MODELS) --top-module tdu_regport
