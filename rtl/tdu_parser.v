@@ -52,7 +52,7 @@ module tdu_parser (
     reg  [31:0]  last_target;
 
     wire [6:0]   atom_count;
-    wire [3:0]   target_count;
+    wire [2:0]   target_count;
     wire [127:0] ram_rdata;
 
     wire start = state == P_IDLE && pend_ready;
@@ -158,7 +158,7 @@ module tdu_parser (
     // A group is taken whole, or waits until both queues have room for it.
     wire decode = state == P_RUN && word_valid;
     wire room = {1'b0, atom_count} + {3'd0, atom_total} <= 8'd64 &&
-                {1'b0, target_count} + {3'd0, target_total} <= 5'd8;
+                {1'b0, target_count} + {2'd0, target_total} <= 4'd4;
     wire accept = decode && room;
     wire last_group = bytes_left <= 13'd4;
     wire truncated = next_pay_left != 3'd0 && !sync_cut;

@@ -379,7 +379,7 @@ module tb_walker_unit;
         put(32'h1000_2102, CALL, 0, -1);
         put(32'h1000_2104, BR, 0, 2);
         put(32'h1000_2108, RET, 0, 0);
-        // six indirect branches whose targets all come before their atoms
+        // six indirect branches in one atom byte, their targets after it
         for (int k = 0; k < 6; k++)
             put(32'h1000_1000 + 32'h100 * k, JMPI, 0, 0);
 
@@ -483,9 +483,9 @@ module tb_walker_unit;
         expected.push_back(record(5, 0, 151, 32'h1000_0012));
 
         sync_header(q, 16'h000D, 8'd0, 32'h1000_1000);
+        atoms(q, "EEEEEE");
         for (int k = 1; k <= 6; k++)
             target(q, 32'h1000_1000 + 32'h100 * k, 2);
-        atoms(q, "EEEEEE");
         send(q, 1'b0);
         expected.push_back(record(1, 0, 'h000D00, 32'h1000_1000));
         for (int k = 1; k <= 6; k++)
