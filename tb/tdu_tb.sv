@@ -195,12 +195,14 @@ module tdu_tb;
     bit          open_at_end;                  // the played trace ends with a sync whose segment stays open
     bit          playing;
     realtime     deadline;
+    realtime     core_released;
 
     initial begin
         errors = 0;
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
         deadline = 1.0e9;
+        core_released = 1.0e9;
     end
 
     function automatic void fail(input string message);
@@ -643,6 +645,7 @@ module tdu_tb;
         asserted = $realtime;
         repeat (cycles) @(posedge core_clk);
         #0.2 core_rst_n = 1'b1;
+        core_released = $realtime;
         release_line = u_trace.position;
         u_score.core_reset();
         if (between_cfg_edges && $realtime - asserted >= 10.0)
@@ -687,29 +690,42 @@ module tdu_tb;
             end
         join_none
 
-        // Long core reset with fill bursts outstanding
+        // Long core reset with fill bursts outstanding and an AR waiting for arready
         for (int i = 0; i < 100000 && !(u_score.complete_segments >= 2 && u_fill.outstanding >= 2); i++)
             @(posedge core_clk);
-        if (u_fill.outstanding < 2)
-            fail("no fill bursts outstanding for the core reset");
+        u_fill.arready_percent = 0;
+        for (int i = 0; i < 4000 && !fill_arvalid; i++)
+            @(posedge core_clk);
+        if (u_fill.outstanding < 2 || !fill_arvalid)
+            fail($sformatf("core reset with %0d fill bursts outstanding and arvalid %0d, wanted two and 1",
+                           u_fill.outstanding, fill_arvalid));
         $display("bench: core reset at line %0d with %0d fill bursts outstanding", u_trace.position, u_fill.outstanding);
         fork
-            core_reset_pulse(64, 1'b0, releases[0]);
             begin
-                #2.0;
+                core_reset_pulse(200, 1'b0, releases[0]);
+            end
+            begin
+                realtime answered;
+                #3.0;
                 reg_expect(CTRL, params[5], "CTRL during a core reset", 32'h3);
                 reg_expect(COV_BASE, params[6] & 32'hFFFF_0000, "COV_BASE during a core reset");
+                u_fill.arready_percent = 50;
+
+                // A core-side request raised during the reset waits for the copy after it.
+                reg_read(LOST_COUNT, data);
+                answered = $realtime;
+                if (answered < core_released)
+                    fail("a core-side read was acknowledged during a core reset");
+                if (data != 0)
+                    fail($sformatf("LOST_COUNT %0d after a core reset", data));
             end
         join
-
-        // Access in the first cfg_clk cycle after the release, served once the copy is done
         reg_write(COV_ADDR, 32'h155);
         reg_expect(COV_ADDR, 32'h155, "COV_ADDR after a core reset", 32'h3FF);
-        reg_expect(LOST_COUNT, 0, "LOST_COUNT after a core reset");
         reg_expect(CFG_STATUS, 32'h1, "CFG_STATUS after a core reset");
         reg_expect(CTRL, params[5], "CTRL after a core reset", 32'h3);
 
-        // Four-cycle core reset between two cfg_clk edges
+        // Four-cycle core reset between two cfg_clk edges, and an access in the first cfg_clk cycle after it
         for (int i = 0; i < 100000 && u_score.epoch_segments < 2; i++)
             @(posedge core_clk);
         core_reset_pulse(4, 1'b1, releases[1]);
@@ -868,6 +884,9 @@ module tdu_tb;
             if (mapped[i] != COV_CLEAR)
                 reg_expect(mapped[i], 32'h0, $sformatf("core register 0x%03h after reset", mapped[i]));
         reg_expect(COV_ADDR, 32'h0, "COV_ADDR after reset");
+        reg_expect(COV_DATA_LO, 32'h0, "COV_DATA_LO after reset");
+        reg_expect(COV_DATA_HI, 32'h0, "COV_DATA_HI after reset");
+        clear_coverage();
 
         // Read and write fields
         reg_write(CTRL, 32'hFFFF_FFFF);
@@ -886,14 +905,16 @@ module tdu_tb;
         // Writes to read-only registers are acknowledged and change nothing.
         for (int i = 0; i < 16; i++) begin
             if (mapped[i] == CTRL || mapped[i] == COV_BASE || mapped[i] == COV_ADDR || mapped[i] == COV_CLEAR
-                || mapped[i] == FETCH_MAX || mapped[i] == COV_DATA_LO || mapped[i] == COV_DATA_HI)
+                || mapped[i] == FETCH_MAX)
                 continue;
             reg_write(mapped[i], 32'hFFFF_FFFF);
         end
         reg_expect(ID, ID_VALUE, "ID after a write");
         reg_expect(CFG_STATUS, 32'h1, "CFG_STATUS after a write");
-        for (int i = 5; i < 11; i++)
-            reg_expect(mapped[i], 32'h0, $sformatf("counter 0x%03h after a write", mapped[i]));
+        for (int i = 4; i < 11; i++)
+            reg_expect(mapped[i], 32'h0, $sformatf("register 0x%03h after a write", mapped[i]));
+        reg_expect(COV_DATA_LO, 32'h0, "COV_DATA_LO after a write");
+        reg_expect(COV_DATA_HI, 32'h0, "COV_DATA_HI after a write");
 
         // Every address one bit away from a register, and a few others, is unmapped.
         for (int i = 0; i < 16; i++) begin
@@ -1006,8 +1027,7 @@ module tdu_tb;
             "reset_cfg": run_reset_cfg();
             "registers": run_registers();
             "coverage": run_coverage();
-            "smoke", "replay", "fill_error": run_replay(1'b0);
-            default: fail($sformatf("unknown test %s", test_name));
+            default: run_replay(1'b0);
         endcase
         finish_run();
     end

@@ -51,6 +51,7 @@ module tdu_tb_scoreboard #(
     int          landed [$];                        // item found by each resync
     bit          loss_allowed;
     bit          discarding;
+    bit          after_loss;                        // the last record was a LOSS
 
     // Merge unit model
     logic [31:0] stack_address [16];
@@ -152,6 +153,7 @@ module tdu_tb_scoreboard #(
         landed.delete();
         loss_allowed = 1'b0;
         discarding = 1'b0;
+        after_loss = 1'b0;
         received = 0;
         lost_segments = 0;
         loss_records = 0;
@@ -381,6 +383,9 @@ module tdu_tb_scoreboard #(
                                    record, item < item_count ? describe(item) : "the end"));
                 if (count == 0 || record[59:56] != 4'd0 || record[31:0] != 32'd0)
                     fail($sformatf("malformed LOSS 0x%016h", record));
+                if (after_loss)
+                    fail($sformatf("LOSS 0x%016h follows another LOSS; consecutive losses take one record", record));
+                after_loss = 1'b1;
                 if (item + count > item_count)
                     fail($sformatf("LOSS 0x%016h counts past the last segment", record));
                 for (int k = 0; k < count && item < item_count; k++) begin
@@ -393,6 +398,7 @@ module tdu_tb_scoreboard #(
                 merge_loss();
                 return;
             end
+            after_loss = 1'b0;
             if (record[63:60] != START) begin
                 fail($sformatf("0x%016h where a START or LOSS was due (%s)", record,
                                item < item_count ? describe(item) : "after the last segment"));
