@@ -1,0 +1,99 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD := build
+THREADS := 8
+OPENROAD ?= openroad
+
+# LIBRARIES
+# $(call cell_liberty,VT,CORNER)
+cell_liberty = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+	AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+	SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz)
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEF := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis maps to LVT and RVT only; SLVT is left to repair.
+SYNTH_LIBERTY := $(call cell_liberty,LVT,SS) $(call cell_liberty,RVT,SS) $(MACRO_LIBERTY)
+SYNTH_LEF := $(TECH_LEF) $(wordlist 1,2,$(CELL_LEF)) $(MACRO_LEF)
+PROOF_LIBERTY := $(SYNTH_LIBERTY) $(call cell_liberty,SLVT,SS)
+
+# SOURCES
+RTL ?= $(wildcard rtl/*.v)
+
+# LAYOUT FLOW
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+# $(call level_flow,LEVEL) runs the layout flow of one level.
+level_flow = $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	-o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(call write_def,LEVEL,STAGE,NAME) writes a stage's database as DEF.
+write_def = DEF_DB=$(call results,$(1))/$(2).odb DEF_OUT=$(BUILD)/$(1)/$(3).def \
+	$(PNR_EXE) -exit flow/scripts/write_def.tcl > $(BUILD)/$(1)/$(3).def.log 2>&1
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-equiv tile-cts tile-views tile-image
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-image check-floorplan ci
+
+# TILE
+TILE_SDC := constraints/tdu_tile/func.sdc
+
+tile-synth: $(BUILD)/tdu_tile/synth/tdu_tile.v
+
+$(BUILD)/tdu_tile/synth/tdu_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
+	$(call synthesize,tdu_tile,$(BUILD)/tdu_tile/synth,$(TILE_SDC),$(RTL),$(SYNTH_LIBERTY),$(SYNTH_LEF))
+
+# A new netlist clears the layout results, because the flow is told to take
+# the netlist as given and would not notice the change.
+$(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp $(BUILD)/tdu_tile/synth/tdu_tile.v $@
+	cp $(TILE_SDC) $(call results,tdu_tile)/1_2_yosys.sdc
+
+tile-floorplan: $(call results,tdu_tile)/1_2_yosys.v
+	$(call level_flow,tdu_tile) floorplan
+
+tile-place: $(call results,tdu_tile)/1_2_yosys.v
+	$(call level_flow,tdu_tile) place
+	$(MAKE) -f flow/Makefile tile-check
+
+tile-check:
+	$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(call write_def,tdu_tile,2_floorplan,floorplan)
+	$(call write_def,tdu_tile,3_place,placed)
+	python3 flow/check_floorplan.py tdu_tile $(BUILD)/tdu_tile/floorplan.def $(BUILD)/tdu_tile/placed.def
+
+tile-equiv:
+	NETLIST_DB=$(call results,tdu_tile)/3_place.odb NETLIST_OUT=$(BUILD)/tdu_tile/placed.v NETLIST_DROP_PORTS='scan_out*' \
+	  $(PNR_EXE) -exit flow/scripts/write_netlist.tcl > $(BUILD)/tdu_tile/write_netlist.log 2>&1
+	$(call prove_equal,tdu_tile,$(BUILD)/tdu_tile/equiv,$(BUILD)/tdu_tile/placed.v,$(RTL),$(PROOF_LIBERTY),$(BUILD)/tdu_tile/synth/stages,core_clk,scan_out,scan_en:0)
+
+tile-cts: $(call results,tdu_tile)/1_2_yosys.v
+	$(call level_flow,tdu_tile) cts
+
+tile-image:
+	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(MACRO_LEF)' IMAGE_DEF=$(BUILD)/tdu_tile/placed.def \
+	  IMAGE_OUT=$(BUILD)/tdu_tile/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/tdu_tile/image.log 2>&1
+
+# CHECKS
+check-floorplan:
+	python3 flow/check_floorplan.py tdu_tile $(BUILD)/tdu_tile/floorplan.def $(BUILD)/tdu_tile/placed.def
+
+ci: tile-place tile-equiv
+
+# TIMING REPORTS
+# $(call report_timing,LEVEL,STAGE)
+report_timing = $(call level_flow,$(1)) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(2) REPORT_STAGE=$(2)
+
+tile-timing:
+	$(call report_timing,tdu_tile,3_place) > /dev/null
+	grep -E "^(worst|tns|setup)" $(BUILD)/tdu_tile/logs/asap7/tdu_tile/base/timing_3_place.log

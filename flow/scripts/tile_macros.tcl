@@ -1,0 +1,109 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# FIND THE MACROS
+# The segment buffer is the 256x128 whose path names the segment; the other
+# two are the cache data halves.
+set wide [instances_of fakeram_256x128]
+set results [instances_of fakeram_256x64]
+set tags [instances_of fakeram7_256x32]
+set coverage [instances_of fakeregfile_128x64]
+if {[llength $wide] != 3 || [llength $results] != 1 || [llength $tags] != 1 || [llength $coverage] != 1} {
+    error "tile macros: expected three 256x128, one 256x64, one 256x32 and one 128x64, found [llength $wide], [llength $results], [llength $tags], [llength $coverage]"
+}
+set segment {}
+foreach inst $wide {
+    if {[string match -nocase *seg* [$inst getName]]} {
+        set segment $inst
+    }
+}
+if {$segment eq {}} {
+    set segment [lindex $wide 0]
+}
+set data [lsearch -all -inline -not -exact $wide $segment]
+
+# MACRO BAND
+# Three facing pairs along the south core edge, flush west. Each pair turns its
+# pin edges (left edge in R0) towards a shared pin channel; the short macros
+# stand at the top of the band, next to the logic.
+set band_depth 84.0
+set channel 6.48
+set gap 1.08
+
+set pairs [list \
+    [list $segment [lindex $results 0]] \
+    [list [lindex $data 0] [lindex $data 1]] \
+    [list [lindex $tags 0] [lindex $coverage 0]]]
+
+set x $core_x
+foreach pair $pairs {
+    lassign $pair left right
+    lassign [master_size $left] width height
+    place_macro -macro_name [$left getName] -orientation MY \
+        -location [list $x [expr {$core_y + $band_depth - $height}]]
+    set x [expr {$x + $width + $channel}]
+    lassign [master_size $right] width height
+    place_macro -macro_name [$right getName] -orientation R0 \
+        -location [list $x [expr {$core_y + $band_depth - $height}]]
+    set x [expr {$x + $width + $gap}]
+}
+set band_width [expr {$x - $gap - $core_x}]
+
+foreach inst [concat $wide $results $tags $coverage] {
+    $inst setPlacementStatus FIRM
+}
+
+# BAND KEEP-OUT
+# Rows over the band are cut back to its east edge and a blockage covers it, so
+# no tap or cell lands in a pin channel or in the narrow pockets under the
+# short macros.
+set band_x0 [$core xMin]
+set band_y0 [$core yMin]
+set band_x1 0
+set band_y1 0
+foreach inst [concat $wide $results $tags $coverage] {
+    set box [$inst getBBox]
+    set band_x1 [expr {max($band_x1, [$box xMax])}]
+    set band_y1 [expr {max($band_y1, [$box yMax])}]
+}
+set clearance [expr {round(1.08 * $dbu)}]
+set cut_x [expr {$band_x1 + $clearance}]
+set cut_y [expr {$band_y1 + $clearance}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $cut_y || [$box xMin] >= $cut_x} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set first [expr {($cut_x - [$box xMin] + $site_width - 1) / $site_width}]
+    set count [expr {[$row getSiteCount] - $first}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x [expr {[$box xMin] + $first * $site_width}]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $site_width
+    }
+}
+create_blockage -region [list [expr {$band_x0 / double($dbu)}] [expr {$band_y0 / double($dbu)}] [expr {$cut_x / double($dbu)}] [expr {$cut_y / double($dbu)}]]
+
+puts "tile macros: band [format %.2f $band_width] x [format %.2f $band_depth] um at ($core_x, $core_y)"

@@ -1,0 +1,48 @@
+export DESIGN_NAME = tdu_tile
+export DESIGN_NICKNAME = tdu_tile
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tdu_tile.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/tdu_tile/func.sdc
+export FLOW_SDC = constraints/tdu_tile/func.sdc
+
+# LIBRARIES
+# LVT first, so the tree and the flops are LVT; SLVT only for repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export TILE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Tile edge 127.44 um (472 rows), core inset by two rows on every side.
+export DIE_AREA = 0 0 127.44 127.44
+export CORE_AREA = 0.54 0.54 126.9 126.9
+export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export PDN_TCL = flow/scripts/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = flow/scripts/tile_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0 core_clk:1
+export MACRO_ORIENTATIONS = R0 MY
+
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
