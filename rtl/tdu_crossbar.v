@@ -145,6 +145,10 @@ module tdu_crossbar (
     endgenerate
 
     // RESPONSE INPUT STAGE
+    // A bank sends beat 1 right after beat 0 whatever its ready says, one
+    // transfer more than the ready rule allows. Four entries still hold every
+    // beat, because ready rises only on an empty stage, so a beat 1 that
+    // arrives later belongs to a beat 0 that has already left.
     wire [7:0]       rsp_valid;
     wire [8*135-1:0] rsp_entry;     // {walker, slot, beat, err, data}
     wire [7:0]       rsp_pop;

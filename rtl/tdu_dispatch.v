@@ -109,8 +109,8 @@ module tdu_dispatch (
     end
 
     // WORD CHAIN, ONE STEP PER VALID WORD
-    // word1 is the word before the one at the edge; word2 and word3 carry their
-    // finished sync-start masks; word4 is the low half of the shifter window.
+    // A word's start mask is finished one step after the word enters word1,
+    // because a sync that begins in its last nine bytes ends in the next word.
     wire        step;
     wire        chain_clk;
     reg         word1_valid;
@@ -216,7 +216,7 @@ module tdu_dispatch (
         end
     end
 
-    // The control runs once per word, when the word after it has its starts.
+    // The control takes word3 once, when the starts of word2 are known too.
     wire fire;
 
     assign fire = step & word3_valid;
@@ -329,7 +329,7 @@ module tdu_dispatch (
             end
         end else if (first_new_loss) begin
             push_count = 2'd1;
-            push_first = {1'b1, 3'd0, 15'd0, 1'b1};
+            push_first = {1'b1, 3'd0, 16'd1};
             if (second_lose) begin
                 push_first = {1'b1, 3'd0, 16'd2};
             end
@@ -516,8 +516,8 @@ module tdu_dispatch (
     end
 
     // REALIGNMENT
-    // The window holds the word of the segment's byte offset and the word
-    // after it, which the chain has moved into word4 and word3 by now.
+    // The window holds the word with the first byte of the segment word and
+    // the word after it, which the chain has moved into word4 and word3 by now.
     wire [247:0] shift_window;
     wire [127:0] shifted_a;
     wire [127:0] shifted_b;

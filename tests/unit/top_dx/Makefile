@@ -1,34 +1,25 @@
-RTL := ../../../rtl
-MODELS := ../../../tb/models
-BUILD ?= build
+ROOT  := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit/top_dx
 VERILATOR ?= verilator
-VFLAGS := --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)
+VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+MODELS := $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.v
+RTL    := $(ROOT)/rtl
 
-DISPATCH := $(RTL)/tdu_dispatch.v $(RTL)/tdu_dispatch_order.v $(RTL)/tdu_dispatch_shifter.v
-CROSSBAR := $(RTL)/tdu_crossbar.v $(RTL)/tdu_crossbar_queue.v $(RTL)/tdu_crossbar_arbiter.v
-COMMON := $(RTL)/tdu_clock_gate.v $(MODELS)/ICGx1_ASAP7_75t_L.v
+TESTS := dispatch crossbar
 
-.PHONY: all lint dispatch crossbar clean
+SRC_dispatch := $(RTL)/tdu_dispatch.v $(RTL)/tdu_dispatch_order.v $(RTL)/tdu_dispatch_shifter.v $(RTL)/tdu_clock_gate.v
+SRC_crossbar := $(RTL)/tdu_crossbar.v $(RTL)/tdu_crossbar_queue.v $(RTL)/tdu_crossbar_arbiter.v $(RTL)/tdu_clock_gate.v
 
-all: lint dispatch crossbar
+.PHONY: all lint $(TESTS)
+
+all: lint $(TESTS)
+
+$(TESTS): %:
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_$* -Mdir $(BUILD)/$* tb_$*.sv $(SRC_$*) $(MODELS)
+	$(BUILD)/$*/Vtb_$* | tee $(BUILD)/$*.log
+	grep -q "^PASS tb_$*" $(BUILD)/$*.log
 
 lint:
-	$(VERILATOR) --lint-only -Wall $(DISPATCH) $(COMMON) --top-module tdu_dispatch
-	$(VERILATOR) --lint-only -Wall $(CROSSBAR) $(COMMON) --top-module tdu_crossbar
-
-dispatch: $(BUILD)/dispatch/Vtb_dispatch
-	$<
-
-crossbar: $(BUILD)/crossbar/Vtb_crossbar
-	$<
-
-$(BUILD)/dispatch/Vtb_dispatch: tb_dispatch.sv $(DISPATCH) $(COMMON)
-	mkdir -p $(BUILD)/dispatch
-	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/dispatch --top-module tb_dispatch $^
-
-$(BUILD)/crossbar/Vtb_crossbar: tb_crossbar.sv $(CROSSBAR) $(COMMON)
-	mkdir -p $(BUILD)/crossbar
-	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/crossbar --top-module tb_crossbar $^
-
-clean:
-	rm -rf $(BUILD)
+	$(VERILATOR) --lint-only -Wall $(SRC_dispatch) $(MODELS) --top-module tdu_dispatch
+	$(VERILATOR) --lint-only -Wall $(SRC_crossbar) $(MODELS) --top-module tdu_crossbar
