@@ -25,6 +25,7 @@ PROOF_LIBERTY := $(SYNTH_LIBERTY) $(call cell_liberty,SLVT,SS)
 
 # SOURCES
 RTL ?= $(wildcard rtl/*.v)
+TILE_VIEWS := $(BUILD)/tdu_tile/views
 
 # LAYOUT FLOW
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -76,6 +77,14 @@ tile-equiv:
 	  $(PNR_EXE) -exit flow/scripts/write_netlist.tcl > $(BUILD)/tdu_tile/write_netlist.log 2>&1
 	$(call prove_equal,tdu_tile,$(BUILD)/tdu_tile/equiv,$(BUILD)/tdu_tile/placed.v,$(RTL),$(PROOF_LIBERTY),$(BUILD)/tdu_tile/synth/stages,core_clk,scan_out,scan_en:0)
 
+# Timing views and abstract from the placed tile, one corner a session.
+tile-views:
+	$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null
+	$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null
+	ls $(TILE_VIEWS)
+
 tile-cts: $(call results,tdu_tile)/1_2_yosys.v
 	$(call level_flow,tdu_tile) cts
 
@@ -84,9 +93,46 @@ tile-image:
 	  IMAGE_OUT=$(BUILD)/tdu_tile/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/tdu_tile/image.log 2>&1
 
+# TOP
+TOP_SDC := constraints/tdu/func.sdc
+TOP_LIBERTY := $(SYNTH_LIBERTY) $(TILE_VIEWS)/tdu_tile_slow.lib
+TOP_LEF := $(SYNTH_LEF) $(TILE_VIEWS)/tdu_tile.lef
+
+top-synth: $(BUILD)/tdu/synth/tdu.v
+
+$(BUILD)/tdu/synth/tdu.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/tdu_tile_slow.lib
+	$(call synthesize,tdu,$(BUILD)/tdu/synth,$(TOP_SDC),$(RTL),$(TOP_LIBERTY),$(TOP_LEF),tdu_tile)
+
+$(call results,tdu)/1_2_yosys.v: $(BUILD)/tdu/synth/tdu.v $(TOP_SDC)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	cp $(BUILD)/tdu/synth/tdu.v $@
+	cp $(TOP_SDC) $(call results,tdu)/1_2_yosys.sdc
+
+top-floorplan: $(call results,tdu)/1_2_yosys.v
+	$(call level_flow,tdu) floorplan
+
+top-place: $(call results,tdu)/1_2_yosys.v
+	$(call level_flow,tdu) place
+	$(MAKE) -f flow/Makefile top-check
+
+top-check:
+	$(call level_flow,tdu) run RUN_SCRIPT=flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(call write_def,tdu,2_floorplan,floorplan)
+	$(call write_def,tdu,3_place,placed)
+	python3 flow/check_floorplan.py tdu $(BUILD)/tdu/floorplan.def $(BUILD)/tdu/placed.def $(TILE_VIEWS)/tdu_tile.lef
+
+top-cts: $(call results,tdu)/1_2_yosys.v
+	$(call level_flow,tdu) cts
+
+top-image:
+	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(TILE_VIEWS)/tdu_tile.lef' IMAGE_DEF=$(BUILD)/tdu/placed.def \
+	  IMAGE_OUT=$(BUILD)/tdu/placed.png IMAGE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/tdu/image.log 2>&1
+
 # CHECKS
 check-floorplan:
 	python3 flow/check_floorplan.py tdu_tile $(BUILD)/tdu_tile/floorplan.def $(BUILD)/tdu_tile/placed.def
+	python3 flow/check_floorplan.py tdu $(BUILD)/tdu/floorplan.def $(BUILD)/tdu/placed.def $(TILE_VIEWS)/tdu_tile.lef
 
 ci: tile-place tile-equiv
 
@@ -97,3 +143,7 @@ report_timing = $(call level_flow,$(1)) run RUN_SCRIPT=flow/scripts/report_timin
 tile-timing:
 	$(call report_timing,tdu_tile,3_place) > /dev/null
 	grep -E "^(worst|tns|setup)" $(BUILD)/tdu_tile/logs/asap7/tdu_tile/base/timing_3_place.log
+
+top-timing:
+	$(call report_timing,tdu,3_place) > /dev/null
+	grep -E "^(worst|tns|setup)" $(BUILD)/tdu/logs/asap7/tdu/base/timing_3_place.log

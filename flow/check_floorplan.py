@@ -219,9 +219,11 @@ def main():
     scan_flops = {name for name, entry in placed.items() if entry["master"].startswith("SDFH")}
     chained = set()
 
-    # What a net reaches through buffers and inverters: scan inputs and ports.
+    # What a net reaches through buffers and inverters: scan inputs, ports and
+    # the scan inputs of tiles.
     def reach(net):
         flops, ports_reached, seen, todo = set(), set(), set(), [net]
+        tiles = set()
         while todo:
             current = todo.pop()
             if current is None or current in seen:
@@ -232,15 +234,17 @@ def main():
                     ports_reached.add(pin)
                 elif pin == "SI" and owner in scan_flops:
                     flops.add(owner)
+                elif pin.startswith("scan_in") and owner in macros:
+                    tiles.add(owner)
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", placed.get(owner, {}).get("master", "")):
                     todo.append(pin_net.get((owner, "Y")))
-        return flops, ports_reached
+        return flops, ports_reached, tiles
 
     for index in target["chains"]:
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         count, last, ended = 0, None, False
         while net:
-            flops, reached = reach(net)
+            flops, reached, tiles = reach(net)
             if f"scan_out[{index}]" in reached:
                 ended = True
                 break
@@ -254,11 +258,8 @@ def main():
         check(last is None or "stage1" not in last, f"chain {index} ends on {last}")
     check(chained == scan_flops, f"{len(scan_flops)} scan flops, {len(scan_flops - chained)} outside the chains")
     for index in range(target.get("tile_chains", 0)):
-        net = pin_net.get(("PIN", f"scan_in[{index}]"))
-        while net and len(by_pin.get(net, [])) == 2 and re.match(r"(BUF|INV)", placed.get(by_pin[net][1][0], {}).get("master", "")):
-            net = pin_net.get((by_pin[net][1][0], "Y"))
-        reaches = [owner for owner, pin in by_pin.get(net, []) if pin.startswith("scan_in")]
-        check(len(reaches) == 1 and reaches[0] in macros, f"chain {index} enters tile {reaches}")
+        reaches = sorted(reach(pin_net.get(("PIN", f"scan_in[{index}]")))[2])
+        check(len(reaches) == 1, f"chain {index} enters tile {reaches}")
 
     for text in notes:
         print(f"PASS {text}")

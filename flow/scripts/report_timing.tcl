@@ -20,6 +20,6 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # WORST PATHS
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -36,6 +36,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = flow/scripts/tile_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/post_place.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
 export MACRO_ORIENTATIONS = R0 MY
 

@@ -1,0 +1,27 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 where the spine and strip have rows, M7 straps across the
+# whole die, over the tiles too, and an M8 and M9 mesh for the bumps.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# The default via arrays between M8 and M9 break the deck's spacing.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILE GRID
+# The tiles' supply pins are their M6 straps; the top's M7 straps cross them.
+# The default V6 arrays break the deck's spacing, hence the cut pitch.
+define_pdn_grid -name tiles -macro -cells tdu_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

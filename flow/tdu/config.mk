@@ -1,0 +1,49 @@
+export DESIGN_NAME = tdu
+export DESIGN_NICKNAME = tdu
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tdu.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/tdu/func.sdc
+export FLOW_SDC = constraints/tdu/func.sdc
+
+# LIBRARIES
+# The tile enters as its abstract and its timing views from the placed tile.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export TILE_VIEWS = build/tdu_tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/tdu_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Die (4T + 3c + K) x (2T + S + 2m) for T = 127.44, c = 11.664, K = 54,
+# S = 79.92 and a pin margin m = 2.16 um.
+export DIE_AREA = 0 0 598.752 339.12
+export CORE_AREA = 0 0 598.752 339.12
+export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export PDN_TCL = flow/scripts/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+export MACRO_ORIENTATIONS = R0 MX
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/post_place.tcl
+export SCAN_CHAINS = core_clk:16 core_clk:17 cfg_clk:18
+
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
