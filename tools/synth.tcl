@@ -27,6 +27,12 @@ foreach module $blackboxes {
 }
 read_rtl -top $top {*}$rtl_args {*}$::env(SYNTH_RTL)
 
+# SYNCHRONIZERS
+# The reset synchronizers are built apart, so that the test-mode bypass stays a
+# plain mux behind the module's port. Flat, synthesis folds the raw reset into
+# the logic that reads it, and case analysis on test_mode no longer cuts it.
+set_keep_hierarchy -in_place tdu_reset_sync tdu_sync2
+
 # REGISTERS
 # Every register of the RTL keeps its flop and polarity, so the sign-off
 # check of the RTL and the equivalence check can pair them by name.
@@ -44,4 +50,4 @@ synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist $out/$top.v
+write_netlist -flat $out/$top.v
