@@ -81,6 +81,13 @@ module tdu_dispatch (
         end
     endfunction
 
+    function [15:0] counted;
+        input [15:0] run;
+        begin
+            counted = (run == 16'hFFFF) ? run : run + 16'd1;
+        end
+    endfunction
+
     function [4:0] ones;
         input [15:0] bits;
         integer i;
@@ -267,19 +274,14 @@ module tdu_dispatch (
     assign second_short = second_last & (second_len < 5'd15);
 
     // TILE SELECTION AND LOSS
-    // A hand-out keeps one order entry in reserve, so a loss that follows can
-    // always be recorded.
     reg  [7:0] busy;
     wire [7:0] free;
     wire [7:0] pick_first;
     wire [7:0] free_rest;
     wire [7:0] pick_second;
     wire [4:0] free_entries;
-    wire       tail_open;
     wire       first_take;
     wire       first_lose;
-    wire       first_new_loss;
-    wire [4:0] room_after;
     wire       second_take;
     wire       second_lose;
     wire [7:0] second_pick;
@@ -293,12 +295,11 @@ module tdu_dispatch (
     assign free_rest = free & ~pick_first;
     assign pick_second = free_rest & (~free_rest + 8'd1);
 
-    assign first_take = fire & enable_q & word3_has & ~first_short & (|free) & (free_entries >= 5'd2);
+    assign first_take = fire & enable_q & word3_has & ~first_short & (|free) & (free_entries != 5'd0);
     assign first_lose = fire & enable_q & word3_has & ~first_take;
-    assign first_new_loss = first_lose & ~tail_open;
-    assign room_after = free_entries - {4'd0, first_take} - {4'd0, first_new_loss};
     assign second_pick = first_take ? pick_second : pick_first;
-    assign second_take = fire & enable_q & word3_two & ~second_short & (|second_pick) & (room_after >= 5'd2);
+    assign second_take = fire & enable_q & word3_two & ~second_short & (|second_pick) &
+                         (free_entries > {4'd0, first_take});
     assign second_lose = fire & enable_q & word3_two & ~second_take;
 
     assign first_tile = tile_index(pick_first);
@@ -307,57 +308,56 @@ module tdu_dispatch (
     assign second_on_b = next_on_b ^ first_take;
 
     // ORDER ENTRIES
-    reg [1:0]  lost_add;
-    reg [1:0]  push_count;
-    reg [19:0] push_first;
-    reg [19:0] push_second;
+    // A run of lost segments is counted here and goes into the queue with the
+    // next hand-out, so the merge unit sees the whole run as one loss.
+    reg  [15:0] lost_run;
+    reg  [15:0] run_next;
+    reg  [1:0]  push_count;
+    reg  [18:0] push_first;
+    reg  [18:0] push_second;
 
     always @(*) begin
-        lost_add = 2'd0;
+        run_next = lost_run;
         push_count = 2'd0;
-        push_first = 20'd0;
-        push_second = 20'd0;
+        push_first = 19'd0;
+        push_second = 19'd0;
+
         if (first_take) begin
             push_count = 2'd1;
-            push_first = {1'b0, first_tile, 16'd0};
-            if (second_take) begin
-                push_count = 2'd2;
-                push_second = {1'b0, second_tile, 16'd0};
-            end else if (second_lose) begin
-                push_count = 2'd2;
-                push_second = {1'b1, 3'd0, 16'd1};
-            end
-        end else if (first_new_loss) begin
-            push_count = 2'd1;
-            push_first = {1'b1, 3'd0, 16'd1};
-            if (second_lose) begin
-                push_first = {1'b1, 3'd0, 16'd2};
-            end
-            if (second_take) begin
-                push_count = 2'd2;
-                push_second = {1'b0, second_tile, 16'd0};
-            end
+            push_first = {run_next, first_tile};
+            run_next = 16'd0;
         end else if (first_lose) begin
-            lost_add = 2'd1;
-            if (second_lose) begin
-                lost_add = 2'd2;
-            end
-            if (second_take) begin
-                push_count = 2'd1;
-                push_first = {1'b0, second_tile, 16'd0};
-            end
+            run_next = counted(run_next);
+        end
+
+        if (second_take & first_take) begin
+            push_count = 2'd2;
+            push_second = {run_next, second_tile};
+            run_next = 16'd0;
+        end else if (second_take) begin
+            push_count = 2'd1;
+            push_first = {run_next, second_tile};
+            run_next = 16'd0;
+        end else if (second_lose) begin
+            run_next = counted(run_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lost_run <= 16'd0;
+        end else begin
+            lost_run <= run_next;
         end
     end
 
     tdu_dispatch_order u_order (
         .clk            (clk),
         .rst_n          (rst_n),
-        .lost_add       (lost_add),
         .push_count     (push_count),
         .push_first     (push_first),
         .push_second    (push_second),
         .free_entries   (free_entries),
-        .tail_open      (tail_open),
         .ord_valid      (ord_valid),
         .ord_ready      (ord_ready),
         .ord_lost       (ord_lost),

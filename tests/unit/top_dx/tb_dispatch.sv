@@ -98,6 +98,21 @@ module tb_dispatch;
         for (int i = 15; i < size; i++) stream.push_back(i >= size - padding ? 8'h00 : body_byte());
     endtask
 
+    // A malformed sync whose payload holds the next sync gives a segment of
+    // only eight bytes, which the dispatcher must count as lost.
+    task automatic add_short_pair(int size);
+        seg_start.push_back(stream.size());
+        seg_size.push_back(8);
+        for (int i = 0; i < 7; i++) stream.push_back(8'h00);
+        stream.push_back(8'h80);
+        seg_start.push_back(stream.size());
+        seg_size.push_back(size);
+        for (int i = 0; i < 7; i++) stream.push_back(8'h00);
+        stream.push_back(8'h80);
+        for (int i = 8; i < 15; i++) stream.push_back(8'h44);
+        for (int i = 15; i < size; i++) stream.push_back(body_byte());
+    endtask
+
     // The last sync opens a segment that never ends; filler flushes the chain.
     task automatic close_stream();
         seg_start.push_back(stream.size());
@@ -196,6 +211,8 @@ module tb_dispatch;
     int enable_off_from = -1;           // word range driven with DECODE_EN low
     int enable_off_to = -1;
     int ready_off_to = -1;              // words driven before the configuration copy
+    int release_word = -1;              // all tiles are released when this word is driven
+    int merge_word = -1;                // the merge unit starts taking entries at this word
 
     task automatic reset_all();
         rst_n = 1'b0;
@@ -234,12 +251,19 @@ module tb_dispatch;
             trc_valid = 1'b1;
             word_enabled.push_back(enabled);
             word_cycle.push_back(cycle);
+            if (w == release_word) begin
+                release_delay = 3;
+                for (int t = 0; t < 8; t++) release_at[t] = cycle + 2 + t;
+            end
+            if (w == merge_word) ready_pattern = 1;
             @(negedge clk);
         end
         trc_valid = 1'b0;
         repeat (40) @(negedge clk);
         ready_pattern = 0;
         repeat (40) @(negedge clk);
+        release_word = -1;
+        merge_word = -1;
     endtask
 
     // CHECKS
@@ -327,21 +351,28 @@ module tb_dispatch;
             end
         end
 
-        // the unterminated last segment may or may not be counted yet
-        if (segment < enabled_list.size() - 1 || segment > enabled_list.size()) begin
-            $display("ERROR %s: order entries cover %0d segments of %0d", name, segment, enabled_list.size());
+        // A run of losses reaches the queue with the next hand-out, so losses
+        // after the last one, the open segment's among them, are only counted.
+        for (int e = 1; e < order_log.size(); e++) begin
+            if (order_log[e].lost && order_log[e - 1].lost) begin
+                $display("ERROR %s: loss entry %0d follows another", name, e);
+                errors++;
+            end
+        end
+        if (order_log.size() > 0 && order_log[order_log.size() - 1].lost) begin
+            $display("ERROR %s: a loss entry without a hand-out after it", name);
             errors++;
         end
-        if (stat_lost != lost) begin
-            $display("ERROR %s: LOST_COUNT %0d, loss entries %0d", name, stat_lost, lost);
+        if (segment + int'(stat_lost) - lost != enabled_list.size()) begin
+            $display("ERROR %s: entries cover %0d segments and %0d more are lost, of %0d",
+                     name, segment, int'(stat_lost) - lost, enabled_list.size());
             errors++;
         end
+        if (segment < enabled_list.size()) final_lost = 1;
+        lost = int'(stat_lost);
         if (stat_segments != handed) begin
             $display("ERROR %s: SEG_COUNT %0d, entries %0d", name, stat_segments, handed);
             errors++;
-        end
-        if (segment == enabled_list.size() && order_log.size() > 0 && order_log[order_log.size() - 1].lost) begin
-            final_lost = 1;
         end
         if (expect_lost >= 0 && lost - final_lost != expect_lost) begin
             $display("ERROR %s: %0d segments lost, expected %0d", name, lost, expect_lost);
@@ -464,16 +495,18 @@ module tb_dispatch;
         drive_stream();
         check_run("5000 bytes, cut", 0, 2);
 
-        // no free tile: the ninth to twelfth segments are lost in one entry
+        // no free tile: the ninth to twelfth segments are lost and reported
+        // as one loss ahead of the thirteenth, handed out after a release
         reset_all();
         release_delay = -1;
-        ready_pattern = 2;
-        for (int i = 0; i < 12; i++) add_segment(64);
+        ready_pattern = 1;
+        release_word = 115;
+        for (int i = 0; i < 16; i++) add_segment(160);
         close_stream();
         drive_stream();
         check_run("no free tile", 4);
-        if (order_log.size() != 9 || !order_log[8].lost || order_log[8].count != 5) begin
-            $display("ERROR no free tile: expected eight tiles then one loss entry of 5 with the open segment");
+        if (order_log.size() < 10 || !order_log[8].lost || order_log[8].count != 4 || order_log[9].lost) begin
+            $display("ERROR no free tile: expected eight tiles, one loss entry of 4, then a tile");
             errors++;
         end
 
@@ -497,7 +530,9 @@ module tb_dispatch;
         reset_all();
         release_delay = 1;
         ready_pattern = 2;
+        merge_word = 70;
         for (int i = 0; i < 40; i++) add_segment(33);
+        for (int i = 0; i < 10; i++) add_segment(64);
         close_stream();
         drive_stream();
         check_run("order queue full");
@@ -522,6 +557,50 @@ module tb_dispatch;
         ready_off_to = -1;
         enable_off_from = -1;
         enable_off_to = -1;
+
+        // two starts in one word while tiles are scarce
+        reset_all();
+        release_delay = 1000 + 40;
+        ready_pattern = 1;
+        for (int i = 0; i < 80; i++) begin
+            add_segment(24 + 16 - (stream.size() + 24) % 16);
+            add_segment(15);
+        end
+        close_stream();
+        drive_stream();
+        check_run("two starts, scarce tiles");
+
+        // the order queue fills while two segments start in one word
+        reset_all();
+        release_delay = 1;
+        ready_pattern = 2;
+        merge_word = 120;
+        for (int i = 0; i < 40; i++) begin
+            add_segment(24 + 16 - (stream.size() + 24) % 16);
+            add_segment(15);
+        end
+        close_stream();
+        drive_stream();
+        check_run("order queue full, two starts");
+
+        // malformed syncs 8 bytes apart: the short segment is lost, the next
+        // one is handed out and carries the loss before it
+        reset_all();
+        release_delay = 1;
+        ready_pattern = 1;
+        add_prefix(16);
+        add_segment(40);
+        add_short_pair(50);
+        add_segment(40 + 16 - (stream.size() + 40) % 16);
+        add_short_pair(70);
+        add_segment(33);
+        close_stream();
+        drive_stream();
+        check_run("malformed short segments", 2);
+        if (order_log.size() < 2 || !order_log[1].lost || order_log[1].count != 1) begin
+            $display("ERROR malformed short segments: the first short segment is not reported");
+            errors++;
+        end
 
         // random lengths, gaps, release times and merge back-pressure
         reset_all();
