@@ -88,6 +88,7 @@ module tb_fill_engine;
     integer    arready_percent = 60;
     integer    rvalid_percent = 60;
     bit        hold_r = 0;
+    bit        hold_last = 0;
     bit        hold_ar = 0;
 
     reg        prev_arvalid = 0;
@@ -197,7 +198,7 @@ module tb_fill_engine;
             pick = $urandom_range(0, 7);
             for (tries = 0; tries < 8; tries = tries + 1) begin
                 id = (pick + tries) % 8;
-                if (!fill_rvalid && burst_open[id]) begin
+                if (!fill_rvalid && burst_open[id] && !(hold_last && burst_sent[id] == 1)) begin
                     fill_rvalid = 1;
                     fill_rid = id[3:0];
                     fill_rlast = (burst_sent[id] == 1);
@@ -275,6 +276,14 @@ module tb_fill_engine;
                 open_bursts = open_bursts + 1;
     endfunction
 
+    function automatic integer half_bursts;
+        integer id;
+        half_bursts = 0;
+        for (id = 0; id < 8; id = id + 1)
+            if (burst_open[id] && burst_sent[id] == 1)
+                half_bursts = half_bursts + 1;
+    endfunction
+
     initial begin
         integer wait_cycles;
         integer ar_before;
@@ -303,9 +312,10 @@ module tb_fill_engine;
         if (error_fills == 0)
             fail("no failed burst seen");
 
-        // Core reset with bursts open and an AR waiting for arready
+        // Core reset with bursts open, some with beat 0 delivered, and an AR waiting for arready
+        hold_last = 1;
+        wait (half_bursts() >= 2 && open_bursts() >= 3);
         hold_r = 1;
-        wait (open_bursts() >= 3);
         @(negedge clk);
         hold_ar = 1;
         wait_cycles = 0;
@@ -336,11 +346,12 @@ module tb_fill_engine;
             fail("new AR issued during core reset");
         core_in_reset = 0;
         banks_quiet = 0;
-        $display("core reset: %0d bursts open at release", open_bursts());
+        $display("core reset: %0d bursts open at release, %0d after beat 0", open_bursts(), half_bursts());
 
         // Old beats are drained and dropped while the banks ask again
         repeat (20) @(negedge clk);
         hold_r = 0;
+        hold_last = 0;
         wait (open_bursts() == 0);
         wait (fills_done >= 700);
 
