@@ -31,7 +31,7 @@ read_rtl -top $top {*}$rtl_args {*}$::env(SYNTH_RTL)
 # The reset synchronizers are built apart, so that the test-mode bypass stays a
 # plain mux behind the module's port. Flat, synthesis folds the raw reset into
 # the logic that reads it, and case analysis on test_mode no longer cuts it.
-set_keep_hierarchy -in_place tdu_reset_sync tdu_sync2
+set_keep_hierarchy -in_place {tdu_reset_sync* tdu_sync2*}
 
 # REGISTERS
 # Every register of the RTL keeps its flop and polarity, so the sign-off
