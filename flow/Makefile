@@ -52,9 +52,10 @@ tile-synth: $(BUILD)/tdu_tile/synth/tdu_tile.v
 $(BUILD)/tdu_tile/synth/tdu_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
 	$(call synthesize,tdu_tile,$(BUILD)/tdu_tile/synth,$(TILE_SDC),$(RTL),$(SYNTH_LIBERTY),$(SYNTH_LEF))
 
-# A new netlist clears the layout results, because the flow is told to take
-# the netlist as given and would not notice the change.
-$(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC)
+# A new netlist, setting or hook clears the layout results, because the flow is
+# told to take the netlist as given and tracks few of its settings.
+HOOKS := $(wildcard flow/scripts/*.tcl)
+$(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC) flow/tdu_tile/config.mk $(HOOKS)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(BUILD)/tdu_tile/synth/tdu_tile.v $@
 	cp $(TILE_SDC) $(call results,tdu_tile)/1_2_yosys.sdc
@@ -103,7 +104,7 @@ top-synth: $(BUILD)/tdu/synth/tdu.v
 $(BUILD)/tdu/synth/tdu.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/tdu_tile_slow.lib
 	$(call synthesize,tdu,$(BUILD)/tdu/synth,$(TOP_SDC),$(RTL),$(TOP_LIBERTY),$(TOP_LEF),tdu_tile)
 
-$(call results,tdu)/1_2_yosys.v: $(BUILD)/tdu/synth/tdu.v $(TOP_SDC)
+$(call results,tdu)/1_2_yosys.v: $(BUILD)/tdu/synth/tdu.v $(TOP_SDC) flow/tdu/config.mk $(HOOKS)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(BUILD)/tdu/synth/tdu.v $@
 	cp $(TOP_SDC) $(call results,tdu)/1_2_yosys.sdc

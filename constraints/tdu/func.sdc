@@ -25,6 +25,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
+# The register port's reset also feeds a core_clk synchronizer, which clears the
+# fill port's slice. That input is asynchronous there: it gets one core period
+# past its own budget on cfg_clk, and no hold check.
+set_max_delay -ignore_clock_latency [expr {0.45 * $cfg_period + $core_period}] -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
+
 # OPERATING MODE
 # Scan enable and test mode are 0 in the functional mode, which also takes the
 # reset bypasses out. Scan enable only changes with the clocks slow, between

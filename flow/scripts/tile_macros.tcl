@@ -21,8 +21,8 @@ proc master_size {inst} {
 }
 
 # FIND THE MACROS
-# The segment buffer is the 256x128 whose path names the segment; the other
-# two are the cache data halves.
+# Of the three 256x128, the two whose path names the data are the cache
+# halves; the third is the segment buffer.
 set wide [instances_of fakeram_256x128]
 set results [instances_of fakeram_256x64]
 set tags [instances_of fakeram7_256x32]
@@ -30,16 +30,12 @@ set coverage [instances_of fakeregfile_128x64]
 if {[llength $wide] != 3 || [llength $results] != 1 || [llength $tags] != 1 || [llength $coverage] != 1} {
     error "tile macros: expected three 256x128, one 256x64, one 256x32 and one 128x64, found [llength $wide], [llength $results], [llength $tags], [llength $coverage]"
 }
-set segment {}
-foreach inst $wide {
-    if {[string match -nocase *seg* [$inst getName]]} {
-        set segment $inst
-    }
+set data [lmap inst $wide {expr {[string match -nocase *data* [$inst getName]] ? $inst : [continue]}}]
+if {[llength $data] != 2} {
+    error "tile macros: expected two cache data halves among [lmap inst $wide {$inst getName}]"
 }
-if {$segment eq {}} {
-    set segment [lindex $wide 0]
-}
-set data [lsearch -all -inline -not -exact $wide $segment]
+set segment [lsearch -all -inline -not -exact $wide [lindex $data 0]]
+set segment [lindex [lsearch -all -inline -not -exact $segment [lindex $data 1]] 0]
 
 # MACRO BAND
 # Three facing pairs along the south core edge, flush west. Each pair turns its

@@ -25,10 +25,10 @@ if {[dict size $tiles] != 8} {
 
 # TILE ROWS
 # Two rows of four on either side of the spine; the north row is mirrored so
-# that both rows face the spine with their pin edge. Tile pitch and spine
-# height are multiples of 2.16 um, which keeps the tiles' pins on the top's
-# tracks and rows. The rows stand 2.16 um inside the north and south edges,
-# where the pin placer finds no slots over a block that touches the edge.
+# that both rows face the spine with their pin edge. Tile edge and pitch are
+# multiples of 0.432 um (site and M5 track), which keeps the tiles' pins on the
+# top's tracks. The rows stand 2.16 um inside the north and south edges, where
+# the pin placer finds no slots over a block that touches the edge.
 set edge [micron [[[dict get $tiles 0] getMaster] getWidth]]
 set channel 11.664
 set spine 79.92

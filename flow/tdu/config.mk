@@ -20,10 +20,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Die (4T + 3c + K) x (2T + S + 2m) for T = 127.44, c = 11.664, K = 54,
-# S = 79.92 and a pin margin m = 2.16 um.
-export DIE_AREA = 0 0 598.752 339.12
-export CORE_AREA = 0 0 598.752 339.12
+# Die (4T + 3c + K) x (2T + S + 2m) for T = 137.376, c = 11.664, K = 54,
+# S = 79.92 and a pin margin m = 2.16 um, the height rounded up to whole rows.
+export DIE_AREA = 0 0 638.496 359.1
+export CORE_AREA = 0 0 638.496 359.1
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export PDN_TCL = flow/scripts/top_pdn.tcl

@@ -21,9 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Tile edge 127.44 um (472 rows), core inset by two rows on every side.
-export DIE_AREA = 0 0 127.44 127.44
-export CORE_AREA = 0.54 0.54 126.9 126.9
+# Tile edge 137.376 um, a multiple of 0.432 um (site and M5 track), which gives
+# 54% utilization at the start; core inset 0.54 um on every side.
+export DIE_AREA = 0 0 137.376 137.376
+export CORE_AREA = 0.54 0.54 136.836 136.836
 export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export PDN_TCL = flow/scripts/tile_pdn.tcl
