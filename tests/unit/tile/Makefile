@@ -3,7 +3,7 @@ ROOT   := $(abspath $(HERE)/../../..)
 BUILD  ?= $(ROOT)/build/unit/tile
 VFLAGS := --binary --timing -j 2 -Wno-fatal -y $(ROOT)/rtl -y $(ROOT)/tb/models
 TESTS  := bank result_buffer coverage_slice
-UNITS  := tdu_bank tdu_result_buffer tdu_coverage_slice
+UNITS  := tdu_bank tdu_result_buffer tdu_coverage_slice tdu_tile
 
 .PHONY: all lint $(TESTS)
 
