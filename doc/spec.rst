@@ -175,6 +175,9 @@ meaning. Every branch uses one atom. A taken branch goes to its target, a not-ta
 branch costs one extra cycle, because its target is added in the walker's second stage; near
 targets are precomputed when a line enters the line buffer.
 
+The host changes the program image only while ``core_rst_n`` is asserted, because the cache is
+not coherent with memory.
+
 Cache address split: bank = line bits 2:0 (byte address bits 7:5), index = line bits 10:3 (bits
 15:8), tag = line bits 26:11 (bits 31:16). Eight banks of 256 lines of 32 bytes give 64 KB.
 
@@ -366,7 +369,9 @@ The fill engine takes misses from the eight banks and issues one two-beat INCR b
 (``fill_arlen`` = 1, ``fill_arsize`` = 4, ``fill_arburst`` = INCR, ``fill_araddr`` = line
 address x 32, ``fill_arid`` = bank). At most one read is outstanding per bank. Returned beats go
 to the bank that ``fill_rid`` names. A ``fill_rresp`` other than OKAY on either beat fails the
-line and is counted in ``FILL_ERRORS``.
+line and is counted in ``FILL_ERRORS``. The bank commits a line at beat 1, so ``fill_err`` on
+beat 1 is set when either beat failed, while on beat 0 it reflects beat 0 only. ``miss_ready`` is
+high outside reset, because a bank holds at most one miss until its fill ends.
 
 The fill port's slice (the AR register, the eight outstanding-burst flags and the R drain) is
 cleared only when both resets are asserted. During a core reset alone it finishes an AR
@@ -378,7 +383,10 @@ Merge unit
 ~~~~~~~~~~
 
 The merge unit drains the result buffers in segment order, which the dispatcher gives it through
-an order queue (a tile number, or a count of lost segments). It keeps a 16-entry stack of return
+an order queue (a tile number, or a count of lost segments). Each tile's records land in a
+six-entry queue in the merge unit. ``rec_ready`` stays high while at least five entries are free,
+so records that a tile sends after its ``END`` wait there for its next turn. ``BRANCHES`` adds an
+``END``'s count when its beat is accepted. It keeps a 16-entry stack of return
 addresses and a call depth across segments:
 
 * ``CALL`` pushes its return address; a full stack drops its oldest entry. The depth counts up at
@@ -400,7 +408,11 @@ Register port
 The register port is a four-phase request and acknowledge on ``cfg_clk``. ``cfg_ack`` rises with
 ``cfg_rdata`` and ``cfg_err`` valid after ``cfg_req`` rises, and falls after ``cfg_req`` falls. The
 configuration registers live on ``cfg_clk``; core-side registers and coverage readout are reached
-through a handshake crossing whose data is held stable while the request is open. The only
+through a handshake crossing whose data is held stable while the request is open. Every
+crossing transfer also carries the configuration, and the core loads it before it serves the
+access. The core's acknowledge falls only after the request falls, also through a core reset.
+The host changes ``COV_EN`` and ``COV_BASE`` only while ``CORE_STATUS`` shows no tile busy; the
+busy bits include tiles that have been handed a segment and not yet started it. The only
 crossings are that handshake (request and acknowledge through two-flop synchronizers), the two
 resets, the configuration-missing flag, and the configuration values that the handshake
 qualifies.
