@@ -122,7 +122,9 @@ module tdu_bank (
     wire        issue_replay = lookup_open && replay_any;
     wire        issue_new = lookup_open && !replay_any && new_available && wait_room;
     wire        issue = issue_replay || issue_new;
-    wire [31:0] lookup_word = issue_replay ? wait_word[replay_pick] : new_word;
+    // The word is chosen by what would issue, not by whether it does, to keep the lookup
+    // decision off the macro address path. The macros ignore the address without ce.
+    wire [31:0] lookup_word = replay_any ? wait_word[replay_pick] : new_word;
     wire [7:0]  lookup_index = lookup_word[15:8];   // line bits 10:3
 
     assign queue_pop = issue_new && from_queue;
