@@ -115,60 +115,55 @@ module tdu_dispatch (
         in_data <= trc_data;
     end
 
-    // WORD CHAIN, ONE STEP PER VALID WORD
-    // A word's start mask is finished one step after the word enters word1,
-    // because a sync that begins in its last nine bytes ends in the next word.
-    wire        step;
-    wire        chain_clk;
-    reg         word1_valid;
-    reg         word2_valid;
-    reg         word3_valid;
-    reg [127:0] word1_data;
-    reg [127:0] word2_data;
-    reg [127:0] word3_data;
-    reg [127:0] word4_data;
-    reg [15:0]  word2_starts;
-    reg         word3_has;      // a segment starts in the word
-    reg         word3_two;      // a second one starts after it
-    reg [3:0]   word3_first;
-    reg [3:0]   word3_second;
-    reg [4:0]   word3_gap;      // bytes between the two starts
-    reg [15:0]  word3_from;     // bytes at or after the first start
-
-    assign step = in_valid;
-
     // SYNC SEARCH
-    // A start at byte i of word1 needs zeros at i to i+6 and 0x80 at i+7, so the
-    // search runs over word1 and the first seven bytes of the word at the edge.
-    wire [183:0] window;
-    wire [21:0]  zero;
-    wire [22:7]  marker;
-    wire [15:0]  found;
+    // A start at byte i is known once byte i+7 has arrived. The starts at bytes
+    // 0 to 8 of a word are found in the word itself, those at bytes 9 to 15
+    // when the next word arrives.
+    wire [14:0] edge_zero;
+    wire [15:7] edge_marker;
+    wire [8:0]  edge_early;
+    wire [21:9] late_zero;
+    wire [22:16] late_marker;
+    wire [15:9] late;
+    wire [183:72] window;            // bytes 9 to 22 from the start of word1
 
-    assign window = {in_data[55:0], word1_data};
+    reg  [127:0] word1_data;
+    reg  [127:0] word2_data;
+    reg  [127:0] word3_data;
+    reg  [127:0] word4_data;
+    reg  [8:0]   word1_early;
+    reg  [15:0]  word2_starts;
+    reg  [15:0]  word3_starts;
+
+    assign window = {in_data[55:0], word1_data[127:72]};
 
     genvar g;
     generate
-        for (g = 0; g < 22; g = g + 1) begin : g_zero
-            assign zero[g] = (window[8*g +: 8] == 8'h00);
+        for (g = 0; g < 15; g = g + 1) begin : g_edge_zero
+            assign edge_zero[g] = (in_data[8*g +: 8] == 8'h00);
         end
-        for (g = 7; g < 23; g = g + 1) begin : g_marker
-            assign marker[g] = (window[8*g +: 8] == 8'h80);
+        for (g = 7; g < 16; g = g + 1) begin : g_edge_marker
+            assign edge_marker[g] = (in_data[8*g +: 8] == 8'h80);
         end
-        for (g = 0; g < 16; g = g + 1) begin : g_start
-            assign found[g] = (&zero[g +: 7]) & marker[g + 7] & word1_valid;
+        for (g = 0; g < 9; g = g + 1) begin : g_early
+            assign edge_early[g] = (&edge_zero[g +: 7]) & edge_marker[g + 7];
+        end
+        for (g = 9; g < 22; g = g + 1) begin : g_late_zero
+            assign late_zero[g] = (window[8*g +: 8] == 8'h00);
+        end
+        for (g = 16; g < 23; g = g + 1) begin : g_late_marker
+            assign late_marker[g] = (window[8*g +: 8] == 8'h80);
+        end
+        for (g = 9; g < 16; g = g + 1) begin : g_late
+            assign late[g] = (&late_zero[g +: 7]) & late_marker[g + 7];
         end
     endgenerate
 
-    // bytes at or after the first start of word2
-    wire [15:0] start_seen;
+    // WORD CHAIN, ONE STEP PER VALID WORD
+    wire step;
+    wire chain_clk;
 
-    generate
-        assign start_seen[0] = word2_starts[0];
-        for (g = 1; g < 16; g = g + 1) begin : g_seen
-            assign start_seen[g] = start_seen[g - 1] | word2_starts[g];
-        end
-    endgenerate
+    assign step = in_valid;
 
     tdu_clock_gate u_chain_gate (
         .clk         (clk),
@@ -177,41 +172,70 @@ module tdu_dispatch (
         .gated_clk   (chain_clk)
     );
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            word1_valid <= 1'b0;
-            word2_valid <= 1'b0;
-            word3_valid <= 1'b0;
-        end else if (step) begin
-            word1_valid <= 1'b1;
-            word2_valid <= word1_valid;
-            word3_valid <= word2_valid;
-        end
-    end
-
     always @(posedge chain_clk) begin
         word1_data <= in_data;
         word2_data <= word1_data;
         word3_data <= word2_data;
         word4_data <= word3_data;
-        word2_starts <= found;
-        word3_has <= |word2_starts;
-        word3_two <= |(word2_starts & (word2_starts - 16'd1));
-        word3_first <= lowest_index(word2_starts);
-        word3_second <= highest_index(word2_starts);
-        word3_gap <= {1'b0, highest_index(word2_starts)} - {1'b0, lowest_index(word2_starts)};
-        word3_from <= start_seen;
+        word1_early <= edge_early;
+        word2_starts <= {late, word1_early};
+        word3_starts <= word2_starts;
     end
 
+    // WORD UNDER WORK
+    // The word under work lags the newest word by 0, 1 or 2 words. With a lag
+    // of 2 every question about it has its answer, so it is finished in one
+    // cycle and the lag never grows past 2.
+    reg  [1:0]  unfinished;         // words taken in and not finished
+    wire        active;
+    wire        lag0;
+    wire        lag1;
+    wire        lag2;
+    wire        advance;
+    wire [15:0] cur_starts;
+    wire [15:0] next_starts;
+    wire        has;
+    wire        two;
+    wire [3:0]  first_at;
+    wire [3:0]  second_at;
+    wire        next_any;
+    wire [3:0]  next_first;
+
+    assign active = (unfinished != 2'd0);
+    assign lag0 = (unfinished == 2'd1);
+    assign lag1 = (unfinished == 2'd2);
+    assign lag2 = (unfinished == 2'd3);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unfinished <= 2'd0;
+        end else begin
+            unfinished <= unfinished + {1'b0, step} - {1'b0, advance};
+        end
+    end
+
+    assign cur_starts = lag0 ? {7'd0, word1_early} : lag1 ? word2_starts : word3_starts;
+    assign next_starts = lag1 ? {7'd0, word1_early} : lag2 ? word2_starts : 16'd0;
+    assign has = |cur_starts;
+    assign two = |(cur_starts & (cur_starts - 16'd1));
+    assign first_at = lowest_index(cur_starts);
+    assign second_at = highest_index(cur_starts);
+    assign next_any = |next_starts;
+    assign next_first = lowest_index(next_starts);
+
     // SEGMENT STATE
-    reg [1:0] mode;
+    reg [1:0] mode;                 // of the segment carried into the word
     reg [3:0] seg_offset;
     reg [2:0] seg_tile;
     reg       seg_on_b;
-    reg [7:0] seg_words;        // words already written
+    reg [7:0] seg_words;            // words already written
     reg       next_on_b;
     reg       enable_q;
     reg [7:0] release_q;
+    reg       done_carry;
+    reg       done_first;
+    reg       done_second;
+    reg       done_write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -223,65 +247,50 @@ module tdu_dispatch (
         end
     end
 
-    // The control takes word3 once, when the starts of word2 are known too.
-    wire fire;
-
-    assign fire = step & word3_valid;
-
     // CARRIED SEGMENT
-    wire        near_any;
-    wire [3:0]  near_first;
-    wire        carry_write;
+    // Its word at this one is the last if a start follows within 16 bytes.
+    wire        carry_open;
     wire        carry_end_here;
     wire        carry_end_next;
+    wire        carry_known;
+    wire        carry_now;
     wire        carry_full;
     wire        carry_last;
     wire        carry_cut;
+    wire        carry_done;
     wire [4:0]  carry_tail;
     wire [12:0] carry_len;
 
-    assign near_any = |word2_starts;
-    assign near_first = lowest_index(word2_starts);
-
-    assign carry_write = fire & (mode == MODE_WRITE);
-    assign carry_end_here = word3_has;
-    assign carry_end_next = near_any & (near_first <= seg_offset);
+    assign carry_open = active & (mode == MODE_WRITE) & ~done_carry;
+    assign carry_end_here = has;
+    assign carry_end_next = next_any & (next_first <= seg_offset);
+    assign carry_known = carry_end_here | carry_end_next | lag2 | (lag1 & (seg_offset <= 4'd8));
+    assign carry_now = carry_open & carry_known;
     assign carry_full = (seg_words == 8'd255);
     assign carry_last = carry_end_here | carry_end_next | carry_full;
-    assign carry_cut = carry_write & ~carry_end_here & ~carry_end_next & carry_full;
-    assign carry_tail = carry_end_here ? ({1'b0, word3_first} - {1'b0, seg_offset}) :
-                        carry_end_next ? (5'd16 + {1'b0, near_first} - {1'b0, seg_offset}) :
+    assign carry_cut = ~carry_end_here & ~carry_end_next & carry_full;
+    assign carry_done = done_carry | (mode != MODE_WRITE) | carry_now;
+    assign carry_tail = carry_end_here ? ({1'b0, first_at} - {1'b0, seg_offset}) :
+                        carry_end_next ? (5'd16 + {1'b0, next_first} - {1'b0, seg_offset}) :
                         5'd16;
     assign carry_len = {1'b0, seg_words, 4'd0} + {8'd0, carry_tail};
 
-    // NEW SEGMENTS
-    // Two starts share a word only as a 15-byte segment at byte 0 followed by a
-    // sync at byte 15. A segment under 15 bytes is malformed and is lost.
-    wire       first_end_next;
-    wire       first_last;
-    wire [4:0] first_len;
-    wire       first_short;
-    wire       second_last;
-    wire [4:0] second_len;
-    wire       second_short;
-
-    assign first_end_next = ~word3_two & near_any & (near_first <= word3_first);
-    assign first_last = word3_two | first_end_next;
-    assign first_len = word3_two ? word3_gap : (5'd16 + {1'b0, near_first} - {1'b0, word3_first});
-    assign first_short = first_last & (first_len < 5'd15);
-    assign second_last = near_any & (near_first <= word3_second);
-    assign second_len = 5'd16 + {1'b0, near_first} - {1'b0, word3_second};
-    assign second_short = second_last & (second_len < 5'd15);
-
     // TILE SELECTION AND LOSS
+    // Two starts share a word only as a 15-byte segment at byte 0 and a sync
+    // at byte 15. With closer syncs, which a correct source never sends, the
+    // second start is lost whenever the carried segment still has a word here.
     reg  [7:0] busy;
     wire [7:0] free;
     wire [7:0] pick_first;
     wire [7:0] free_rest;
     wire [7:0] pick_second;
     wire [4:0] free_entries;
+    wire       first_ready;
+    wire       first_done;
     wire       first_take;
     wire       first_lose;
+    wire       second_ready;
+    wire       second_done;
     wire       second_take;
     wire       second_lose;
     wire [7:0] second_pick;
@@ -295,17 +304,114 @@ module tdu_dispatch (
     assign free_rest = free & ~pick_first;
     assign pick_second = free_rest & (~free_rest + 8'd1);
 
-    assign first_take = fire & enable_q & word3_has & ~first_short & (|free) & (free_entries != 5'd0);
-    assign first_lose = fire & enable_q & word3_has & ~first_take;
+    assign first_ready = active & ~done_first & (~lag0 | has);
+    assign first_done = done_first | first_ready;
+    assign first_take = first_ready & has & enable_q & (|free) & (free_entries != 5'd0);
+    assign first_lose = first_ready & has & enable_q & ~first_take;
+
+    assign second_ready = active & ~done_second & ~lag0 & first_done;
+    assign second_done = done_second | second_ready;
     assign second_pick = first_take ? pick_second : pick_first;
-    assign second_take = fire & enable_q & word3_two & ~second_short & (|second_pick) &
+    assign second_take = second_ready & two & enable_q & (mode != MODE_WRITE) & (|second_pick) &
                          (free_entries > {4'd0, first_take});
-    assign second_lose = fire & enable_q & word3_two & ~second_take;
+    assign second_lose = second_ready & two & enable_q & ~second_take;
 
     assign first_tile = tile_index(pick_first);
     assign second_tile = tile_index(second_pick);
     assign first_on_b = next_on_b;
     assign second_on_b = next_on_b ^ first_take;
+
+    // decisions kept until the word is finished
+    reg       first_taken_q;
+    reg [2:0] first_tile_q;
+    reg       first_on_b_q;
+    reg       first_enable_q;
+    reg       second_taken_q;
+    reg [2:0] second_tile_q;
+    reg       second_on_b_q;
+    reg       second_enable_q;
+
+    always @(posedge clk) begin
+        if (first_ready) begin
+            first_taken_q <= first_take;
+            first_tile_q <= first_tile;
+            first_on_b_q <= first_on_b;
+            first_enable_q <= enable_q;
+        end
+        if (second_ready) begin
+            second_taken_q <= second_take;
+            second_tile_q <= second_tile;
+            second_on_b_q <= second_on_b;
+            second_enable_q <= enable_q;
+        end
+    end
+
+    wire       first_taken;
+    wire [2:0] first_tile_now;
+    wire       first_on_b_now;
+    wire       first_enable;
+    wire       second_taken;
+    wire [2:0] second_tile_now;
+    wire       second_on_b_now;
+    wire       second_enable;
+
+    assign first_taken = done_first ? first_taken_q : first_take;
+    assign first_tile_now = done_first ? first_tile_q : first_tile;
+    assign first_on_b_now = done_first ? first_on_b_q : first_on_b;
+    assign first_enable = done_first ? first_enable_q : enable_q;
+    assign second_taken = done_second ? second_taken_q : second_take;
+    assign second_tile_now = done_second ? second_tile_q : second_tile;
+    assign second_on_b_now = done_second ? second_on_b_q : second_on_b;
+    assign second_enable = done_second ? second_enable_q : enable_q;
+
+    // FIRST WORDS OF NEW SEGMENTS
+    wire       first_end_next;
+    wire       first_last;
+    wire [4:0] first_len;
+    wire       first_known;
+    wire       second_last;
+    wire [4:0] second_len;
+    wire       second_known;
+    wire       write_now;
+    wire       write_done;
+    wire       first_write;
+    wire       second_write;
+
+    assign first_end_next = ~two & next_any & (next_first <= first_at);
+    assign first_last = two | first_end_next;
+    assign first_len = two ? ({1'b0, second_at} - {1'b0, first_at}) :
+                       (5'd16 + {1'b0, next_first} - {1'b0, first_at});
+    assign first_known = first_last | lag2 | (lag1 & (first_at <= 4'd8));
+    assign second_last = next_any & (next_first <= second_at);
+    assign second_len = 5'd16 + {1'b0, next_first} - {1'b0, second_at};
+    assign second_known = second_last | lag2 | (lag1 & (second_at <= 4'd8));
+
+    assign write_now = active & ~done_write & second_done &
+                       (~first_taken | first_known) & (~(two & second_taken) | second_known);
+    assign write_done = done_write | write_now;
+    assign first_write = write_now & first_taken;
+    assign second_write = write_now & two & second_taken;
+
+    assign advance = active & carry_done & first_done & second_done & write_done;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_carry <= 1'b0;
+            done_first <= 1'b0;
+            done_second <= 1'b0;
+            done_write <= 1'b0;
+        end else if (advance) begin
+            done_carry <= 1'b0;
+            done_first <= 1'b0;
+            done_second <= 1'b0;
+            done_write <= 1'b0;
+        end else begin
+            done_carry <= done_carry | carry_now;
+            done_first <= first_done;
+            done_second <= second_done;
+            done_write <= write_done;
+        end
+    end
 
     // ORDER ENTRIES
     // A run of lost segments is counted here and goes into the queue with the
@@ -365,7 +471,7 @@ module tdu_dispatch (
         .ord_lost_count (ord_lost_count)
     );
 
-    // STATE UPDATE
+    // STATE UPDATE WHEN THE WORD IS FINISHED
     always @(posedge clk) begin
         if (!rst_n) begin
             mode <= MODE_DROP;
@@ -373,20 +479,18 @@ module tdu_dispatch (
             seg_tile <= 3'd0;
             seg_on_b <= 1'b0;
             seg_words <= 8'd0;
-            next_on_b <= 1'b0;
-        end else if (fire) begin
-            next_on_b <= next_on_b ^ first_take ^ second_take;
-            if (word3_two) begin
-                mode <= !enable_q ? MODE_DROP : (second_take & ~second_last) ? MODE_WRITE : MODE_SKIP;
-                seg_offset <= word3_second;
-                seg_tile <= second_tile;
-                seg_on_b <= second_on_b;
+        end else if (advance) begin
+            if (two) begin
+                mode <= !second_enable ? MODE_DROP : (second_taken & ~second_last) ? MODE_WRITE : MODE_SKIP;
+                seg_offset <= second_at;
+                seg_tile <= second_tile_now;
+                seg_on_b <= second_on_b_now;
                 seg_words <= 8'd1;
-            end else if (word3_has) begin
-                mode <= !enable_q ? MODE_DROP : (first_take & ~first_last) ? MODE_WRITE : MODE_SKIP;
-                seg_offset <= word3_first;
-                seg_tile <= first_tile;
-                seg_on_b <= first_on_b;
+            end else if (has) begin
+                mode <= !first_enable ? MODE_DROP : (first_taken & ~first_last) ? MODE_WRITE : MODE_SKIP;
+                seg_offset <= first_at;
+                seg_tile <= first_tile_now;
+                seg_on_b <= first_on_b_now;
                 seg_words <= 8'd1;
             end else if (mode == MODE_WRITE) begin
                 if (carry_cut) begin
@@ -403,21 +507,26 @@ module tdu_dispatch (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            next_on_b <= 1'b0;
             busy <= 8'h00;
             tile_busy_mask <= 8'h00;
         end else begin
+            next_on_b <= next_on_b ^ first_take ^ second_take;
             busy <= (busy & ~release_q) | ({8{first_take}} & pick_first) | ({8{second_take}} & second_pick);
             tile_busy_mask <= busy;
         end
     end
 
     // DROPPED BYTES OF THE WORD
+    // Counted once the word's starts are all known.
     reg [15:0] drop;
 
     always @(*) begin
         for (b = 0; b < 16; b = b + 1) begin
-            if (word3_from[b]) begin
-                drop[b] = ~enable_q;
+            if (two & (b[3:0] >= second_at)) begin
+                drop[b] = ~second_enable;
+            end else if (has & (b[3:0] >= first_at)) begin
+                drop[b] = ~first_enable;
             end else begin
                 drop[b] = (mode == MODE_DROP) | ((mode == MODE_CUT) & (b[3:0] >= seg_offset));
             end
@@ -442,6 +551,7 @@ module tdu_dispatch (
     reg        emit_b_last;
     reg [12:0] emit_b_len;
     reg        emit_b_cut;
+    reg [1:0]  emit_word;           // chain place of the word in the next cycle
     reg [15:0] drop_q;
     reg [1:0]  add_segments;
     reg [1:0]  add_lost;
@@ -456,33 +566,37 @@ module tdu_dispatch (
             add_lost <= 2'd0;
             add_cut <= 1'b0;
         end else begin
-            emit_a_valid <= (carry_write & ~seg_on_b) | (first_take & ~first_on_b) | (second_take & ~second_on_b);
-            emit_b_valid <= (carry_write & seg_on_b) | (first_take & first_on_b) | (second_take & second_on_b);
-            drop_q <= fire ? drop : 16'd0;
+            emit_a_valid <= (carry_now & ~seg_on_b) | (first_write & ~first_on_b_now) | (second_write & ~second_on_b_now);
+            emit_b_valid <= (carry_now & seg_on_b) | (first_write & first_on_b_now) | (second_write & second_on_b_now);
+            drop_q <= second_ready ? drop : 16'd0;
             add_segments <= {1'b0, first_take} + {1'b0, second_take};
             add_lost <= {1'b0, first_lose} + {1'b0, second_lose};
-            add_cut <= carry_cut;
+            add_cut <= carry_now & carry_cut;
         end
     end
 
     always @(posedge clk) begin
-        if (carry_write & ~seg_on_b) begin
+        emit_word <= unfinished - 2'd1 + {1'b0, step};
+    end
+
+    always @(posedge clk) begin
+        if (carry_now & ~seg_on_b) begin
             emit_a_tile <= seg_tile;
             emit_a_offset <= seg_offset;
             emit_a_first <= 1'b0;
             emit_a_last <= carry_last;
             emit_a_len <= carry_len;
             emit_a_cut <= carry_cut;
-        end else if (first_take & ~first_on_b) begin
-            emit_a_tile <= first_tile;
-            emit_a_offset <= word3_first;
+        end else if (first_write & ~first_on_b_now) begin
+            emit_a_tile <= first_tile_now;
+            emit_a_offset <= first_at;
             emit_a_first <= 1'b1;
             emit_a_last <= first_last;
             emit_a_len <= {8'd0, first_len};
             emit_a_cut <= 1'b0;
-        end else if (second_take & ~second_on_b) begin
-            emit_a_tile <= second_tile;
-            emit_a_offset <= word3_second;
+        end else if (second_write & ~second_on_b_now) begin
+            emit_a_tile <= second_tile_now;
+            emit_a_offset <= second_at;
             emit_a_first <= 1'b1;
             emit_a_last <= second_last;
             emit_a_len <= {8'd0, second_len};
@@ -491,23 +605,23 @@ module tdu_dispatch (
     end
 
     always @(posedge clk) begin
-        if (carry_write & seg_on_b) begin
+        if (carry_now & seg_on_b) begin
             emit_b_tile <= seg_tile;
             emit_b_offset <= seg_offset;
             emit_b_first <= 1'b0;
             emit_b_last <= carry_last;
             emit_b_len <= carry_len;
             emit_b_cut <= carry_cut;
-        end else if (first_take & first_on_b) begin
-            emit_b_tile <= first_tile;
-            emit_b_offset <= word3_first;
+        end else if (first_write & first_on_b_now) begin
+            emit_b_tile <= first_tile_now;
+            emit_b_offset <= first_at;
             emit_b_first <= 1'b1;
             emit_b_last <= first_last;
             emit_b_len <= {8'd0, first_len};
             emit_b_cut <= 1'b0;
-        end else if (second_take & second_on_b) begin
-            emit_b_tile <= second_tile;
-            emit_b_offset <= word3_second;
+        end else if (second_write & second_on_b_now) begin
+            emit_b_tile <= second_tile_now;
+            emit_b_offset <= second_at;
             emit_b_first <= 1'b1;
             emit_b_last <= second_last;
             emit_b_len <= {8'd0, second_len};
@@ -517,7 +631,10 @@ module tdu_dispatch (
 
     // REALIGNMENT
     // The window holds the word with the first byte of the segment word and
-    // the word after it, which the chain has moved into word4 and word3 by now.
+    // the word after it, wherever the chain has moved them by now. With the
+    // word in word1, the segment word ends inside it.
+    reg  [127:0] window_low;
+    reg  [119:0] window_high;
     wire [247:0] shift_window;
     wire [127:0] shifted_a;
     wire [127:0] shifted_b;
@@ -526,7 +643,28 @@ module tdu_dispatch (
     reg  [127:0] path_a_q;
     reg  [127:0] path_b_q;
 
-    assign shift_window = {word3_data[119:0], word4_data};
+    always @(*) begin
+        case (emit_word)
+            2'd0: begin
+                window_low = word1_data;
+                window_high = word1_data[119:0];
+            end
+            2'd1: begin
+                window_low = word2_data;
+                window_high = word1_data[119:0];
+            end
+            2'd2: begin
+                window_low = word3_data;
+                window_high = word2_data[119:0];
+            end
+            default: begin
+                window_low = word4_data;
+                window_high = word3_data[119:0];
+            end
+        endcase
+    end
+
+    assign shift_window = {window_high, window_low};
 
     tdu_dispatch_shifter u_shift_a (
         .window (shift_window),
