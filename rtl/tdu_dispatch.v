@@ -248,7 +248,8 @@ module tdu_dispatch (
     end
 
     // CARRIED SEGMENT
-    // Its word at this one is the last if a start follows within 16 bytes.
+    // The segment word that begins in this trace word is the segment's last
+    // if a start follows within 16 bytes of its first byte.
     wire        carry_open;
     wire        carry_end_here;
     wire        carry_end_next;
