@@ -115,8 +115,8 @@ Second review
        one write path the backlog grows by 0.94 word a segment, and trace is lost with tiles free.
      - high
      - Two write paths, used by alternate segments, so the last word of one segment and the
-       first of the next go to their two tiles in the same cycle. Loss remains possible only after
-       two segments in a row shorter than 32 bytes, and is counted.
+       first of the next go to their two tiles in the same cycle. A segment holds its path only
+       from its first word to its last, so a path is always free when a segment starts.
      - Directed run with back-to-back 4,081-byte segments at line rate.
    * - S2
      - Nine nested calls and nine returns after a sync. The rule "compressed only within the top

@@ -347,9 +347,18 @@ keep up with back-to-back segments. With two paths, the last word of one segment
 word of the next go to their two tiles in the same cycle. Each tile takes its words from the path
 that its segment uses.
 
-A segment is dropped, counted in ``LOST_COUNT`` and reported by a ``LOSS`` record in its place,
-when no tile is free at its start, or when its write path is still busy with the segment before
-last. The second can happen only after two segments in a row shorter than 32 bytes.
+A segment occupies its path only from its first word to its last, and consecutive segments
+alternate, so a path is never busy when a segment starts. A start is known once its 0x80 byte has
+arrived, and the segment is handed out or lost then. A trace that ends with a sync's seven payload
+bytes therefore finishes every earlier segment and hands out the one that the sync opens.
+
+A segment is dropped, counted in ``LOST_COUNT`` and reported in its place when no tile is free,
+or the order queue (16 entries) is full, at its start. Consecutive losses give one ``LOSS``
+record, which the merge unit receives ahead of the next segment handed out. A lost segment is
+never cut and its bytes are not counted in ``DROP_BYTES``. ``DECODE_EN`` and the configuration
+copy are sampled at each segment's start. A segment that starts while either is missing is
+dropped whole and its bytes are counted in ``DROP_BYTES``; a segment that has started is written
+to its end.
 
 Crossbar
 ~~~~~~~~
@@ -360,7 +369,10 @@ Crossbar
 * Coverage, walker to slice: updates to the same slice word that arrive in one cycle are ORed
   into one masked write; otherwise a round-robin arbiter per slice.
 
-Every hop between a tile and the crossbar switch is one registered cycle.
+Every hop between a tile and the crossbar switch is one registered cycle. Each crossbar input
+stage has four entries and raises its ready only when it is empty after the cycle's departures. A
+bank raises beat 0 only while its registered ``brsp_ready`` is high, and beat 1 always follows in
+the next cycle. A clear and an update meet when both reach the switch in the same cycle.
 
 Fill engine
 ~~~~~~~~~~~
