@@ -80,10 +80,8 @@ tile-equiv:
 
 # Timing views and abstract from the placed tile, one corner a session.
 tile-views:
-	$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null
-	$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null
+	$(foreach corner,slow typical fast,$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null &&) true
 	ls $(TILE_VIEWS)
 
 tile-cts: $(call results,tdu_tile)/1_2_yosys.v
@@ -96,12 +94,12 @@ tile-image:
 
 # TOP
 TOP_SDC := constraints/tdu/func.sdc
-TOP_LIBERTY := $(SYNTH_LIBERTY) $(TILE_VIEWS)/tdu_tile_slow.lib
+TOP_LIBERTY := $(SYNTH_LIBERTY) $(TILE_VIEWS)/tdu_tile_SS.lib
 TOP_LEF := $(SYNTH_LEF) $(TILE_VIEWS)/tdu_tile.lef
 
 top-synth: $(BUILD)/tdu/synth/tdu.v
 
-$(BUILD)/tdu/synth/tdu.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/tdu_tile_slow.lib
+$(BUILD)/tdu/synth/tdu.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/tdu_tile_SS.lib
 	$(call synthesize,tdu,$(BUILD)/tdu/synth,$(TOP_SDC),$(RTL),$(TOP_LIBERTY),$(TOP_LEF),tdu_tile)
 
 $(call results,tdu)/1_2_yosys.v: $(BUILD)/tdu/synth/tdu.v $(TOP_SDC) flow/tdu/config.mk $(HOOKS)

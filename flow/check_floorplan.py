@@ -62,7 +62,7 @@ def sections(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     parts = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
         body = match.group(1) if match else ""
         parts[name] = [statement.split() for statement in body.split(";") if statement.strip().startswith("-")]
@@ -208,6 +208,16 @@ def main():
         inside = [name for name, entry in placed.items() if entry["place"]
                   and (lambda b: b[0] < zone[2] and b[2] > zone[0] and b[1] < zone[3] and b[3] > zone[1])(box(entry, sizes))]
         check(not inside, f"cells in the keep-out: {inside[:5]}")
+        low = set()
+        for words in parts["SPECIALNETS"]:
+            text = " ".join(words)
+            for layer, x1, y1, x2, y2 in re.findall(r"(M\d) \d+ \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", text):
+                x1, y1 = int(x1) / units, int(y1) / units
+                x2 = x1 if x2 == "*" else int(x2) / units
+                y2 = y1 if y2 == "*" else int(y2) / units
+                if layer in LAYERS[:7] and min(x1, x2) < zone[2] and max(x1, x2) > zone[0] and min(y1, y2) < zone[3] and max(y1, y2) > zone[1]:
+                    low.add(layer)
+        check(not low, f"supply wires below M8 in the keep-out: {sorted(low)}")
 
     # SCAN CHAINS
     pin_net = {}

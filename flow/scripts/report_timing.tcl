@@ -3,14 +3,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 read_sdc $::env(RESULTS_DIR)/$::env(REPORT_STAGE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string match 3_* $::env(REPORT_STAGE)]} {
-    estimate_parasitics -placement
-} else {
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
+if {![string match 3_* $::env(REPORT_STAGE)]} {
     set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
 }
+estimate_parasitics -placement
 
 # SUMMARY
 puts "setup at the slow corner, hold at the fast one"

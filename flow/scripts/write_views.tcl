@@ -17,8 +17,10 @@ if {[info exists ::clock_tree_built]} {
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
+# Views are named by the kit's corner names, as sign-off reads them.
+set name $::env(DESIGN_NAME)_[dict get {slow SS typical TT fast FF} $corner]
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -15,8 +15,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export TILE_VIEWS = build/tdu_tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/tdu_tile.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
