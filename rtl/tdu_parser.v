@@ -51,7 +51,7 @@ module tdu_parser (
     reg  [1:0]   pay_pos;
     reg  [31:0]  last_target;
 
-    wire [6:0]   atom_count;
+    wire [8:0]   atom_count;
     wire [2:0]   target_count;
     wire [127:0] ram_rdata;
 
@@ -157,7 +157,7 @@ module tdu_parser (
 
     // A group is taken whole, or waits until both queues have room for it.
     wire decode = state == P_RUN && word_valid;
-    wire room = {1'b0, atom_count} + {3'd0, atom_total} <= 8'd64 &&
+    wire room = {1'b0, atom_count} + {5'd0, atom_total} <= 10'd256 &&
                 {1'b0, target_count} + {2'd0, target_total} <= 4'd4;
     wire accept = decode && room;
     wire last_group = bytes_left <= 13'd4;

@@ -1,4 +1,4 @@
-// Atom queue of 64 taken bits, oldest at bit 0, taking up to 24 a cycle.
+// Atom queue of 256 taken bits, oldest at bit 0, taking up to 24 a cycle.
 module tdu_parser_atoms (
     input  wire        clk,
     input  wire        rst_n,
@@ -8,17 +8,17 @@ module tdu_parser_atoms (
     input  wire [23:0] push_bits,
     input  wire [4:0]  push_count,
     input  wire        pop,
-    output reg  [6:0]  count,
+    output reg  [8:0]  count,
     output reg         valid,
     output wire        head
 );
 
-    reg [63:0] bits;
+    reg [255:0] bits;
 
-    wire [63:0] added = push ? bits | ({40'd0, push_bits} << count) : bits;
-    wire [63:0] bits_next = pop ? {1'b0, added[63:1]} : added;
-    wire [6:0]  count_next = count + (push ? {2'd0, push_count} : 7'd0) - {6'd0, pop};
-    wire        store_clk;
+    wire [255:0] added = push ? bits | ({232'd0, push_bits} << count) : bits;
+    wire [255:0] bits_next = pop ? {1'b0, added[255:1]} : added;
+    wire [8:0]   count_next = count + (push ? {4'd0, push_count} : 9'd0) - {8'd0, pop};
+    wire         store_clk;
 
     tdu_clock_gate u_gate (
         .clk         (clk),
@@ -30,7 +30,7 @@ module tdu_parser_atoms (
     // STORAGE, ZERO ABOVE THE COUNT
     always @(posedge store_clk) begin
         if (!rst_n || flush)
-            bits <= 64'd0;
+            bits <= 256'd0;
         else
             bits <= bits_next;
     end
@@ -38,11 +38,11 @@ module tdu_parser_atoms (
     // COUNT
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            count <= 7'd0;
+            count <= 9'd0;
             valid <= 1'b0;
         end else begin
             count <= count_next;
-            valid <= count_next != 7'd0;
+            valid <= count_next != 9'd0;
         end
     end
 

@@ -84,14 +84,10 @@ module tdu_walker (
     reg  [26:0]  prefetch_line;
     reg  [5:0]   order;               // set where the lower slot of a pair was used last
 
-    // CURRENT LINE REGISTER
+    // CURRENT LINE
     reg  [26:0]  cur_line;
     reg  [26:0]  cur_line_next;
-    reg  [255:0] cur_raw;
-    reg  [15:0]  cur_branches;
-    reg  [495:0] cur_targets;
-    reg  [3:0]   cur_slot;
-    reg          cur_known;           // a line has been loaded since reset
+    reg  [3:0]   cur_slot;            // one-hot; its slot is never reallocated while current
     reg  [15:0]  scan_from;           // entries at or after the scan position
 
     // LINE BUFFER SLOTS
@@ -196,6 +192,24 @@ module tdu_walker (
             );
         end
     endgenerate
+
+    // CURRENT LINE, READ THROUGH THE SLOT POINTER
+    reg  [255:0] cur_raw;
+    reg  [15:0]  cur_branches;
+    reg  [495:0] cur_targets;
+
+    always @* begin
+        cur_raw = 256'd0;
+        cur_branches = 16'd0;
+        cur_targets = 496'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (cur_slot[i]) begin
+                cur_raw = cur_raw | slot_raw[256*i +: 256];
+                cur_branches = cur_branches | slot_branches[16*i +: 16];
+                cur_targets = cur_targets | slot_targets[496*i +: 496];
+            end
+        end
+    end
 
     // LINE COMPARES
     function [3:0] line_match;
@@ -310,11 +324,14 @@ module tdu_walker (
     wire [30:0] stack_top;
     wire        taken = atom_taken;
     wire        from_packet = taken && (is_ind || (is_ret && stack_empty));
-    wire        far_taken = taken && is_far;
+    // Only a far branch at entry 7 or 15 leaves its target to the second stage.
+    wire        far_direct = found ? c_index[2:0] != 3'd7 : n_index[2:0] != 3'd7;
+    wire        far_taken = taken && is_far && !far_direct;
     wire        far_ready = !is_far || !found || c_index != 4'd15 || next_ok;
 
     wire [30:0] next_pc = !taken ? fall_pc : from_packet ? target_addr[31:1] : is_ret ? stack_top : near_pc;
-    wire [3:0]  loop_hit = line_match(next_pc[30:4], slot_line, slot_valid) & slot_ready;
+    wire [3:0]  loop_match = line_match(next_pc[30:4], slot_line, slot_valid);
+    wire [3:0]  loop_hit = loop_match & slot_ready;
 
     // LOOP DECISION
     wire rec_room;
@@ -340,6 +357,10 @@ module tdu_walker (
     wire [3:0]  redirect_hit = redirect_match & slot_ready;
     wire [3:0]  redirect_bad = redirect_match & slot_filled & slot_error;
 
+    // A jump points at its slot as beat 1 arrives, so the walk resumes as the slot fills.
+    wire [3:0]  arriving = (lrsp_valid && lrsp_beat && !lrsp_err) ? (4'd1 << lrsp_slot) & slot_pending & ~slot_error : 4'd0;
+    wire [3:0]  jump_arrive = (state == S_JUMP && !jump_keep) ? redirect_match & arriving : 4'd0;
+
     // CURRENT LINE LOAD
     reg  [3:0]  load_sel;
 
@@ -350,60 +371,39 @@ module tdu_walker (
         else if (step)
             load_sel = next_hit;
         else if (state == S_JUMP && !jump_keep)
-            load_sel = redirect_hit;
+            load_sel = redirect_hit | jump_arrive;
         else if (state == S_FAR)
             load_sel = redirect_hit;
     end
 
     wire cur_load = |load_sel;
-    wire line_clk;
-
-    tdu_clock_gate u_line_gate (
-        .clk         (clk),
-        .enable      (cur_load),
-        .test_enable (scan_en),
-        .gated_clk   (line_clk)
-    );
 
     reg [26:0]  load_line;
     reg [26:0]  load_line_next;
-    reg [255:0] load_raw;
-    reg [15:0]  load_branches;
-    reg [495:0] load_targets;
 
     always @* begin
         load_line = 27'd0;
         load_line_next = 27'd0;
-        load_raw = 256'd0;
-        load_branches = 16'd0;
-        load_targets = 496'd0;
         for (i = 0; i < 4; i = i + 1) begin
             if (load_sel[i]) begin
                 load_line = load_line | slot_line[27*i +: 27];
                 load_line_next = load_line_next | slot_line_next[27*i +: 27];
-                load_raw = load_raw | slot_raw[256*i +: 256];
-                load_branches = load_branches | slot_branches[16*i +: 16];
-                load_targets = load_targets | slot_targets[496*i +: 496];
             end
         end
     end
 
-    always @(posedge line_clk) begin
-        cur_line <= load_line;
-        cur_line_next <= load_line_next;
-        cur_raw <= load_raw;
-        cur_branches <= load_branches;
-        cur_targets <= load_targets;
+    always @(posedge clk) begin
+        if (cur_load) begin
+            cur_line <= load_line;
+            cur_line_next <= load_line_next;
+        end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cur_slot <= 4'd0;
-            cur_known <= 1'b0;
-        end else if (cur_load) begin
+        else if (cur_load)
             cur_slot <= load_sel;
-            cur_known <= 1'b1;
-        end
     end
 
     // WALK CONTROL
@@ -446,7 +446,7 @@ module tdu_walker (
                         stop_next = block_pc;
                         state_next = parse_error ? S_ERR : S_END;
                     end
-                end else if (|redirect_hit) begin
+                end else if (|redirect_hit || |jump_arrive) begin
                     if (!jump_keep)
                         scan_next = from_entry(jump_pc[3:0]);
                     state_next = S_RUN;
@@ -647,11 +647,15 @@ module tdu_walker (
     wire       want_target = in_run && prefetch_valid && !(|prefetch_match);
     wire [2:0] pending_count = {2'd0, slot_pending[0]} + {2'd0, slot_pending[1]} +
                                {2'd0, slot_pending[2]} + {2'd0, slot_pending[3]};
-    wire [3:0] eligible = ~slot_pending & ~cur_slot & ~(next_match & {4{cur_known}});
+    wire [3:0] eligible = ~slot_pending & ~cur_slot;
     wire [3:0] spare = eligible & (~slot_valid | (slot_filled & slot_error));
-    wire       issue = lreq_ready && (demand || want_next || want_target) && pending_count < 3'd3 && |victim;
+    // A resolved branch requests its missing line at once. A prefetch takes only a free or failed
+    // slot, because with four slots a guessed line mostly evicts one that the walk comes back to.
+    wire       early = resolve && !far_taken && !(|loop_match);
+    wire       other = demand || ((want_next || want_target) && |spare);
+    wire       issue = lreq_ready && pending_count < 3'd3 && |victim && (early || other);
 
-    assign request_line = demand ? redirect_line : want_next ? cur_line_next : prefetch_line;
+    assign request_line = early ? next_pc[30:4] : demand ? redirect_line : want_next ? cur_line_next : prefetch_line;
     assign alloc = issue ? victim : 4'd0;
 
     // A free or failed slot goes first, then the eligible slot used longest ago.
@@ -691,7 +695,7 @@ module tdu_walker (
     assign victim = chosen & (~chosen + 4'd1);
 
     // USE ORDER
-    wire [3:0] touched = load_sel | alloc;
+    wire [3:0] touched = load_sel | alloc | (resolve && use_next ? next_hit : 4'd0);
     reg  [5:0] order_next;
     reg  [2:0] pair;
 

@@ -3,7 +3,7 @@ ROOT   := $(abspath $(HERE)/../../..)
 BUILD  ?= $(ROOT)/build/unit/walker
 LINT   := verilator --lint-only -Wall -y $(ROOT)/rtl -y $(ROOT)/tb/models
 
-.PHONY: all lint run
+.PHONY: all lint run perf
 
 all: lint run
 
@@ -16,3 +16,15 @@ run:
 	verilator --binary --timing -j 2 -Wno-fatal -y $(ROOT)/rtl -y $(ROOT)/tb/models \
 	    --top-module tb_walker_unit --Mdir $(BUILD) $(HERE)/tb_walker_unit.sv
 	$(BUILD)/Vtb_walker_unit
+
+# Throughput on a case, against the model's records and coverage
+CASE      ?= $(ROOT)/tests/cases/workload
+PERF      ?= $(BUILD)/perf
+PERF_ARGS ?=
+
+perf:
+	mkdir -p $(PERF)
+	python3 $(HERE)/perf_case.py $(CASE) $(PERF)
+	verilator --binary --timing -j 2 -Wno-fatal -y $(ROOT)/rtl -y $(ROOT)/tb/models \
+	    --top-module tb_walker_perf --Mdir $(PERF)/obj $(HERE)/tb_walker_perf.sv
+	$(PERF)/obj/Vtb_walker_perf +dir=$(PERF) $(PERF_ARGS)

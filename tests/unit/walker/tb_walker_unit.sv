@@ -325,6 +325,8 @@ module tb_walker_unit;
             #1;
             for (int k = 0; k < 8; k++) begin
                 want = {fill_line, fill_beat, 3'(k)} + {{19{fill_raw[16*k+11]}}, fill_raw[16*k +: 12]};
+                if (k < 7 && fill_raw[16*k+13 +: 3] == 3'd6)
+                    want = {fill_line, fill_beat, 3'(k)} + {{4{fill_raw[16*k+10]}}, fill_raw[16*k +: 11], fill_raw[16*k+16 +: 16]};
                 if (fill_targets[31*k +: 31] !== want) begin
                     $display("FAIL fill target %08h for line %07h entry %0d, expected %08h",
                              fill_targets[31*k +: 31], fill_line, k, want);
