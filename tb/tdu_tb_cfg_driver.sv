@@ -30,7 +30,7 @@ module tdu_tb_cfg_driver (
         armed = 1'b0;
         errors = 0;
         accesses = 0;
-        timeout_cycles = 2000;
+        timeout_cycles = 500;
         reset_edges = 0;
         max_wait = 0;
         last_req = 1'b0;

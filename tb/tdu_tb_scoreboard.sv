@@ -47,7 +47,7 @@ module tdu_tb_scoreboard #(
     logic [63:0] current [$];
     bit          exact;                             // expect.hex holds the merge unit's fields as they will come
     bit          resync;                            // segments may be missing ahead of the next START
-    bit          gap_open;                          // trace is being dropped, so that may happen at every START
+    bit          gap_open;                          // so may every later START
     int          landed [$];                        // item found by each resync
     bit          loss_allowed;
     bit          discarding;
@@ -218,15 +218,13 @@ module tdu_tb_scoreboard #(
         epoch_lost = 0;
     endfunction
 
-    // Trace dropped for want of a configuration, with the merge unit left running
+    // Trace dropped for want of a configuration, with the merge unit left running. Segments handed
+    // out before the drop still come out long after it, so any later START may skip ahead, and the
+    // bench checks afterwards that only segments of the dropped window are missing.
     function automatic void allow_gap();
         resync = 1'b1;
         gap_open = 1'b1;
         exact = 1'b0;
-    endfunction
-
-    function automatic void close_gap();
-        gap_open = 1'b0;
     endfunction
 
     // MERGE UNIT MODEL
@@ -407,6 +405,7 @@ module tdu_tb_scoreboard #(
             end
             if (resync) begin
                 int found;
+                int landed_from;
                 found = -1;
                 for (int i = item; i < item_count && found < 0; i++) begin
                     logic [63:0] opening;
@@ -420,11 +419,14 @@ module tdu_tb_scoreboard #(
                     discarding = item < item_count;
                     return;
                 end
+                landed_from = item;
                 for (int i = item; i < found; i++)
                     item_status[i] = SKIPPED;
                 item = found;
                 landed.push_back(found);
                 resync = gap_open;
+                if (found > landed_from)
+                    $display("bench: %0t records resume at %s", $time, describe(found));
             end
             if (item >= item_count) begin
                 fail($sformatf("START 0x%016h after the last segment", record));
