@@ -193,6 +193,7 @@ module tdu_tb;
     int          segments_used;                // case segments that this run plays
     int          lines_used;                   // trace lines that this run plays
     bit          open_at_end;                  // the played trace ends with a sync whose segment stays open
+    bit          open_handed;                  // and that segment went to a tile
     bit          playing;
     realtime     deadline;
     realtime     core_released;
@@ -305,10 +306,12 @@ module tdu_tb;
         // Optional cut to the first N segments, ending the played trace just after the next sync
         segments_used = int'(params[7]);
         lines_used = int'(params[2]);
+        open_handed = open_at_end;
         if ($value$plusargs("segments=%d", limit) && limit < segments_used) begin
             segments_used = limit;
             lines_used = u_trace.line_of_byte(u_trace.sync_byte[limit] + 14) + 1;
             open_at_end = 1'b1;
+            open_handed = 1'b1;
         end
         u_score.segment_count = segments_used;
 
@@ -472,8 +475,8 @@ module tdu_tb;
         reg_read(CORE_STATUS, data);
         if (data[8])
             fail($sformatf("CORE_STATUS 0x%08h: coverage clear still running", data));
-        if ($countones(data[7:0]) > (open_at_end ? 1 : 0))
-            fail($sformatf("CORE_STATUS 0x%08h: tiles still busy after the last record", data));
+        if ($countones(data[7:0]) > (open_handed ? 1 : 0))
+            fail($sformatf("CORE_STATUS 0x%08h: tiles busy after the last record", data));
         if (data[31:9] != 0)
             fail($sformatf("CORE_STATUS 0x%08h: reserved bits set", data));
         if (u_fill.outstanding != 0)
@@ -525,7 +528,9 @@ module tdu_tb;
     task automatic check_segment_counters(input int delivered, input int lost_reported);
         logic [31:0] lost;
         reg_read(LOST_COUNT, lost);
+        open_handed = open_at_end;
         if (open_at_end && int'(lost) == lost_reported + 1) begin
+            open_handed = 1'b0;
             $display("bench: the segment that the final sync opens found no free tile");
             check_counter(SEG_COUNT, "SEG_COUNT", delivered);
         end else begin
@@ -803,6 +808,9 @@ module tdu_tb;
 
         for (int i = 0; i < 100000 && playing && u_trace.position < 1200; i++)
             @(posedge core_clk);
+        reg_read(CORE_STATUS, data);
+        if (data[7:0] == 0)
+            fail($sformatf("CORE_STATUS 0x%08h in mid-traffic shows no busy tile", data));
         @(posedge cfg_clk);
         #2.3 cfg_rst_n = 1'b0;
         assert_line = u_trace.position;
