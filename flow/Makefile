@@ -42,7 +42,8 @@ write_def = DEF_DB=$(call results,$(1))/$(2).odb DEF_OUT=$(BUILD)/$(1)/$(3).def 
 	$(PNR_EXE) -exit flow/scripts/write_def.tcl > $(BUILD)/$(1)/$(3).def.log 2>&1
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-equiv tile-cts tile-views tile-image
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-image check-floorplan ci
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-image check-floorplan ci ci-top images
+.PHONY: tile-timing top-timing
 
 # TILE
 TILE_SDC := constraints/tdu_tile/func.sdc
@@ -78,10 +79,13 @@ tile-equiv:
 	  $(PNR_EXE) -exit flow/scripts/write_netlist.tcl > $(BUILD)/tdu_tile/write_netlist.log 2>&1
 	$(call prove_equal,tdu_tile,$(BUILD)/tdu_tile/equiv,$(BUILD)/tdu_tile/placed.v,$(RTL),$(PROOF_LIBERTY),$(BUILD)/tdu_tile/synth/stages,core_clk,scan_out,scan_en:0)
 
-# Timing views and abstract from the placed tile, one corner a session.
+# Timing views and abstract of the tile, one corner a session: from the placed
+# tile for the top's placement, from the tile's tree (TILE_VIEW_STAGE=4_cts)
+# for the top's tree, which needs the tile's clock pin load and latency.
+TILE_VIEW_STAGE ?= 3_place
 tile-views:
 	$(foreach corner,slow typical fast,$(call level_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_STAGE=3_place VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null &&) true
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS) TIMING_VIEWS=1 > /dev/null &&) true
 	ls $(TILE_VIEWS)
 
 tile-cts: $(call results,tdu_tile)/1_2_yosys.v
@@ -133,7 +137,13 @@ check-floorplan:
 	python3 flow/check_floorplan.py tdu_tile $(BUILD)/tdu_tile/floorplan.def $(BUILD)/tdu_tile/placed.def
 	python3 flow/check_floorplan.py tdu $(BUILD)/tdu/floorplan.def $(BUILD)/tdu/placed.def $(TILE_VIEWS)/tdu_tile.lef
 
-ci: tile-place tile-equiv
+# The tile through placement with its checks, the proof of its placed netlist,
+# its views and the top's synthesis; ci-top also places the top.
+ci: tile-place tile-equiv tile-views top-synth
+
+ci-top: ci top-place
+
+images: tile-image top-image
 
 # TIMING REPORTS
 # $(call report_timing,LEVEL,STAGE)

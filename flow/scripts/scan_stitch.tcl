@@ -159,10 +159,10 @@ dict for {clock indexes} $chains {
         if {$in_port eq "NULL" || $out_port eq "NULL"} {
             error "scan stitch: chain $index has no scan_in or scan_out port"
         }
-        if {[$in_port getFirstPinPlacementStatus] ne "NONE" && [$in_port getFirstPinPlacementStatus] ne "UNPLACED"} {
-            set box [$in_port getBBox]
-            set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set start_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        # Pins are placed after this step, so the chains start from where the
+        # scan pins will go (SCAN_START), by default the middle of the north edge.
+        if {[info exists ::env(SCAN_START)]} {
+            lassign $::env(SCAN_START) start_x start_y
         } else {
             set die [$block getDieArea]
             set start_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]

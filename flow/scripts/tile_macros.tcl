@@ -39,7 +39,7 @@ set segment [lindex [lsearch -all -inline -not -exact $segment [lindex $data 1]]
 
 # MACRO BAND
 # Three facing pairs along the south core edge, flush west. Each pair turns its
-# pin edges (left edge in R0) towards a shared pin channel; the short macros
+# pin edges (left edge in R0) towards a common pin channel; the short macros
 # stand at the top of the band, next to the logic.
 set band_depth 84.0
 set channel 6.48

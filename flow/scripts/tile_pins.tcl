@@ -36,7 +36,7 @@ proc pin_count {groups} {
     return $count
 }
 
-# Each side of the clock is shared out in proportion to the pins of its groups.
+# Each side of the clock is divided in proportion to the pins of its groups.
 proc constrain_side {groups from to} {
     set total [pin_count $groups]
     set start $from

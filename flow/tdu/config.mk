@@ -39,6 +39,7 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_place.tcl
 export SCAN_CHAINS = core_clk:16 core_clk:17 cfg_clk:18
+export SCAN_START = 217.728 0
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
