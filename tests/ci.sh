@@ -1,0 +1,41 @@
+#!/bin/bash
+# Steps of the continuous-integration run; every step runs, and the summary counts them.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+    tail -25 "build/ci/$name.log"
+}
+
+# FUNCTION
+step model-unit python3 -m unittest discover -s model -p 'test_*.py'
+step cases-agree bash -c 'for case in tests/cases/*/; do python3 model/tdu_model.py "$case" || exit 1; done'
+step signoff-bench-top signoff run signoff/tdu.toml --only lock,design,bench --out build/signoff/ci-tdu
+step signoff-bench-tile signoff run signoff/tdu_tile.toml --only lock,design,bench --out build/signoff/ci-tdu_tile
+
+# LAYOUT TO GLOBAL PLACEMENT
+step tile-place make -f flow/Makefile tile-place
+step tile-equiv make -f flow/Makefile tile-equiv
+step early-tile signoff run signoff/tdu_tile.toml --early build/tdu_tile/placed.def --out build/signoff/early-tdu_tile
+step top-synth make -f flow/Makefile top-synth
+step early-top signoff run signoff/tdu.toml --early build/tdu/synth/tdu.v --out build/signoff/early-tdu
+step floorplan-check make -f flow/Makefile check-floorplan
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
