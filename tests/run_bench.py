@@ -13,7 +13,8 @@ for plusargs in design["bench"]["plusargs"]:
     start = time.time()
     run = subprocess.run([binary] + words, capture_output=True, text=True, timeout=600)
     lines = [line for line in run.stdout.splitlines() if line.strip()]
-    last = lines[-1] if lines else ""
+    verdicts = [line for line in lines if not line.startswith("- ") and not line.startswith("FIGURE ")]
+    last = verdicts[-1] if verdicts else ""
     passed = run.returncode == 0 and last == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     figures = [line for line in lines if line.startswith("FIGURE")]
     print(f"{'pass' if passed else 'FAIL'} {plusargs:50s} {time.time() - start:6.1f} s {' '.join(figures)}")
