@@ -592,6 +592,13 @@ module tdu_tb;
         check_coverage(check_cover_full ? 16 : 64, 1'b0);
     endtask
 
+    function automatic void list_lost();
+        for (int i = 0; i < u_score.item_count; i++)
+            if (u_score.item_status[i] == 3 && u_score.item_segment[i] >= 0)
+                $display("bench: segment %0d lost, its sync at trace line %0d", u_score.item_segment[i],
+                         u_trace.sync_line[u_score.item_segment[i]]);
+    endfunction
+
     task automatic run_workload();
         longint figure;
         bring_up(case_name);
@@ -605,6 +612,7 @@ module tdu_tb;
         $display("FIGURE branches_per_kcycle %0d", figure);
         if (u_score.lost_segments != 0)
             fail($sformatf("workload lost %0d segments", u_score.lost_segments));
+        list_lost();
         check_counters_clean(pass_drop_bytes());
         check_fill_errors();
         check_idle_status();
@@ -653,6 +661,7 @@ module tdu_tb;
         wait_drained("loss");
         $display("bench: %0d segments lost in %0d LOSS records, the case model says %0d",
                  u_score.lost_segments, u_score.loss_records, params[10]);
+        list_lost();
         if (u_score.lost_segments != int'(params[10]))
             fail($sformatf("%0d segments lost, the case is built to lose %0d", u_score.lost_segments, params[10]));
         check_segment_counters(u_score.complete_segments, u_score.lost_segments);
