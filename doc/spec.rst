@@ -43,7 +43,9 @@ What each reset does alone:
   core side of the register port. The ``cfg_clk`` registers keep their values. The fill port's
   slice is not cleared (see `Fill engine`_). A core-side "configuration missing" flag is set.
 * ``cfg_rst_n`` alone returns the ``cfg_clk`` registers to their defaults and sets the
-  configuration-missing condition on the ``cfg_clk`` side.
+  configuration-missing condition on the ``cfg_clk`` side. Segments already handed to tiles
+  finish normally. Segments whose sync arrives before the new configuration is in the core are
+  dropped.
 * After either reset ends, the register port copies the whole configuration into the core by
   one handshake. Until that copy completes, the dispatcher drops trace (counted in
   ``DROP_BYTES``) and core-side register accesses are not acknowledged. The two copies of the
@@ -233,7 +235,8 @@ an address in bits 31:0.
      - segments lost since the previous record
      - 0
 
-Every segment that a tile decodes gives exactly one ``START`` first and one ``END`` last. An
+Every segment that a tile decodes gives exactly one ``START`` first and one ``END`` last. A
+segment without packets gives ``START`` and an ``END`` with the sync address and no branches. An
 ``ERR`` record, when present, comes just before the ``END``. A walker writes ``CALL`` on every
 taken call, ``IND`` on every taken indirect branch or call (after the ``CALL`` of an indirect
 call), and ``RET`` on every taken return. The merge unit adds ``LOSS`` records and depth-mismatch
@@ -354,7 +357,9 @@ bytes therefore finishes every earlier segment and hands out the one that the sy
 
 A segment is dropped, counted in ``LOST_COUNT`` and reported in its place when no tile is free,
 or the order queue (16 entries) is full, at its start. Consecutive losses give one ``LOSS``
-record, which the merge unit receives ahead of the next segment handed out. A lost segment is
+record, which the merge unit receives ahead of the next segment handed out. Losses at the end
+of a trace are counted in ``LOST_COUNT`` at once, but their ``LOSS`` record waits for the next
+hand-out. A lost segment is
 never cut and its bytes are not counted in ``DROP_BYTES``. ``DECODE_EN`` and the configuration
 copy are sampled at each segment's start. A segment that starts while either is missing is
 dropped whole and its bytes are counted in ``DROP_BYTES``; a segment that has started is written
