@@ -283,7 +283,9 @@ are cleared by the core reset.
 
 Any other address is acknowledged with ``cfg_err`` = 1 and ``cfg_rdata`` = 0, and a write there
 changes nothing. A write to a read-only register is acknowledged without error and changes
-nothing.Bits that the table does not name read 0, and ``COV_CLEAR`` reads 0.
+nothing.
+
+Bits that the table does not name read 0, and ``COV_CLEAR`` reads 0.
 
 A write to ``CTRL`` or ``COV_BASE`` starts a configuration copy. ``CFG_STATUS`` bit 0 reads 0 from
 the write until the copy has completed, and the host polls it before relying on the new value.
