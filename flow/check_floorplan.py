@@ -140,18 +140,21 @@ def main():
           f"macro orientations set as {config.get('MACRO_ORIENTATIONS')}")
 
     # STARTING UTILIZATION
-    core = [float(value) for value in config["CORE_AREA"].split()]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # The core is the box that the rows span; macros, cells and taps count.
     units, die, parts = sections(floorplan_def)
+    rows = [(float(x) / units, float(y) / units, int(count) * float(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", Path(floorplan_def).read_text(), re.M)]
+    row_height = 0.27
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = components(parts, units)
     used = sum(sizes[entry["master"]]["size"][0] * sizes[entry["master"]]["size"][1] for entry in start.values()
                if not sizes[entry["master"]]["class"].startswith("CORE SPACER"))
     utilization = used / core_area
+    notes.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     if "utilization" in target:
         goal, band = target["utilization"]
         check(abs(utilization - goal) <= band, f"starting utilization {utilization:.1%} (target {goal:.0%})")
-    else:
-        notes.append(f"starting utilization {utilization:.1%}")
 
     # PLACED DESIGN
     units, die, parts = sections(placed_def)

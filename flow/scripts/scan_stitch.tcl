@@ -160,9 +160,16 @@ dict for {clock indexes} $chains {
             error "scan stitch: chain $index has no scan_in or scan_out port"
         }
         # Pins are placed after this step, so the chains start from where the
-        # scan pins will go (SCAN_START), by default the middle of the north edge.
-        if {[info exists ::env(SCAN_START)]} {
-            lassign $::env(SCAN_START) start_x start_y
+        # scan pins will go: under the tile named by SCAN_START_TILE on the south
+        # edge, else at the middle of the north edge.
+        if {[info exists ::env(SCAN_START_TILE)]} {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] eq "tdu_tile" && [regexp {(\d+)} [$inst getName] -> number] && $number == $::env(SCAN_START_TILE)} {
+                    set box [$inst getBBox]
+                    set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    set start_y [expr {[[$block getDieArea] yMin] / double($dbu)}]
+                }
+            }
         } else {
             set die [$block getDieArea]
             set start_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]

@@ -30,9 +30,9 @@ if {[dict size $tiles] != 8} {
 # top's tracks. The rows stand 2.16 um inside the north and south edges, where
 # the pin placer finds no slots over a block that touches the edge.
 set edge [micron [[[dict get $tiles 0] getMaster] getWidth]]
-set channel 11.664
-set spine 79.92
-set margin 2.16
+set channel $::env(TILE_CHANNEL)
+set spine $::env(SPINE_HEIGHT)
+set margin $::env(PIN_MARGIN)
 set pitch [expr {$edge + $channel}]
 set spine_y0 [expr {$margin + $edge}]
 set spine_y1 [expr {$spine_y0 + $spine}]
@@ -54,7 +54,7 @@ dict for {number inst} $tiles {
 # Rows stay only in the spine and in the east strip above the keep-out, so
 # no cell or tap lands in a channel between tiles or in the keep-out.
 set strip_x0 [expr {4 * $edge + 3 * $channel}]
-set keep_out 50.0
+set keep_out $::env(KEEP_OUT)
 set keep_x0 [expr {$die_x1 - $keep_out}]
 set allowed [list \
     [list 0.0 $spine_y0 $strip_x0 $spine_y1] \

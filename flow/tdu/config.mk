@@ -20,12 +20,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Die (4T + 3c + K) x (2T + S + 2m) for T = 137.376, c = 11.664, K = 54,
-# S = 79.92 and a pin margin m = 2.16 um, the height rounded up to whole rows.
-export DIE_AREA = 0 0 638.496 359.1
-export CORE_AREA = 0 0 638.496 359.1
+# The die follows the tile edge T (top_size.tcl): (4T + 3c + K) x (2T + S + 2m)
+# with these channels c, east strip K, spine S and pin margin m, in um.
+export PRE_FLOORPLAN_TCL = flow/scripts/top_size.tcl
+export TILE_CHANNEL = 11.664
+export STRIP_WIDTH = 54.0
+export SPINE_HEIGHT = 79.92
+export PIN_MARGIN = 2.16
+export KEEP_OUT = 50.0
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export PDN_TCL = flow/scripts/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -39,7 +42,7 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_place.tcl
 export SCAN_CHAINS = core_clk:16 core_clk:17 cfg_clk:18
-export SCAN_START = 217.728 0
+export SCAN_START_TILE = 1
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl

@@ -22,12 +22,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Tile edge 137.376 um, a multiple of 0.432 um (site and M5 track), which gives
-# 54% utilization at the start; core inset 0.54 um on every side.
-export DIE_AREA = 0 0 137.376 137.376
-export CORE_AREA = 0.54 0.54 136.836 136.836
+# The tile sizes itself for 54% utilization at the start (tile_size.tcl).
+export PRE_FLOORPLAN_TCL = flow/scripts/tile_size.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export PDN_TCL = flow/scripts/tile_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
