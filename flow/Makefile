@@ -129,7 +129,7 @@ top-cts: $(call results,tdu)/1_2_yosys.v
 
 top-image:
 	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(TILE_VIEWS)/tdu_tile.lef' IMAGE_DEF=$(BUILD)/tdu/placed.def \
-	  IMAGE_OUT=$(BUILD)/tdu/placed.png IMAGE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	  IMAGE_OUT=$(BUILD)/tdu/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/tdu/image.log 2>&1
 
 # CHECKS
