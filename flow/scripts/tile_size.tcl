@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# The floorplan step repairs timing without the list of cells not to use.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # TILE EDGE
 # The tile is square and sized for 54% utilization at the start: cells after
 # the scan swap and the SRAMs over the core, with the taps adding a few tenths

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# The floorplan step repairs timing without the list of cells not to use.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # DIE
 # Four tiles of edge T and three channels c in a row, the east strip K beside
 # them, and two tile rows around the spine S with a pin margin m at the north
