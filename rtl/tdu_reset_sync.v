@@ -6,8 +6,9 @@ module tdu_reset_sync (
     output wire rst_n
 );
 
-    reg stage1;
-    reg stage2;
+    reg  stage1;
+    reg  stage2;
+    wire bypass;
 
     always @(posedge clk) begin
         stage1 <= raw_rst_n;
@@ -15,6 +16,14 @@ module tdu_reset_sync (
     end
 
     // In test modes the tester drives the reset pin directly, so scan capture sees a known reset.
-    assign rst_n = test_mode ? raw_rst_n : stage2;
+    // The bypass gate is a library cell so that synthesis cannot fold the raw reset into a
+    // consensus term, which would leave a functional-mode path around the synchronizer.
+    AND2x2_ASAP7_75t_L u_bypass (
+        .A (test_mode),
+        .B (raw_rst_n),
+        .Y (bypass)
+    );
+
+    assign rst_n = bypass | (~test_mode & stage2);
 
 endmodule

@@ -1,0 +1,10 @@
+// Behavioral model of the AND2x2_ASAP7_75t_L library cell.
+module AND2x2_ASAP7_75t_L (
+    input  wire A,
+    input  wire B,
+    output wire Y
+);
+
+    assign Y = A & B;
+
+endmodule
