@@ -15,6 +15,11 @@ sdc = ["constraints/tdu/func.sdc"]
 name = "shift"
 sdc = ["constraints/tdu/shift.sdc"]
 
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_pct = [0, 40]            # west edge with the ingress
+
 [[macro]]
 name = "tdu_tile"
 lef = "build/tdu_tile/views/tdu_tile.lef"

@@ -14,6 +14,23 @@ sdc = ["constraints/tdu_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/tdu_tile/shift.sdc"]
 
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 40]            # the top's register, the spine wire and the tile's input register
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
