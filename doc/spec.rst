@@ -312,15 +312,61 @@ Cache bank
 
 Each tile holds bank ``tile_id`` of the program-image cache: 256 direct-mapped lines in two
 256x128 data macros (entries 0 to 7 and 8 to 15) and a 256x32 tag macro (tag in bits 15:0, valid
-in bit 16). One request a cycle enters the lookup. A hit answers with two beats, beat 0 from the
-first data macro. A miss sends the line to the fill engine; the bank has one outstanding miss
-and parks each request that cannot be answered in a waiting table of four entries, whose
-requests are replayed through the lookup when the fill ends. While the table has fewer than
-two free entries the bank lowers ``breq_ready``.
+in bit 16). The bank has one outstanding miss and answers every request with two beats, beat 0
+from the first data macro and beat 1 in the next cycle.
 
-The bank writes a returned line into both data macros and the tag in one cycle, after beat 1
-arrives, so a lookup never reads half of a replaced line. A fill error leaves the index invalid
-and answers every waiting request for that line with two beats that have the error bit set.
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Size
+   * - Request queue
+     - 8 requests
+   * - Waiting table
+     - 4 misses
+   * - Response buffer
+     - 1 line
+   * - Outstanding misses
+     - 1
+   * - Hit latency, request in the input register to beat 0
+     - 2 cycles
+   * - Index sweep after reset
+     - 256 cycles
+
+Requests wait in the request queue in order. ``breq_ready`` is high while at least five places
+of the queue are free after the cycle's own request is counted. A request reaches the input
+register four cycles after the ``breq_ready`` that allowed it, so up to five requests arrive
+after the last high ``breq_ready``, and they always find a place.
+
+The lookup reads the tag and both data macros. It starts only when the lookup stage and the
+response buffer are empty and no fill is written in that cycle, so lookups start at most every other
+cycle. A hit is sent at once if the registered ``brsp_ready`` is high and no beat 1 is due, and
+otherwise waits in the response buffer. With nothing waiting, beat 0 of a hit leaves two cycles
+after the request reaches the bank's input register.
+
+Replays go first. While a waiting request is marked for replay, the lookup takes those, lowest
+entry first, and new requests stay in the queue. A new request is looked up only while an entry
+of the waiting table is free, so the table holds misses only, hits are never parked, and a hit
+is answered while a miss is outstanding.
+
+The first request that misses while no miss is outstanding becomes the miss. Any later miss,
+for that line or another, is parked and waits for the fill. The bank sends the miss only after
+every replay of the previous fill has read the macros, so a second fill cannot replace a line
+before its waiting requests have seen it.
+
+Beat 0 of a fill is buffered. In the cycle beat 1 arrives the bank writes both data macros and
+the tag, and no lookup starts, so a lookup never reads half of a replaced line. The write marks
+every waiting request for replay. That includes a request parked in the same cycle, which read
+the macros before the write.
+
+A fill fails if either beat has ``fill_err``. The write then clears the valid bit, and the
+requests that waited for that line are answered with two beats that have the error bit set.
+Requests for other lines are replayed as usual.
+
+The tag macro keeps its contents through a reset. After every reset the bank writes each index
+invalid, one a cycle, with ``breq_ready`` low, and looks up nothing until the sweep ends. The
+cache is not coherent with memory, so the host changes the program image only while the core is
+in reset.
 
 Result buffer and coverage slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,6 +479,75 @@ busy bits include tiles that have been handed a segment and not yet started it. 
 crossings are that handshake (request and acknowledge through two-flop synchronizers), the two
 resets, the configuration-missing flag, and the configuration values that the handshake
 qualifies.
+
+Floorplan
+---------
+
+The tile is hardened once and placed eight times, in two rows of four on either side of a
+horizontal spine that holds the top's logic: the dispatcher at the west end, the crossbar at the
+middle, the fill engine and the register port near the middle, and the merge unit towards the east.
+The south row is placed R0 and the north row MX, so every tile's pin edge faces the spine and no
+bus runs in a channel between tiles.
+
+.. code-block:: text
+
+     x: 0      T  T+c                           4T+3c      W
+        +------+ +------+ +------+ +------+ +----------+
+        |  T4  | |  T5  | |  T6  | |  T7  | |          |   north row, MX
+        +------+ +------+ +------+ +------+ |  east    |
+        |  spine: dispatcher, crossbar,     |  strip   |   height S
+        |  fill engine, register port, merge|          |
+        +------+ +------+ +------+ +------+ |----------|
+        |  T0  | |  T1  | |  T2  | |  T3  | | keep-out |   south row, R0
+        +------+ +------+ +------+ +------+ +----------+
+
+Tile
+~~~~
+
+The six macros stand with their pin edges upright, in facing pairs (MY on the west, R0 on the east)
+across 6.48 um pin channels, in a band along the tile's outer edge: segment buffer and result
+buffer, the two data macros, then the tag and the coverage slice. The band is 105.20 um wide and
+84 um deep, and the logic lies between it and the pin edge. The macros take 5,547.7 um2.
+
+The tile is square and sized from its own netlist at 54% starting utilization (cells after the
+scan swap, taps and macros over the core). With 9,991 um2 of cells and macros the core edge is
+136.0 um; with a 0.54 um margin on each side, rounded up to the 0.432 um site and M5 track, the
+tile edge T is 137.376 um. The plan's 127 um assumed about 3,160 um2 of logic, and the tile's
+logic measures about 4,440 um2. Every tile pin is on M5 along the spine edge, grouped by
+interface: segment write, results, walker requests and responses, control and scan, ``core_clk``
+in the middle, then the bank, fill and coverage ports. Signals route on M1 to M6. The grid has M1
+and M2 rails and M5 and M6 straps at a 4.32 um pitch, with the power pins on M6.
+
+Top
+~~~
+
+* Channels c between tiles are 11.664 um (27 sites), under the 12 um limit, and carry only power.
+* The spine height S is 79.92 um. About 2,900 signals cross a vertical cut just west of the
+  crossbar (the request, response, coverage, result and miss buses of four tiles, and the two
+  segment-write paths). The spine offers about 4,960 horizontal tracks on M2, M4 and M6, so
+  about 60% of them are used at that cut, which the global route must confirm. The top's cells
+  (about 8,000 um2) use about 13% of the spine and strip.
+* The 50 x 50 um keep-out would fall on T3, so the die carries a 54 um strip K on the east edge
+  instead of moving tiles. The strip holds the merge unit's output stage and the result pins. The
+  keep-out at its south end has a placement blockage and routing blockages on M1 to M7.
+* The rows stand 2.16 um inside the north and south edges to leave the pin placer its slots.
+  The die is (4T + 3c + K) x (2T + S + 2 x 2.16) = 638.496 x 359.1 um.
+* Trace pins and ``core_clk`` are on the west edge at the spine, fill pins on the north edge over
+  T5, register-port and test pins on the south edge over T1 (both on M7), and result pins on the
+  strip's east edge.
+* The grid has M7 straps over the tiles onto their M6 straps and an M8 and M9 mesh. Signals route
+  on M1 to M7, and M8 and M9 carry power only.
+
+Cell counts
+~~~~~~~~~~~
+
+At the first synthesis the tile had 23,173 cells (8,049 flops) and the top's own logic 45,826
+cells (16,740 flops). The tile has since settled near 24,600 cells. ``TILES`` is 8: the bank map
+takes the line address bits 2:0, the line rate of 6.4 branches a cycle needs eight walkers, and
+the plan's 48 SRAMs are those of eight tiles. The design is therefore about 244,000 cells against
+the planned 194,000. The top's own logic is 2.5 times its estimate of 18,000, mostly in the
+crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry input stages that the
+ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
 Throughput and latency
 ----------------------
