@@ -46,7 +46,7 @@ type
     err: boolean;
   end;
 
-  MissState: enum { FREE, BUSY, PASS };
+  MissState: enum { FREE, BUSY };
 
   Response: record
     valid: boolean;
@@ -183,17 +183,19 @@ begin
   bank[b].table[w][s].replay := replay;
 end;
 
--- A new request or a replay passes the lookup.
+function ReplayWaits(b: Bank): boolean;
+begin
+  return exists w: Walker do exists s: Slot do bank[b].table[w][s].replay end end;
+end;
+
+-- A new request or a replay passes the lookup. A hit always answers, because the lookup
+-- waits until the response register is free.
 procedure Lookup(b: Bank; w: Walker; s: Slot; line: Line);
 begin
   if bank[b].table[w][s].err then
     Respond(b, w, s, true);
   elsif bank[b].valid & bank[b].tag = line.tag then
-    if bank[b].out.valid then
-      Park(b, w, s, line, true);
-    else
-      Respond(b, w, s, false);
-    end;
+    Respond(b, w, s, false);
   else
     Park(b, w, s, line, false);
     if bank[b].miss = FREE then
@@ -249,7 +251,7 @@ begin
       end;
     end;
 
-    bank[b].miss := PASS;
+    bank[b].miss := FREE;
     undefine bank[b].missLine;
     bank[b].beat0.valid := false;
     bank[b].beat0.err := false;
@@ -323,11 +325,13 @@ end;
 
 -- WALKER REQUESTS
 
--- The request's trip through the crossbar is folded into its lookup, because nothing else
--- sees it on the way and a core reset that clears it is the same as a later request.
+-- The request's trip through the crossbar and the bank's request queue is folded into its
+-- lookup, because nothing else sees it on the way and a core reset that clears it is the same
+-- as a later request. The bank looks up a new request only while it holds no response and no
+-- replay waits.
 ruleset w: Walker; s: Slot; b: Bank; t: Tag do
   rule "walker request reaches its bank"
-    !coreReset & slot[w][s].state = IDLE
+    !coreReset & slot[w][s].state = IDLE & !bank[b].out.valid & !ReplayWaits(b)
   ==>
   begin
     if bank[b].table[w][s].valid then
@@ -344,22 +348,11 @@ end;
 
 ruleset b: Bank; w: Walker; s: Slot do
   rule "bank replays a waiting request"
-    !coreReset & bank[b].table[w][s].valid & !bank[b].out.valid
-    & (bank[b].table[w][s].replay | bank[b].miss = FREE)
+    !coreReset & bank[b].table[w][s].valid & bank[b].table[w][s].replay & !bank[b].out.valid
   ==>
   begin
     bank[b].table[w][s].replay := false;
     Lookup(b, w, s, bank[b].table[w][s].line);
-  end;
-end;
-
-ruleset b: Bank do
-  rule "replay pass ends"
-    !coreReset & bank[b].miss = PASS
-    & forall w: Walker do forall s: Slot do !bank[b].table[w][s].replay end end
-  ==>
-  begin
-    bank[b].miss := FREE;
   end;
 end;
 
@@ -392,9 +385,10 @@ end;
 
 -- FILL ENGINE
 
+-- The bank sends its miss only after every replay of the last fill has passed the lookup.
 ruleset b: Bank do
   rule "fill engine issues a read"
-    !coreReset & missRequest[b].valid & !ar.valid & !outstanding[b]
+    !coreReset & missRequest[b].valid & !ReplayWaits(b) & !ar.valid & !outstanding[b]
   ==>
   begin
     ar.valid := true;
