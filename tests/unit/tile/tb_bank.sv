@@ -55,9 +55,11 @@ module tb_bank;
     );
 
     // IMAGE
+    logic [31:0] image = 32'h9E37_79B9;         // changed only while the bank is in reset
+
     function automatic logic [127:0] line_half(input logic [26:0] line, input logic beat);
         logic [31:0] word;
-        word = {line[26:0], beat, 4'hA} ^ 32'h9E37_79B9;
+        word = {line[26:0], beat, 4'hA} ^ image;
         return {word, ~word, word + 32'd1, {5'd0, line}};
     endfunction
 
@@ -192,6 +194,7 @@ module tb_bank;
     int          fill_gap_max = 3;
     int          fill_error_percent = 0;
     logic        fill_hold = 1'b0;
+    logic        fill_hold_beat1 = 1'b0;
     logic        fill_fail_next = 1'b0;
     logic        fill_phase = 1'b0;
     logic [1:0]  fill_failing;              // bit 0: beat 0 fails, bit 1: beat 1 fails
@@ -215,7 +218,7 @@ module tb_bank;
                 fill_failing <= 2'(1 + $urandom_range(2));
             else
                 fill_failing <= 2'd0;
-        end else if (fill_busy && !fill_hold) begin
+        end else if (fill_busy && !fill_hold && !(fill_phase && fill_hold_beat1)) begin
             if (fill_wait > 0) begin
                 fill_wait <= fill_wait - 1;
             end else begin
@@ -252,6 +255,7 @@ module tb_bank;
     int table_full = 0;
     int queue_deep = 0;
     int response_held = 0;
+    int queue_max = 0;
 
     always @(posedge clk) begin
         if (dut.stage_answer && !dut.stage_error && !dut.stage_replay)
@@ -274,6 +278,8 @@ module tb_bank;
             queue_deep++;
         if (dut.response_queued && !brsp_ready)
             response_held++;
+        if (rst_n && dut.queue_count > queue_max)
+            queue_max = dut.queue_count;
         if (dut.queue_push && !dut.queue_pop && dut.queue_count == 4'd8)
             fail("request queue overflow");
     end
@@ -294,6 +300,8 @@ module tb_bank;
 
     // SEQUENCE
     int errors_before;
+    int answered_before;
+    int reset_cycle;
 
     initial begin
         repeat (5) @(negedge clk);
@@ -381,6 +389,70 @@ module tb_bank;
         if (brsp_valid)
             fail("response sent while brsp_ready was low");
         brsp_ready = 1'b1;
+        wait_answered(400);
+
+        // Refill with a gap between its beats while the old line is read
+        fill_delay_max = 0;
+        fill_gap_max = 0;
+        send(13, make_line(8, 21));
+        wait_answered(200);
+        fill_hold_beat1 = 1'b1;
+        send(14, make_line(9, 21));
+        while (!(fill_busy && fill_phase))
+            @(negedge clk);
+        answered_before = answered;
+        send(15, make_line(8, 21));
+        send(16, make_line(8, 21));
+        repeat (30) @(negedge clk);
+        if (answered != answered_before + 2)
+            fail("the old line was not read between the beats of its refill");
+        fill_hold_beat1 = 1'b0;
+        wait_answered(200);
+
+        // A failed fill with requests for both lines of its index waiting
+        errors_before = error_answers;
+        fill_hold = 1'b1;
+        fill_fail_next = 1'b1;
+        send(17, make_line(10, 22));
+        send(18, make_line(10, 22));
+        send(19, make_line(11, 22));
+        repeat (20) @(negedge clk);
+        fill_fail_next = 1'b0;
+        fill_hold = 1'b0;
+        wait_answered(300);
+        if (error_answers != errors_before + 2)
+            fail("a failed fill did not answer exactly its own line's requests with errors");
+        fill_delay_max = 12;
+        fill_gap_max = 3;
+
+        // Back-to-back misses of one line until the request queue is full
+        fill_hold = 1'b1;
+        queue_max = 0;
+        for (int id = 0; id < 12; id++)
+            send(id, make_line(12, 23));
+        repeat (80) @(negedge clk);
+        if (!(&dut.wait_valid))
+            fail("the waiting table did not fill behind one miss");
+        fill_hold = 1'b0;
+        wait_answered(400);
+        if (queue_max != 8)
+            fail($sformatf("request queue reached %0d places, not all 8", queue_max));
+
+        // Core reset with a warm cache and a changed image
+        for (int id = 20; id < 24; id++)
+            send(id, make_line(13, 24 + id));
+        wait_answered(400);
+        rst_n = 1'b0;
+        image = ~image;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        reset_cycle = cycle;
+        for (int id = 20; id < 24; id++)
+            send(id, make_line(13, 24 + id));
+        while (!breq_ready)
+            @(negedge clk);
+        if (cycle - reset_cycle < 256)
+            fail("breq_ready rose before every index was written invalid");
         wait_answered(400);
 
         // Random traffic
