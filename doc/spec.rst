@@ -339,10 +339,10 @@ register four cycles after the ``breq_ready`` that allowed it, so up to five req
 after the last high ``breq_ready``, and they always find a place.
 
 The lookup reads the tag and both data macros. It starts only when the lookup stage and the
-response buffer are empty and no fill is written in that cycle, so lookups start at most every other
-cycle. A hit is sent at once if the registered ``brsp_ready`` is high and no beat 1 is due, and
-otherwise waits in the response buffer. With nothing waiting, beat 0 of a hit leaves two cycles
-after the request reaches the bank's input register.
+response buffer are empty and no fill is written in that cycle, so lookups start at most every
+other cycle. A hit is sent at once if the registered ``brsp_ready`` is high and no beat 1 is
+due, and otherwise waits in the response buffer. With nothing waiting, beat 0 of a hit leaves
+two cycles after the request reaches the bank's input register.
 
 Replays go first. While a waiting request is marked for replay, the lookup takes those, lowest
 entry first, and new requests stay in the queue. A new request is looked up only while an entry
