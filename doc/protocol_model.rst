@@ -137,9 +137,10 @@ it reach all eight places behind one miss, and with the threshold one place high
 queued) the queue overflows.
 
 The rule that a miss is sent only after every replay of the last fill has read the macros is
-not needed for safety. With it removed the cycle model still passes (144,589 states, 98 s). Without it a second fill
-can evict a line before its waiting requests replay, and they then miss again, which can repeat.
-The liveness property only asks that some path answers every request, so it cannot show this.
+not needed for safety. With it removed the cycle model still passes (144,589 states, 98 s).
+Without it a second fill can evict a line before its waiting requests replay, and they then
+miss again, which can repeat. The liveness property only asks that some path answers every
+request, so it cannot show this.
 We keep the rule for forward progress.
 
 The bank starts a lookup at most every other cycle, because it waits for stage 1 to empty. This
