@@ -1,4 +1,4 @@
-.PHONY: all lint bench bench-% cases model model-check unit ci signoff signoff-tile signoff-top early clean-bench
+.PHONY: all lint xcheck bench bench-% cases model model-check unit ci signoff signoff-tile signoff-top early clean-bench
 .PHONY: tile-synth tile-place tile-equiv tile-image top-synth top-place top-image check-floorplan
 
 THREADS ?= 8
@@ -18,6 +18,10 @@ $(BENCH_DIR)/Vtdu_tb: $(RTL) $(BENCH)
 
 bench: $(BENCH_DIR)/Vtdu_tb
 	python3 tests/run_bench.py $(BENCH_DIR)/Vtdu_tb designs/tdu.json
+
+# No control output may be unknown after reset, in a four-state simulation.
+xcheck:
+	bash tools/xcheck.sh
 
 cases:
 	python3 model/gen_cases.py
