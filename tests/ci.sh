@@ -25,14 +25,15 @@ step() {
 # FUNCTION
 step model-unit python3 -m unittest discover -s model -p 'test_*.py'
 step cases-agree bash -c 'for case in tests/cases/*/; do python3 model/tdu_model.py "$case" || exit 1; done'
+step xcheck make xcheck
 step signoff-bench-top signoff run signoff/tdu.toml --only lock,design,bench --out build/signoff/ci-tdu
 step signoff-bench-tile signoff run signoff/tdu_tile.toml --only lock,design,bench --out build/signoff/ci-tdu_tile
 
 # LAYOUT TO GLOBAL PLACEMENT
-step tile-place make -f flow/Makefile tile-place
-step tile-equiv make -f flow/Makefile tile-equiv
+# Tile synthesis, floorplan, placement with its checks, equivalence of the placed netlist, the
+# tile's views, and the top's synthesis.
+step flow make -f flow/Makefile ci
 step early-tile signoff run signoff/tdu_tile.toml --early build/tdu_tile/placed.def --out build/signoff/early-tdu_tile
-step top-synth make -f flow/Makefile top-synth
 step early-top signoff run signoff/tdu.toml --early build/tdu/synth/tdu.v --out build/signoff/early-tdu
 step floorplan-check make -f flow/Makefile check-floorplan
 
