@@ -65,6 +65,9 @@ module tdu_walker (
     localparam E_LINES  = 2'd2;
     localparam E_FORMAT = 2'd3;
 
+    localparam SLOTS = 6;
+    localparam PAIRS = SLOTS * (SLOTS - 1) / 2;
+
     integer i;
     integer k;
     genvar s;
@@ -80,48 +83,94 @@ module tdu_walker (
     reg  [26:0]  far_offset;
     reg  [1:0]   stop_code;
     reg  [30:0]  stop_pc;
-    reg          prefetch_valid;
-    reg  [26:0]  prefetch_line;
-    reg  [5:0]   order;               // set where the lower slot of a pair was used last
+    reg  [PAIRS-1:0] order;           // set where the lower slot of a pair was used last
 
     // CURRENT LINE
     reg  [26:0]  cur_line;
     reg  [26:0]  cur_line_next;
-    reg  [3:0]   cur_slot;            // one-hot; its slot is never reallocated while current
+    reg  [17:0]  cur_high_up;
+    reg  [17:0]  cur_high_down;
+    reg  [SLOTS-1:0] cur_slot;        // one-hot; its slot is never reallocated while current
     reg  [15:0]  scan_from;           // entries at or after the scan position
 
     // LINE BUFFER SLOTS
-    wire [3:0]    slot_valid;
-    wire [3:0]    slot_pending;
-    wire [3:0]    slot_filled;
-    wire [3:0]    slot_error;
-    wire [107:0]  slot_line;
-    wire [107:0]  slot_line_next;
-    wire [1023:0] slot_raw;
-    wire [63:0]   slot_branches;
-    wire [1983:0] slot_targets;
-    wire [3:0]    slot_first_valid;
-    wire [15:0]   slot_first_index;
-    wire [63:0]   slot_first_raw;
-    wire [123:0]  slot_first_target;
-    wire [19:0]   slot_first_fall;
-    wire [63:0]   slot_first_low;
-    wire [3:0]    slot_first_low_valid;
-    wire [23:0]   slot_age;
-    wire [3:0]    slot_ready = slot_filled & ~slot_error;
+    wire [SLOTS-1:0]     slot_valid;
+    wire [SLOTS-1:0]     slot_pending;
+    wire [SLOTS-1:0]     slot_filled;
+    wire [SLOTS-1:0]     slot_error;
+    wire [27*SLOTS-1:0]  slot_line;
+    wire [27*SLOTS-1:0]  slot_line_next;
+    wire [64*SLOTS-1:0]  slot_heads;
+    wire [240*SLOTS-1:0] slot_fields;
+    wire [16*SLOTS-1:0]  slot_branches;
+    wire [2*SLOTS-1:0]   slot_far_valid;
+    wire [6*SLOTS-1:0]   slot_far_index;
+    wire [62*SLOTS-1:0]  slot_far_target;
+    wire [SLOTS-1:0]     slot_first_valid;
+    wire [4*SLOTS-1:0]   slot_first_index;
+    wire [16*SLOTS-1:0]  slot_first_raw;
+    wire [31*SLOTS-1:0]  slot_first_target;
+    wire [5*SLOTS-1:0]   slot_first_fall;
+    wire [16*SLOTS-1:0]  slot_first_low;
+    wire [SLOTS-1:0]     slot_first_low_valid;
+    wire [6*SLOTS-1:0]   slot_age;
+    wire [SLOTS-1:0]     slot_ready = slot_filled & ~slot_error;
 
-    wire [3:0]    alloc;
-    wire [3:0]    victim;
+    wire [SLOTS-1:0]     alloc;
+    wire [SLOTS-1:0]     victim;
     wire [26:0]   request_line;
     wire [26:0]   request_line_next = request_line + 27'd1;
     wire [17:0]   request_high_up = request_line[26:9] + 18'd1;
     wire [17:0]   request_high_down = request_line[26:9] - 18'd1;
-    wire [71:0]   slot_high_up;
-    wire [71:0]   slot_high_down;
+    wire [18*SLOTS-1:0] slot_high_up;
+    wire [18*SLOTS-1:0] slot_high_down;
     wire          drop_errors = state == S_START;
 
+    // REQUEST TAGS
+    // The two-bit request tag names an outstanding request, and a table maps it to its slot.
+    reg  [3:0]  tag_busy;
+    reg  [11:0] tag_slot;
+    reg  [1:0]  free_tag;
+    reg  [2:0]  victim_index;
+    reg  [SLOTS-1:0] response;
+    reg  [26:0] response_line;
+    reg  [17:0] response_high_up;
+    reg  [17:0] response_high_down;
+    reg  [5:0]  response_age;
+
+    always @* begin
+        free_tag = 2'd0;
+        for (i = 3; i >= 0; i = i - 1)
+            if (!tag_busy[i])
+                free_tag = i[1:0];
+        victim_index = 3'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            if (victim[i])
+                victim_index = victim_index | i[2:0];
+        response = {SLOTS{1'b0}};
+        for (i = 0; i < SLOTS; i = i + 1)
+            response[i] = tag_slot[3*lrsp_slot +: 3] == i[2:0];
+        response_line = 27'd0;
+        response_high_up = 18'd0;
+        response_high_down = 18'd0;
+        response_age = 6'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            if (response[i]) begin
+                response_line = response_line | slot_line[27*i +: 27];
+                response_high_up = response_high_up | slot_high_up[18*i +: 18];
+                response_high_down = response_high_down | slot_high_down[18*i +: 18];
+                response_age = response_age | slot_age[6*i +: 6];
+            end
+        end
+    end
+
     // FILL PRECOMPUTE
-    wire [247:0] beat_targets;
+    wire [31:0]  beat_heads;
+    wire [119:0] beat_fields;
+    wire [7:0]   beat_branches;
+    wire         beat_far_valid;
+    wire [2:0]   beat_far_index;
+    wire [30:0]  beat_far_target;
     wire         beat_first_valid;
     wire [2:0]   beat_first_index;
     wire [15:0]  beat_first_raw;
@@ -133,10 +182,15 @@ module tdu_walker (
     tdu_walker_fill u_fill (
         .beat            (lrsp_beat),
         .raw             (lrsp_data),
-        .line            (slot_line[27*lrsp_slot +: 27]),
-        .high_up         (slot_high_up[18*lrsp_slot +: 18]),
-        .high_down       (slot_high_down[18*lrsp_slot +: 18]),
-        .targets         (beat_targets),
+        .line            (response_line),
+        .high_up         (response_high_up),
+        .high_down       (response_high_down),
+        .heads           (beat_heads),
+        .fields          (beat_fields),
+        .branches        (beat_branches),
+        .far_valid       (beat_far_valid),
+        .far_index       (beat_far_index),
+        .far_target      (beat_far_target),
         .first_valid     (beat_first_valid),
         .first_index     (beat_first_index),
         .first_raw       (beat_first_raw),
@@ -147,7 +201,7 @@ module tdu_walker (
     );
 
     generate
-        for (s = 0; s < 4; s = s + 1) begin : g_slot
+        for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
             tdu_walker_slot u_slot (
                 .clk                  (clk),
                 .rst_n                (rst_n),
@@ -158,11 +212,16 @@ module tdu_walker (
                 .alloc_high_up        (request_high_up),
                 .alloc_high_down      (request_high_down),
                 .drop_error           (drop_errors),
-                .beat_valid           (lrsp_valid && lrsp_slot == s),
+                .beat_valid           (lrsp_valid && response[s]),
                 .beat                 (lrsp_beat),
                 .beat_error           (lrsp_err),
-                .beat_raw             (lrsp_data),
-                .beat_targets         (beat_targets),
+                .beat_entry0          (lrsp_data[15:0]),
+                .beat_heads           (beat_heads),
+                .beat_fields          (beat_fields),
+                .beat_branches        (beat_branches),
+                .beat_far_valid       (beat_far_valid),
+                .beat_far_index       (beat_far_index),
+                .beat_far_target      (beat_far_target),
                 .beat_first_valid     (beat_first_valid),
                 .beat_first_index     (beat_first_index),
                 .beat_first_raw       (beat_first_raw),
@@ -178,9 +237,12 @@ module tdu_walker (
                 .line_next            (slot_line_next[27*s +: 27]),
                 .high_up              (slot_high_up[18*s +: 18]),
                 .high_down            (slot_high_down[18*s +: 18]),
-                .raw                  (slot_raw[256*s +: 256]),
+                .heads                (slot_heads[64*s +: 64]),
+                .fields               (slot_fields[240*s +: 240]),
                 .branches             (slot_branches[16*s +: 16]),
-                .targets              (slot_targets[496*s +: 496]),
+                .far_valid            (slot_far_valid[2*s +: 2]),
+                .far_index            (slot_far_index[6*s +: 6]),
+                .far_target           (slot_far_target[62*s +: 62]),
                 .first_valid          (slot_first_valid[s]),
                 .first_index          (slot_first_index[4*s +: 4]),
                 .first_raw            (slot_first_raw[16*s +: 16]),
@@ -194,32 +256,55 @@ module tdu_walker (
     endgenerate
 
     // CURRENT LINE, READ THROUGH THE SLOT POINTER
-    reg  [255:0] cur_raw;
+    reg  [63:0]  cur_heads;
+    reg  [239:0] cur_fields;
     reg  [15:0]  cur_branches;
-    reg  [495:0] cur_targets;
+    reg  [1:0]   cur_far_valid;
+    reg  [5:0]   cur_far_index;
+    reg  [61:0]  cur_far_target;
 
     always @* begin
-        cur_raw = 256'd0;
+        cur_heads = 64'd0;
+        cur_fields = 240'd0;
         cur_branches = 16'd0;
-        cur_targets = 496'd0;
-        for (i = 0; i < 4; i = i + 1) begin
+        cur_far_valid = 2'd0;
+        cur_far_index = 6'd0;
+        cur_far_target = 62'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
             if (cur_slot[i]) begin
-                cur_raw = cur_raw | slot_raw[256*i +: 256];
+                cur_heads = cur_heads | slot_heads[64*i +: 64];
+                cur_fields = cur_fields | slot_fields[240*i +: 240];
                 cur_branches = cur_branches | slot_branches[16*i +: 16];
-                cur_targets = cur_targets | slot_targets[496*i +: 496];
+                cur_far_valid = cur_far_valid | slot_far_valid[2*i +: 2];
+                cur_far_index = cur_far_index | slot_far_index[6*i +: 6];
+                cur_far_target = cur_far_target | slot_far_target[62*i +: 62];
             end
         end
     end
 
     // LINE COMPARES
-    function [3:0] line_match;
-        input [26:0]  addr_line;
-        input [107:0] lines;
-        input [3:0]   valid;
+    function [SLOTS-1:0] line_match;
+        input [26:0]         addr_line;
+        input [27*SLOTS-1:0] lines;
+        input [SLOTS-1:0]    valid;
         integer m;
         begin
-            for (m = 0; m < 4; m = m + 1)
+            for (m = 0; m < SLOTS; m = m + 1)
                 line_match[m] = valid[m] && lines[27*m +: 27] == addr_line;
+        end
+    endfunction
+
+    // A direct branch keeps target bits 11:0 in place of its offset, so the offset is their
+    // difference from the entry's own address bits.
+    function [15:0] entry_raw;
+        input [3:0]  head;
+        input [11:0] bits;
+        input [11:0] place;
+        begin
+            if (head[3:1] == K_BR || head[3:1] == K_CALL)
+                entry_raw = {head, bits - place};
+            else
+                entry_raw = {head, bits};
         end
     endfunction
 
@@ -230,8 +315,8 @@ module tdu_walker (
         end
     endfunction
 
-    wire [3:0] next_match = line_match(cur_line_next, slot_line, slot_valid);
-    wire [3:0] next_hit = next_match & slot_ready;
+    wire [SLOTS-1:0] next_match = line_match(cur_line_next, slot_line, slot_valid);
+    wire [SLOTS-1:0] next_hit = next_match & slot_ready;
     wire       next_ok = |next_hit;
 
     // FIRST BRANCH AT OR AFTER THE SCAN POSITION
@@ -239,32 +324,41 @@ module tdu_walker (
     wire [15:0] first = candidates & (~candidates + 16'd1);
     wire        found = |candidates;
 
-    reg  [15:0] c_raw;
-    reg  [30:0] c_target;
-    reg  [15:0] c_following;
+    reg  [3:0]  c_head;
+    reg  [14:0] c_field;
+    reg  [3:0]  c_next_head;
+    reg  [11:0] c_next_bits;
     reg  [4:0]  c_fall;
     reg  [3:0]  c_index;
-    reg  [15:0] entry;
+    reg  [3:0]  head;
 
-    wire [255:0] cur_following = {16'd0, cur_raw[255:16]};
+    wire [63:0]  cur_next_heads = {4'd0, cur_heads[63:4]};
+    wire [239:0] cur_next_fields = {15'd0, cur_fields[239:15]};
 
     always @* begin
-        c_raw = 16'd0;
-        c_target = 31'd0;
-        c_following = 16'd0;
+        c_head = 4'd0;
+        c_field = 15'd0;
+        c_next_head = 4'd0;
+        c_next_bits = 12'd0;
         c_fall = 5'd0;
         c_index = 4'd0;
         for (i = 0; i < 16; i = i + 1) begin
-            entry = cur_raw[16*i +: 16];
+            head = cur_heads[4*i +: 4];
             if (first[i]) begin
-                c_raw = c_raw | entry;
-                c_target = c_target | cur_targets[31*i +: 31];
+                c_head = c_head | head;
+                c_field = c_field | cur_fields[15*i +: 15];
                 c_index = c_index | i[3:0];
-                c_fall = c_fall | (i[4:0] + ((entry[12] || entry[15:13] == K_FAR) ? 5'd2 : 5'd1));
-                c_following = c_following | cur_following[16*i +: 16];
+                c_fall = c_fall | (i[4:0] + ((head[0] || head[3:1] == K_FAR) ? 5'd2 : 5'd1));
+                c_next_head = c_next_head | cur_next_heads[4*i +: 4];
+                c_next_bits = c_next_bits | cur_next_fields[15*i +: 12];
             end
         end
     end
+
+    wire [30:0] c_target = {c_field[14] ? cur_high_down : c_field[13] ? cur_high_up : cur_line[26:9], c_field[12:0]};
+    wire        c_far_direct = cur_far_valid[c_index[3]] && cur_far_index[3*c_index[3] +: 3] == c_index[2:0];
+    wire [30:0] c_far_target = cur_far_target[31*c_index[3] +: 31];
+    wire [15:0] c_following = entry_raw(c_next_head, c_next_bits, {cur_line[7:0], c_index + 4'd1});
 
     // FIRST BRANCH OF THE NEXT LINE
     reg  [15:0] n_raw;
@@ -275,7 +369,8 @@ module tdu_walker (
     reg  [15:0] n_low;
     reg         n_low_valid;
     reg         n_first_valid;
-    reg  [15:0] n_entry0;
+    reg  [3:0]  n_head0;
+    reg  [11:0] n_bits0;
 
     always @* begin
         n_raw = 16'd0;
@@ -286,8 +381,9 @@ module tdu_walker (
         n_low = 16'd0;
         n_low_valid = 1'b0;
         n_first_valid = 1'b0;
-        n_entry0 = 16'd0;
-        for (i = 0; i < 4; i = i + 1) begin
+        n_head0 = 4'd0;
+        n_bits0 = 12'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
             if (next_hit[i]) begin
                 n_raw = n_raw | slot_first_raw[16*i +: 16];
                 n_index = n_index | slot_first_index[4*i +: 4];
@@ -297,23 +393,26 @@ module tdu_walker (
                 n_low = n_low | slot_first_low[16*i +: 16];
                 n_low_valid = n_low_valid | slot_first_low_valid[i];
                 n_first_valid = n_first_valid | slot_first_valid[i];
-                n_entry0 = n_entry0 | slot_raw[256*i +: 16];
+                n_head0 = n_head0 | slot_heads[64*i +: 4];
+                n_bits0 = n_bits0 | slot_fields[240*i +: 12];
             end
         end
     end
+
+    wire [15:0] n_entry0 = entry_raw(n_head0, n_bits0, {cur_line_next[7:0], 4'd0});
 
     // A far branch in the last entry of the next line waits for a scan into that line.
     wire use_next = !found && next_ok && n_first_valid && (n_raw[15:13] != K_FAR || n_low_valid);
     wire pass_line = !found && !use_next;
 
     // SELECTED BRANCH
-    wire [3:0]  br_head = found ? c_raw[15:12] : n_raw[15:12];
-    wire [10:0] far_high = found ? c_raw[10:0] : n_raw[10:0];
+    wire [3:0]  br_head = found ? c_head : n_raw[15:12];
+    wire [10:0] far_high = found ? c_field[10:0] : n_raw[10:0];
     wire [2:0]  kind = br_head[3:1];
     wire [30:0] br_pc = found ? {cur_line, c_index} : {cur_line_next, n_index};
     wire [30:0] fall_pc = found ? {c_fall[4] ? cur_line_next : cur_line, c_fall[3:0]} :
                                   {n_fall[4] ? n_line_next : cur_line_next, n_fall[3:0]};
-    wire [30:0] near_pc = found ? c_target : n_target;
+    wire [30:0] near_pc = !found ? n_target : (br_head[3:1] == K_FAR) ? c_far_target : c_target;
     wire [15:0] far_low = !found ? n_low : (c_index != 4'd15) ? c_following : n_entry0;
 
     wire        is_far = kind == K_FAR;
@@ -324,14 +423,14 @@ module tdu_walker (
     wire [30:0] stack_top;
     wire        taken = atom_taken;
     wire        from_packet = taken && (is_ind || (is_ret && stack_empty));
-    // Only a far branch at entry 7 or 15 leaves its target to the second stage.
-    wire        far_direct = found ? c_index[2:0] != 3'd7 : n_index[2:0] != 3'd7;
+    // A far branch whose target the fill could not add goes through the second stage.
+    wire        far_direct = found ? c_far_direct : n_index[2:0] != 3'd7;
     wire        far_taken = taken && is_far && !far_direct;
     wire        far_ready = !is_far || !found || c_index != 4'd15 || next_ok;
 
     wire [30:0] next_pc = !taken ? fall_pc : from_packet ? target_addr[31:1] : is_ret ? stack_top : near_pc;
-    wire [3:0]  loop_match = line_match(next_pc[30:4], slot_line, slot_valid);
-    wire [3:0]  loop_hit = loop_match & slot_ready;
+    wire [SLOTS-1:0] loop_match = line_match(next_pc[30:4], slot_line, slot_valid);
+    wire [SLOTS-1:0] loop_hit = loop_match & slot_ready;
 
     // LOOP DECISION
     wire rec_room;
@@ -353,19 +452,19 @@ module tdu_walker (
     // REDIRECT LOOKUP
     wire [30:0] far_sum = far_pc + {{4{far_offset[26]}}, far_offset};
     wire [26:0] redirect_line = state == S_FAR ? far_sum[30:4] : jump_pc[30:4];
-    wire [3:0]  redirect_match = line_match(redirect_line, slot_line, slot_valid);
-    wire [3:0]  redirect_hit = redirect_match & slot_ready;
-    wire [3:0]  redirect_bad = redirect_match & slot_filled & slot_error;
+    wire [SLOTS-1:0] redirect_match = line_match(redirect_line, slot_line, slot_valid);
+    wire [SLOTS-1:0] redirect_hit = redirect_match & slot_ready;
+    wire [SLOTS-1:0] redirect_bad = redirect_match & slot_filled & slot_error;
 
     // A jump points at its slot as beat 1 arrives, so the walk resumes as the slot fills.
-    wire [3:0]  arriving = (lrsp_valid && lrsp_beat && !lrsp_err) ? (4'd1 << lrsp_slot) & slot_pending & ~slot_error : 4'd0;
-    wire [3:0]  jump_arrive = (state == S_JUMP && !jump_keep) ? redirect_match & arriving : 4'd0;
+    wire [SLOTS-1:0] arriving = (lrsp_valid && lrsp_beat && !lrsp_err) ? response & slot_pending & ~slot_error : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] jump_arrive = (state == S_JUMP && !jump_keep) ? redirect_match & arriving : {SLOTS{1'b0}};
 
     // CURRENT LINE LOAD
-    reg  [3:0]  load_sel;
+    reg  [SLOTS-1:0] load_sel;
 
     always @* begin
-        load_sel = 4'd0;
+        load_sel = {SLOTS{1'b0}};
         if (resolve && !far_taken)
             load_sel = loop_hit;
         else if (step)
@@ -380,14 +479,20 @@ module tdu_walker (
 
     reg [26:0]  load_line;
     reg [26:0]  load_line_next;
+    reg [17:0]  load_high_up;
+    reg [17:0]  load_high_down;
 
     always @* begin
         load_line = 27'd0;
         load_line_next = 27'd0;
-        for (i = 0; i < 4; i = i + 1) begin
+        load_high_up = 18'd0;
+        load_high_down = 18'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
             if (load_sel[i]) begin
                 load_line = load_line | slot_line[27*i +: 27];
                 load_line_next = load_line_next | slot_line_next[27*i +: 27];
+                load_high_up = load_high_up | slot_high_up[18*i +: 18];
+                load_high_down = load_high_down | slot_high_down[18*i +: 18];
             end
         end
     end
@@ -396,12 +501,14 @@ module tdu_walker (
         if (cur_load) begin
             cur_line <= load_line;
             cur_line_next <= load_line_next;
+            cur_high_up <= load_high_up;
+            cur_high_down <= load_high_down;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n)
-            cur_slot <= 4'd0;
+            cur_slot <= {SLOTS{1'b0}};
         else if (cur_load)
             cur_slot <= load_sel;
     end
@@ -641,120 +748,129 @@ module tdu_walker (
     );
 
     // LINE REQUESTS
-    wire [3:0] prefetch_match = line_match(prefetch_line, slot_line, slot_valid);
     wire       demand = (state == S_JUMP || state == S_FAR) && !(|redirect_match);
     wire       want_next = in_run && !(|next_match);
-    wire       want_target = in_run && prefetch_valid && !(|prefetch_match);
-    wire [2:0] pending_count = {2'd0, slot_pending[0]} + {2'd0, slot_pending[1]} +
-                               {2'd0, slot_pending[2]} + {2'd0, slot_pending[3]};
-    wire [3:0] eligible = ~slot_pending & ~cur_slot;
-    wire [3:0] spare = eligible & (~slot_valid | (slot_filled & slot_error));
-    // A resolved branch requests its missing line at once. A prefetch takes only a free or failed
-    // slot, because with four slots a guessed line mostly evicts one that the walk comes back to.
-    wire       early = resolve && !far_taken && !(|loop_match);
-    wire       other = demand || ((want_next || want_target) && |spare);
-    wire       issue = lreq_ready && pending_count < 3'd3 && |victim && (early || other);
-
-    assign request_line = early ? next_pc[30:4] : demand ? redirect_line : want_next ? cur_line_next : prefetch_line;
-    assign alloc = issue ? victim : 4'd0;
-
-    // A free or failed slot goes first, then the eligible slot used longest ago.
-    function used_after;
-        input [1:0] a;
-        input [1:0] b;
-        input [5:0] pairs;
-        reg   [1:0] low;
-        reg   [1:0] high;
-        reg   [2:0] index;
-        begin
-            low = (a < b) ? a : b;
-            high = (a < b) ? b : a;
-            index = (low == 2'd0) ? {1'b0, high} - 3'd1 : (low == 2'd1) ? {1'b0, high} + 3'd1 : 3'd5;
-            used_after = (a < b) ? pairs[index] : !pairs[index];
-        end
-    endfunction
-
-    reg [3:0] oldest;
-    reg [3:0] chosen;
-    reg [1:0] u;
-    reg [1:0] v;
+    reg  [26:0] waited_next;
 
     always @* begin
-        for (i = 0; i < 4; i = i + 1) begin
-            v = i[1:0];
-            oldest[i] = eligible[i];
-            for (k = 0; k < 4; k = k + 1) begin
-                u = k[1:0];
-                if (k != i && eligible[k] && !used_after(u, v, order))
-                    oldest[i] = 1'b0;
+        waited_next = 27'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            if (redirect_match[i])
+                waited_next = waited_next | slot_line_next[27*i +: 27];
+    end
+
+    // While a jump waits for its line, the line after it is fetched as well.
+    wire       want_after = state == S_JUMP && !jump_keep && |(redirect_match & slot_pending) &&
+                            !(|line_match(waited_next, slot_line, slot_valid));
+    reg  [2:0] pending_count;
+
+    always @* begin
+        pending_count = 3'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            pending_count = pending_count + {2'd0, slot_pending[i]};
+    end
+
+    wire [SLOTS-1:0] eligible = ~slot_pending & ~cur_slot;
+    wire [SLOTS-1:0] spare = eligible & (~slot_valid | (slot_filled & slot_error));
+    // A resolved branch requests its missing line at once, ahead of the next line's prefetch.
+    wire       early = resolve && !far_taken && !(|loop_match);
+    wire       issue = lreq_ready && pending_count < 3'd3 && |victim && (early || demand || want_next || want_after);
+
+    assign request_line = early ? next_pc[30:4] : demand ? redirect_line : want_after ? waited_next : cur_line_next;
+    assign alloc = issue ? victim : {SLOTS{1'b0}};
+
+    // A free or failed slot goes first, then the eligible slot used longest ago.
+    reg [SLOTS*SLOTS-1:0] after;          // bit SLOTS*a+b: slot a was used after slot b
+    reg [SLOTS-1:0]       oldest;
+    reg [SLOTS-1:0]       chosen;
+    integer               pair;
+
+    always @* begin
+        after = {SLOTS*SLOTS{1'b0}};
+        pair = 0;
+        for (i = 0; i < SLOTS - 1; i = i + 1) begin
+            for (k = i + 1; k < SLOTS; k = k + 1) begin
+                after[SLOTS*i+k] = order[pair];
+                after[SLOTS*k+i] = !order[pair];
+                pair = pair + 1;
             end
+        end
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            oldest[i] = eligible[i];
+            for (k = 0; k < SLOTS; k = k + 1)
+                if (k != i && eligible[k] && !after[SLOTS*k+i])
+                    oldest[i] = 1'b0;
         end
         chosen = (|spare) ? spare : oldest;
     end
 
-    assign victim = chosen & (~chosen + 4'd1);
+    assign victim = chosen & (~chosen + {{SLOTS-1{1'b0}}, 1'b1});
 
     // USE ORDER
-    wire [3:0] touched = load_sel | alloc | (resolve && use_next ? next_hit : 4'd0);
-    reg  [5:0] order_next;
-    reg  [2:0] pair;
+    wire [SLOTS-1:0] touched = load_sel | alloc | (resolve && use_next ? next_hit : {SLOTS{1'b0}});
+    reg  [PAIRS-1:0] order_next;
+    integer          step_pair;
 
     always @* begin
         order_next = order;
-        pair = 3'd0;
-        for (i = 0; i < 3; i = i + 1) begin
-            for (k = i + 1; k < 4; k = k + 1) begin
+        step_pair = 0;
+        for (i = 0; i < SLOTS - 1; i = i + 1) begin
+            for (k = i + 1; k < SLOTS; k = k + 1) begin
                 if (touched[i] && !touched[k])
-                    order_next[pair] = 1'b1;
+                    order_next[step_pair] = 1'b1;
                 else if (touched[k] && !touched[i])
-                    order_next[pair] = 1'b0;
-                pair = pair + 3'd1;
+                    order_next[step_pair] = 1'b0;
+                step_pair = step_pair + 1;
             end
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n)
-            order <= 6'd0;
+            order <= {PAIRS{1'b0}};
         else
             order <= order_next;
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             lreq_valid <= 1'b0;
-        end else begin
+        else
             lreq_valid <= issue;
-        end
     end
 
     always @(posedge clk) begin
         if (issue) begin
             lreq_line <= request_line;
-            lreq_slot <= {victim[3] || victim[2], victim[3] || victim[1]};
+            lreq_slot <= free_tag;
         end
     end
 
+    // TAG TABLE
     always @(posedge clk) begin
         if (!rst_n) begin
-            prefetch_valid <= 1'b0;
+            tag_busy <= 4'd0;
         end else begin
-            prefetch_valid <= in_run && found && (kind == K_BR || kind == K_CALL);
+            for (i = 0; i < 4; i = i + 1) begin
+                if (issue && free_tag == i[1:0])
+                    tag_busy[i] <= 1'b1;
+                else if (lrsp_valid && lrsp_beat && lrsp_slot == i[1:0])
+                    tag_busy[i] <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        prefetch_line <= c_target[30:4];
+        if (issue)
+            tag_slot[3*free_tag +: 3] <= victim_index;
     end
 
     // FETCH STATISTIC
-    wire [5:0] fetch_age = slot_age[6*lrsp_slot +: 6];
-
     always @(posedge clk) begin
         if (!rst_n || stat_clear)
             stat_fetch_max <= 6'd0;
-        else if (lrsp_valid && lrsp_beat && slot_pending[lrsp_slot] && fetch_age > stat_fetch_max)
-            stat_fetch_max <= fetch_age;
+        else if (lrsp_valid && lrsp_beat && |(response & slot_pending) && response_age > stat_fetch_max)
+            stat_fetch_max <= response_age;
     end
 
 endmodule

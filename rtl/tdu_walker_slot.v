@@ -12,8 +12,13 @@ module tdu_walker_slot (
     input  wire         beat_valid,
     input  wire         beat,
     input  wire         beat_error,
-    input  wire [127:0] beat_raw,
-    input  wire [247:0] beat_targets,
+    input  wire [15:0]  beat_entry0,
+    input  wire [31:0]  beat_heads,
+    input  wire [119:0] beat_fields,
+    input  wire [7:0]   beat_branches,
+    input  wire         beat_far_valid,
+    input  wire [2:0]   beat_far_index,
+    input  wire [30:0]  beat_far_target,
     input  wire         beat_first_valid,
     input  wire [2:0]   beat_first_index,
     input  wire [15:0]  beat_first_raw,
@@ -29,9 +34,12 @@ module tdu_walker_slot (
     output reg  [26:0]  line_next,
     output reg  [17:0]  high_up,              // line bits 26:9 plus one
     output reg  [17:0]  high_down,            // and minus one
-    output wire [255:0] raw,
+    output wire [63:0]  heads,
+    output wire [239:0] fields,
     output wire [15:0]  branches,
-    output wire [495:0] targets,
+    output wire [1:0]   far_valid,
+    output wire [5:0]   far_index,
+    output wire [61:0]  far_target,
     output reg          first_valid,
     output reg  [3:0]   first_index,
     output reg  [15:0]  first_raw,
@@ -42,18 +50,25 @@ module tdu_walker_slot (
     output reg  [5:0]   age
 );
 
-    integer k;
-
-    reg [127:0] raw_low;
-    reg [127:0] raw_high;
+    reg [31:0]  heads_low;
+    reg [31:0]  heads_high;
+    reg [119:0] fields_low;
+    reg [119:0] fields_high;
     reg [7:0]   branches_low;
     reg [7:0]   branches_high;
-    reg [247:0] targets_low;
-    reg [247:0] targets_high;
+    reg         far_valid_low;
+    reg         far_valid_high;
+    reg [2:0]   far_index_low;
+    reg [2:0]   far_index_high;
+    reg [30:0]  far_target_low;
+    reg [30:0]  far_target_high;
 
-    assign raw = {raw_high, raw_low};
+    assign heads = {heads_high, heads_low};
+    assign fields = {fields_high, fields_low};
     assign branches = {branches_high, branches_low};
-    assign targets = {targets_high, targets_low};
+    assign far_valid = {far_valid_high, far_valid_low};
+    assign far_index = {far_index_high, far_index_low};
+    assign far_target = {far_target_high, far_target_low};
 
     wire write0 = beat_valid && pending && !beat;
     wire write1 = beat_valid && pending && beat;
@@ -131,19 +146,23 @@ module tdu_walker_slot (
         high_down <= alloc_high_down;
     end
 
-    // ENTRIES AND NEAR TARGETS
+    // ENTRY HEADS, FIELDS AND FAR TARGETS
     always @(posedge half0_clk) begin
-        raw_low <= beat_raw;
-        targets_low <= beat_targets;
-        for (k = 0; k < 8; k = k + 1)
-            branches_low[k] <= beat_raw[16*k+13 +: 3] != 3'd0;
+        heads_low <= beat_heads;
+        fields_low <= beat_fields;
+        branches_low <= beat_branches;
+        far_valid_low <= beat_far_valid;
+        far_index_low <= beat_far_index;
+        far_target_low <= beat_far_target;
     end
 
     always @(posedge half1_clk) begin
-        raw_high <= beat_raw;
-        targets_high <= beat_targets;
-        for (k = 0; k < 8; k = k + 1)
-            branches_high[k] <= beat_raw[16*k+13 +: 3] != 3'd0;
+        heads_high <= beat_heads;
+        fields_high <= beat_fields;
+        branches_high <= beat_branches;
+        far_valid_high <= beat_far_valid;
+        far_index_high <= beat_far_index;
+        far_target_high <= beat_far_target;
     end
 
     // FIRST BRANCH FROM ENTRY 0
@@ -157,7 +176,7 @@ module tdu_walker_slot (
             first_low <= beat_first_low;
             first_low_valid <= beat_first_low_valid;
         end else if (first_index == 4'd7) begin
-            first_low <= beat_raw[15:0];
+            first_low <= beat_entry0;
             first_low_valid <= 1'b1;
         end
     end

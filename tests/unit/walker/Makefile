@@ -3,7 +3,7 @@ ROOT   := $(abspath $(HERE)/../../..)
 BUILD  ?= $(ROOT)/build/unit/walker
 LINT   := verilator --lint-only -Wall -y $(ROOT)/rtl -y $(ROOT)/tb/models
 
-.PHONY: all lint run perf
+.PHONY: all lint run perf perf-busy
 
 all: lint run
 
@@ -28,3 +28,7 @@ perf:
 	verilator --binary --timing -j 2 -Wno-fatal -y $(ROOT)/rtl -y $(ROOT)/tb/models \
 	    --top-module tb_walker_perf --Mdir $(PERF)/obj $(HERE)/tb_walker_perf.sv
 	$(PERF)/obj/Vtb_walker_perf +dir=$(PERF) $(PERF_ARGS)
+
+# Fetches 0 to 6 cycles late and one request cycle in five refused
+perf-busy: PERF_ARGS = +jitter=6 +busy=20
+perf-busy: perf

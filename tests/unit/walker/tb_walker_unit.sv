@@ -296,7 +296,10 @@ module tb_walker_unit;
     logic         fill_beat;
     logic [127:0] fill_raw;
     logic [26:0]  fill_line;
-    logic [247:0] fill_targets;
+    logic [119:0] fill_fields;
+    logic         fill_far_valid;
+    logic [2:0]   fill_far_index;
+    logic [30:0]  fill_far_target;
 
     tdu_walker_fill u_fill_check (
         .beat            (fill_beat),
@@ -304,7 +307,12 @@ module tb_walker_unit;
         .line            (fill_line),
         .high_up         (fill_line[26:9] + 18'd1),
         .high_down       (fill_line[26:9] - 18'd1),
-        .targets         (fill_targets),
+        .heads           (),
+        .fields          (fill_fields),
+        .branches        (),
+        .far_valid       (fill_far_valid),
+        .far_index       (fill_far_index),
+        .far_target      (fill_far_target),
         .first_valid     (),
         .first_index     (),
         .first_raw       (),
@@ -316,6 +324,10 @@ module tb_walker_unit;
 
     task automatic check_fill();
         logic [30:0] want;
+        logic [30:0] have;
+        logic [14:0] field;
+        logic [2:0]  kind;
+        int          far;
         for (int n = 0; n < 2000; n++) begin
             fill_beat = 1'($urandom);
             fill_raw = {$urandom, $urandom, $urandom, $urandom};
@@ -323,13 +335,34 @@ module tb_walker_unit;
             if (n % 4 == 0)
                 fill_line[8:0] = (n % 8 == 4) ? 9'h1FF - 9'($urandom_range(0, 3)) : 9'($urandom_range(0, 3));
             #1;
+            far = -1;
             for (int k = 0; k < 8; k++) begin
-                want = {fill_line, fill_beat, 3'(k)} + {{19{fill_raw[16*k+11]}}, fill_raw[16*k +: 12]};
-                if (k < 7 && fill_raw[16*k+13 +: 3] == 3'd6)
-                    want = {fill_line, fill_beat, 3'(k)} + {{4{fill_raw[16*k+10]}}, fill_raw[16*k +: 11], fill_raw[16*k+16 +: 16]};
-                if (fill_targets[31*k +: 31] !== want) begin
-                    $display("FAIL fill target %08h for line %07h entry %0d, expected %08h",
-                             fill_targets[31*k +: 31], fill_line, k, want);
+                kind = fill_raw[16*k+13 +: 3];
+                field = fill_fields[15*k +: 15];
+                if (kind == BR || kind == CALL) begin
+                    want = {fill_line, fill_beat, 3'(k)} + {{19{fill_raw[16*k+11]}}, fill_raw[16*k +: 12]};
+                    have = {field[14] ? fill_line[26:9] - 18'd1 : field[13] ? fill_line[26:9] + 18'd1 : fill_line[26:9],
+                            field[12:0]};
+                    if (have !== want) begin
+                        $display("FAIL fill target %08h for line %07h entry %0d, expected %08h", have, fill_line, k, want);
+                        errors++;
+                    end
+                end else if (field !== {3'd0, fill_raw[16*k +: 12]}) begin
+                    $display("FAIL fill field %04h for line %07h entry %0d", field, fill_line, k);
+                    errors++;
+                end
+                if (k < 7 && kind == 3'd6 && far < 0)
+                    far = k;
+            end
+            if (fill_far_valid !== (far >= 0) || (far >= 0 && fill_far_index !== 3'(far))) begin
+                $display("FAIL fill far branch %0d at %0d, expected at %0d", fill_far_valid, fill_far_index, far);
+                errors++;
+            end else if (far >= 0) begin
+                want = {fill_line, fill_beat, 3'(far)} +
+                       {{4{fill_raw[16*far+10]}}, fill_raw[16*far +: 11], fill_raw[16*far+16 +: 16]};
+                if (fill_far_target !== want) begin
+                    $display("FAIL fill far target %08h for line %07h entry %0d, expected %08h",
+                             fill_far_target, fill_line, far, want);
                     errors++;
                 end
             end
