@@ -50,18 +50,21 @@ module tdu_fill_engine (
     wire        ar_clk;
 
     // R INPUT REGISTERS
-    reg          r_valid;
-    reg          r_bad;
+    reg          r_seen;                      // fill_rvalid
+    reg          r_open;                      // fill_rready in the same cycle
+    reg  [1:0]   r_resp;
     reg          r_last;
     reg  [2:0]   r_bank;
     reg  [127:0] r_data;
-    wire         r_clk;
-    wire         r_accept = fill_rvalid && fill_rready;
+    wire         r_valid = r_seen && r_open;
+    wire         r_bad = (r_resp != 2'd0);
 
     // ISSUE SELECT
+    // A read is issued only while no AR waits, so fill_arready reaches the
+    // arvalid flop alone. Reads go out at most every other cycle, which is the
+    // rate at which their two beats return.
     wire [7:0] candidates = pending & ~outstanding;
-    wire       ar_free = !fill_arvalid || fill_arready;
-    wire       issue = ar_free && (candidates != 8'd0) && !core_in_reset;
+    wire       issue = !fill_arvalid && (candidates != 8'd0) && !core_in_reset;
 
     // Round robin by a mask of the banks after the last grant, so the line
     // select is a one-hot AND-OR and no adder sits before it.
@@ -149,26 +152,23 @@ module tdu_fill_engine (
     assign fill_arid = {1'b0, ar_bank};
 
     // R INPUT STAGE
-    tdu_clock_gate u_r_gate (
-        .clk         (clk),
-        .enable      (r_accept),
-        .test_enable (scan_en),
-        .gated_clk   (r_clk)
-    );
-
-    always @(posedge r_clk) begin
+    // Every R pin lands on a flop with no logic in front of it. The beat was
+    // accepted if rvalid was high while the registered rready was, so the beat
+    // of the cycle in which rready falls is still taken and tracked.
+    always @(posedge clk) begin
+        r_seen <= fill_rvalid;
         r_data <= fill_rdata;
-        r_bad <= (fill_rresp != 2'd0);
+        r_resp <= fill_rresp;
         r_last <= fill_rlast;
         r_bank <= fill_rid[2:0];
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            r_valid <= 1'b0;
+            r_open <= 1'b0;
             fill_rready <= 1'b0;
         end else begin
-            r_valid <= r_accept;
+            r_open <= fill_rready;
             fill_rready <= !core_in_reset;
         end
     end

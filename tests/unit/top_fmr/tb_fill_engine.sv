@@ -85,6 +85,8 @@ module tb_fill_engine;
     integer    stale_beats = 0;
     reg [2:0]  stale_ar_id = 0;
     bit        stale_ar_pending = 0;
+    integer    falling_beats = 0;
+    integer    falling_last_beats = 0;
     integer    arready_percent = 60;
     integer    rvalid_percent = 60;
     bit        hold_r = 0;
@@ -167,6 +169,10 @@ module tb_fill_engine;
         end
         if (fill_arvalid && (fill_arlen != 8'd1 || fill_arsize != 3'd4 || fill_arburst != 2'd1))
             fail("AR burst shape");
+
+        // Every beat taken at the pins lands in the input register, and no other
+        if (dut.r_valid !== (prev_rvalid && prev_rready))
+            fail($sformatf("R input register valid %0d for a pin handshake of %0d", dut.r_valid, prev_rvalid && prev_rready));
 
         // R handshake at the last rising edge
         if (prev_rvalid && prev_rready) begin
@@ -354,6 +360,40 @@ module tb_fill_engine;
         hold_last = 0;
         wait (open_bursts() == 0);
         wait (fills_done >= 700);
+
+        // Core resets that start while beats stream: the beat taken in the cycle
+        // rready falls must still be tracked, and later beats wait at the slave
+        rvalid_percent = 100;
+        repeat (8) begin
+            @(negedge clk);
+            #0.1;
+            while (!(fill_rvalid && fill_rready)) begin
+                @(negedge clk);
+                #0.1;
+            end
+            falling_beats = falling_beats + 1;
+            if (fill_rlast)
+                falling_last_beats = falling_last_beats + 1;
+            core_in_reset = 1;
+            for (stale_id = 0; stale_id < 8; stale_id = stale_id + 1)
+                if (burst_open[stale_id])
+                    burst_stale[stale_id] = 1;
+            @(posedge clk);
+            #0.1;
+            if (!dut.r_valid)
+                fail("beat taken as rready falls was not captured");
+            repeat (2) @(negedge clk);
+            if (fill_rready)
+                fail("rready still high in a core reset");
+            repeat ($urandom_range(2, 8)) @(negedge clk);
+            core_in_reset = 0;
+            repeat ($urandom_range(20, 60)) @(negedge clk);
+        end
+        rvalid_percent = 60;
+        $display("resets while streaming: %0d, the falling beat a last beat in %0d", falling_beats, falling_last_beats);
+        if (falling_last_beats == 0 || falling_last_beats == falling_beats)
+            fail("falling beats did not cover both beats of a burst");
+        wait (fills_done >= 900);
 
         // Drain
         banks_quiet = 1;
