@@ -283,8 +283,10 @@ module tdu_merge (
     end
 
     // OUTPUT AND SKID REGISTERS
-    // The skid register takes a beat when the output is held, and the packer
-    // stops on its registered full flag, so res_tready only reaches enables.
+    // A stream beat may change only after its handshake, so res_tready must
+    // still reach the output flops in its own cycle. It drives only their hold
+    // mux and the valid, skid and count flags. The clock gates and the packer
+    // see registered state alone, and the packer stops while the skid is full.
     reg          out_valid;
     reg  [127:0] out_data;
     reg          out_full;
@@ -298,27 +300,30 @@ module tdu_merge (
 
     wire emit = stage_go && beat_valid;
     wire out_open = !out_valid || res_tready;
-    wire out_load = out_open && (skid_valid || emit);
-    wire skid_load = !out_open && emit;
+    wire offered = skid_valid || emit;
     wire out_clk;
     wire skid_clk;
 
     tdu_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_load),
+        .enable      (offered),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
+    // The skid takes every beat the packer emits; it counts only when the
+    // output holds its beat in that cycle.
     tdu_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (emit),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
 
     always @(posedge out_clk) begin
-        out_data <= skid_valid ? skid_data : beat_data;
+        if (out_open) begin
+            out_data <= skid_valid ? skid_data : beat_data;
+        end
     end
 
     // Keep and last are reset so that no stream control pin is unknown before the first beat.
@@ -326,7 +331,7 @@ module tdu_merge (
         if (!rst_n) begin
             out_full <= 1'b0;
             out_last <= 1'b0;
-        end else if (out_load) begin
+        end else if (offered && out_open) begin
             out_full <= skid_valid ? skid_full : beat_full;
             out_last <= skid_valid ? skid_last : beat_last;
         end
@@ -343,12 +348,8 @@ module tdu_merge (
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            if (out_open) begin
-                out_valid <= skid_valid || emit;
-                skid_valid <= 1'b0;
-            end else if (emit) begin
-                skid_valid <= 1'b1;
-            end
+            out_valid <= offered || !out_open;
+            skid_valid <= offered && !out_open;
         end
     end
 
@@ -358,15 +359,35 @@ module tdu_merge (
     assign res_tlast = out_last;
 
     // BRANCH COUNT
+    // An END's count is added in the cycle after its beat leaves, from
+    // registered copies, so res_tready reaches no adder.
     wire [3:0]  last_type = out_full ? out_data[127:124] : out_data[63:60];
     wire [23:0] last_aux = out_full ? out_data[119:96] : out_data[55:32];
-    wire        end_leaves = out_valid && res_tready && out_last && (last_type == TYPE_END);
+    wire        end_offered = out_valid && out_last && (last_type == TYPE_END);
+    reg         end_left;
+    reg  [23:0] end_count;
+    wire        count_clk;
+
+    tdu_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (end_offered),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        end_count <= last_aux;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            end_left <= 1'b0;
             stat_branches <= 32'd0;
-        end else if (end_leaves) begin
-            stat_branches <= stat_branches + {8'd0, last_aux};
+        end else begin
+            end_left <= end_offered && res_tready;
+            if (end_left) begin
+                stat_branches <= stat_branches + {8'd0, end_count};
+            end
         end
     end
 

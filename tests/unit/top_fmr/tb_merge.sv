@@ -81,6 +81,9 @@ module tb_merge;
     integer    tile_latency [8];
     integer    tile_pace = 90;
     integer    ready_percent = 100;
+    integer    ready_mode = 0;                // 0 random, 1 every other cycle, 2 stall runs
+    integer    stall_left = 0;
+    integer    skid_cycles = 0;
     longint    branch_total = 0;
 
     // REFERENCE MODEL
@@ -300,7 +303,22 @@ module tb_merge;
                 if (!res_tvalid || res_tdata != held_data || res_tkeep != held_keep || res_tlast != held_last)
                     fail("result beat changed while not accepted");
             end
-            res_tready = ($urandom_range(0, 99) < ready_percent);
+            case (ready_mode)
+                1: res_tready = !res_tready;
+                2: begin
+                    if (stall_left > 0) begin
+                        stall_left = stall_left - 1;
+                        res_tready = 0;
+                    end else begin
+                        res_tready = 1;
+                        if ($urandom_range(0, 99) < 20)
+                            stall_left = $urandom_range(1, 12);
+                    end
+                end
+                default: res_tready = ($urandom_range(0, 99) < ready_percent);
+            endcase
+            if (dut.skid_valid)
+                skid_cycles = skid_cycles + 1;
             held_valid = res_tvalid && !res_tready;
             held_data = res_tdata;
             held_keep = res_tkeep;
@@ -434,9 +452,11 @@ module tb_merge;
         if (stat_branches != 32'd12)
             fail("branch count after the directed sequence");
 
-        // Random segments: free output, then back-pressure, then long stalls
-        for (kind = 0; kind < 3; kind = kind + 1) begin
+        // Random segments: free output, back-pressure, long stalls, a ready
+        // that toggles every cycle, and stall runs of up to 12 cycles
+        for (kind = 0; kind < 5; kind = kind + 1) begin
             ready_percent = (kind == 0) ? 100 : (kind == 1) ? 60 : 15;
+            ready_mode = (kind < 3) ? 0 : kind - 2;
             for (i = 0; i < 120; i = i + 1) begin
                 tile = $urandom_range(0, 7);
                 if ($urandom_range(0, 99) < 8)
@@ -450,9 +470,14 @@ module tb_merge;
             $display("phase %0d: %0d beats, %0d records sent", kind, beats_seen, records_sent);
         end
 
+        $display("skid held a beat in %0d cycles", skid_cycles);
+        if (skid_cycles == 0)
+            fail("the skid register never held a beat");
+
         // Rate of one long segment from a tile that sends every cycle it may
         tile_pace = 100;
         ready_percent = 100;
+        ready_mode = 0;
         add_segment(7, 400, 0, 0, 0);
         rate_start = beats_seen;
         rate_cycles = 0;
