@@ -29,9 +29,10 @@ module tdu_regport_cfg (
     localparam [31:0] DESIGN_ID = 32'h54440108;
 
     // INPUT REGISTERS
-    reg       req_q;
-    reg       we_q;
-    reg [9:0] addr_q;
+    reg        req_q;
+    reg        we_q;
+    reg [9:0]  addr_q;
+    reg [25:0] wdata_q;                       // cfg_wdata bits 31:16 and 9:0
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -43,6 +44,10 @@ module tdu_regport_cfg (
             we_q <= cfg_we;
             addr_q <= cfg_addr;
         end
+    end
+
+    always @(posedge clk) begin
+        wdata_q <= {cfg_wdata[31:16], cfg_wdata[9:0]};
     end
 
     // CONFIGURATION REGISTERS
@@ -103,10 +108,10 @@ module tdu_regport_cfg (
             cov_en <= 1'b0;
             cov_base <= 16'd0;
         end else if (config_write && (addr_q[1:0] == 2'd1)) begin
-            decode_en <= cfg_wdata[0];
-            cov_en <= cfg_wdata[1];
+            decode_en <= wdata_q[0];
+            cov_en <= wdata_q[1];
         end else if (config_write) begin
-            cov_base <= cfg_wdata[31:16];
+            cov_base <= wdata_q[25:10];
         end
     end
 
@@ -155,7 +160,7 @@ module tdu_regport_cfg (
         link_access <= start_access;
         link_we <= we_q;
         link_addr <= addr_q[3:0];
-        link_wdata <= cfg_wdata[9:0];
+        link_wdata <= wdata_q[9:0];
         link_decode_en <= decode_en;
         link_cov_en <= cov_en;
         link_cov_base <= cov_base;

@@ -83,30 +83,38 @@ module tdu_regport_core (
     // STATUS INPUTS
     reg [7:0]  busy_q;
     reg [47:0] fetch_q;
+    reg [23:0] fetch_pair;                    // maxima of tiles 0-1, 2-3, 4-5, 6-7
     reg [5:0]  fetch_max;
-    reg [5:0]  fetch_pick;
     reg [31:0] fill_errors;
-    integer    t;
 
-    always @(*) begin
-        fetch_pick = 6'd0;
-        for (t = 0; t < 8; t = t + 1) begin
-            if (fetch_q[6*t +: 6] > fetch_pick) begin
-                fetch_pick = fetch_q[6*t +: 6];
-            end
+    function [5:0] larger;
+        input [5:0] a;
+        input [5:0] b;
+        begin
+            larger = (a > b) ? a : b;
         end
-    end
+    endfunction
+
+    // The maximum over eight tiles is a tree over two cycles, because one
+    // cycle does not hold eight compares in a chain.
+    wire [5:0] fetch_low = larger(fetch_pair[5:0], fetch_pair[11:6]);
+    wire [5:0] fetch_high = larger(fetch_pair[17:12], fetch_pair[23:18]);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             busy_q <= 8'd0;
             fetch_q <= 48'd0;
+            fetch_pair <= 24'd0;
             fetch_max <= 6'd0;
             fill_errors <= 32'd0;
         end else begin
             busy_q <= tile_busy;
             fetch_q <= stat_fetch_max;
-            fetch_max <= fetch_pick;
+            fetch_pair[5:0] <= larger(fetch_q[5:0], fetch_q[11:6]);
+            fetch_pair[11:6] <= larger(fetch_q[17:12], fetch_q[23:18]);
+            fetch_pair[17:12] <= larger(fetch_q[29:24], fetch_q[35:30]);
+            fetch_pair[23:18] <= larger(fetch_q[41:36], fetch_q[47:42]);
+            fetch_max <= larger(fetch_low, fetch_high);
             if (fill_error_pulse) begin
                 fill_errors <= fill_errors + 32'd1;
             end

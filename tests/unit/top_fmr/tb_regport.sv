@@ -267,6 +267,7 @@ module tb_regport;
     initial begin
         reg [31:0] rdata;
         bit        err;
+        integer    tile;
         integer    cycles;
         integer    i;
         integer    clears_before;
@@ -341,6 +342,14 @@ module tb_regport;
         stat_fetch_max = {6'd3, 6'd9, 6'd12, 6'd2, 6'd0, 6'd17, 6'd63, 6'd5};
         repeat (4) @(posedge core_clk);
         read_check(FETCH_MAX, 32'd63);
+
+        // The largest value from each tile in turn, through every branch of the tree
+        for (tile = 0; tile < 8; tile = tile + 1) begin
+            stat_fetch_max = {8{6'd7}};
+            stat_fetch_max[6*tile +: 6] = 6'd20 + tile[5:0];
+            repeat (4) @(posedge core_clk);
+            read_check(FETCH_MAX, 32'd20 + tile);
+        end
 
         // Coverage clear: 128 cycles, status bit 8 while it runs
         write_check(COV_CLEAR, 32'd1);
