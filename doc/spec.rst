@@ -382,6 +382,10 @@ ends as exactly that update.
 Top
 ---
 
+Every top input is registered at the edge of the unit that owns it. Only ``res_tready`` and
+``fill_arready`` reach logic in their own cycle, as the handshake rules require: each reaches its
+output's valid flop, and ``res_tready`` also the hold select of the output register.
+
 Ingress and dispatcher
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -434,7 +438,11 @@ address x 32, ``fill_arid`` = bank). At most one read is outstanding per bank. R
 to the bank that ``fill_rid`` names. A ``fill_rresp`` other than OKAY on either beat fails the
 line and is counted in ``FILL_ERRORS``. The bank commits a line at beat 1, so ``fill_err`` on
 beat 1 is set when either beat failed, while on beat 0 it reflects beat 0 only. ``miss_ready`` is
-high outside reset, because a bank holds at most one miss until its fill ends.
+high outside reset, because a bank holds at most one miss until its fill ends. Every input of the
+fill port is registered at the north edge with no logic in front of its flop. A read is issued
+only while no AR waits, so reads go out at most every other cycle, the rate at which their two
+beats return. A beat accepted in the cycle in which ``fill_rready`` falls is tracked like any
+other.
 
 The fill port's slice (the AR register, the eight outstanding-burst flags and the R drain) is
 cleared only when both resets are asserted. During a core reset alone it finishes an AR
@@ -448,8 +456,7 @@ Merge unit
 The merge unit drains the result buffers in segment order, which the dispatcher gives it through
 an order queue (a tile number, or a count of lost segments). Each tile's records land in a
 six-entry queue in the merge unit. ``rec_ready`` stays high while at least five entries are free,
-so records that a tile sends after its ``END`` wait there for its next turn. ``BRANCHES`` adds an
-``END``'s count when its beat is accepted. It keeps a 16-entry stack of return
+so records that a tile sends after its ``END`` wait there for its next turn. ``BRANCHES`` adds an ``END``'s count in the cycle after its beat is accepted. The output register has a one-beat skid register, and with ``res_tready`` held high a beat leaves every cycle. It keeps a 16-entry stack of return
 addresses and a call depth across segments:
 
 * ``CALL`` pushes its return address; a full stack drops its oldest entry. The depth counts up at
