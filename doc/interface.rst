@@ -253,8 +253,9 @@ are cleared by the core reset.
      - RW
      - core
      - 0
-     - bits 5:0: the longest line fetch seen by any walker, in cycles from request to last
-       beat; a write clears it
+     - bits 5:0: the longest line fetch seen by any walker, in cycles from the cycle in which
+       the walker decides the request to the cycle in which beat 1 is in its input register (10
+       without contention); a write clears it
    * - 0x120
      - ``COV_CLEAR``
      - WO
@@ -359,7 +360,7 @@ transfers, which covers the registers on the way.
    * - ``lreq_line``, ``lreq_slot``
      - out
      - 27, 2
-     - line address and line-buffer slot
+     - line address and request tag (one of at most three outstanding requests)
    * - ``lrsp_valid``
      - in
      - 1
@@ -367,7 +368,7 @@ transfers, which covers the registers on the way.
    * - ``lrsp_slot``, ``lrsp_beat``, ``lrsp_err``, ``lrsp_data``
      - in
      - 2, 1, 1, 128
-     - slot, beat number (0 then 1), fill error, eight entries
+     - request tag, beat number (0 then 1), fill error, eight entries
    * - ``breq_valid``, ``breq_ready``
      - in, out
      - 1, 1
@@ -375,7 +376,7 @@ transfers, which covers the registers on the way.
    * - ``breq_line``, ``breq_walker``, ``breq_slot``
      - in
      - 27, 3, 2
-     - line address, requesting walker, its slot
+     - line address, requesting walker, its request tag
    * - ``brsp_valid``, ``brsp_ready``
      - out, in
      - 1, 1
@@ -383,7 +384,7 @@ transfers, which covers the registers on the way.
    * - ``brsp_walker``, ``brsp_slot``, ``brsp_beat``, ``brsp_err``, ``brsp_data``
      - out
      - 3, 2, 1, 1, 128
-     - the request's walker and slot, beat number, fill error, eight entries
+     - the request's walker and tag, beat number, fill error, eight entries
    * - ``miss_valid``, ``miss_ready``
      - out, in
      - 1, 1

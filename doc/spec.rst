@@ -173,9 +173,11 @@ entries, entry 0 at the lowest address. The line address is byte address bits 31
 
 Bits 12:0 of a ``PLAIN`` entry and bits 11:0 of ``JMPI``, ``CALLI`` and ``RET`` entries carry no
 meaning. Every branch uses one atom. A taken branch goes to its target, a not-taken one to its fall-through
-(entry address + size). A taken call pushes its fall-through onto the walker's return stack. A far
-branch costs one extra cycle, because its target is added in the walker's second stage; near
-targets are precomputed when a line enters the line buffer.
+(entry address + size). A taken call pushes its fall-through onto the walker's return stack. Near
+targets, and the full target of the first far branch in each half line, are precomputed when a
+line enters the line buffer. Any other far branch (one at entry 7 or 15, whose second half lies
+in the next half line, or a second one in the same half) costs one extra cycle, because its
+target is added in the walker's second stage.
 
 The host changes the program image only while ``core_rst_n`` is asserted, because the cache is
 not coherent with memory.
@@ -258,29 +260,34 @@ Segment buffer and parser
 
 The dispatcher writes a segment one word a cycle, from word 0, into the 256x128 segment buffer
 (``fakeram_256x128``). The macro has one port, so the parser reads the buffer only after the
-write of the segment's last word. The parser reads one word a cycle, aligns bytes, and decodes at
-least four bytes a cycle into an atom queue (at least 48 atoms), a target queue (at least 4
-targets) and the sync fields. When it has read the last word, the tile pulses ``seg_release``
+write of the segment's last word. The parser reads one word a cycle, aligns bytes, and decodes one
+aligned group of four bytes a cycle into an atom queue of 256 atoms, a target queue of four
+targets and the sync fields. Because every target packet follows its atom byte, the oldest queued
+target is always the next one needed. When it has read the last word, the tile pulses ``seg_release``
 and the dispatcher may write the next segment while the walker finishes from the queues.
 
 Walker
 ~~~~~~
 
-The walker holds the PC, a four-line buffer, an eight-entry return stack and up to three
-outstanding line requests.
+The walker holds the PC, a line buffer of six slots, an eight-entry return stack and up to
+three outstanding line requests.
 
-* Line buffer: four slots, each with the line address, its 16 entries, the precomputed target of
-  every near branch, the index and target of the line's first branch from entry 0, a pending
-  bit and an error bit. A request carries the slot number that its response fills; responses are
-  accepted in any order.
+* Line buffer: six slots, each with the line address, its 16 entries in a compact form (a 15-bit
+  line-relative target for each direct branch), the index and target of the line's first branch
+  from entry 0, a pending bit and an error bit. A one-hot pointer names the current slot. A
+  request carries a 2-bit tag for one of at most three outstanding requests, and a table maps the
+  tag to its slot, so responses are accepted in any order.
 * Next-PC select, one branch a cycle: mask the entries below the PC's offset in the current line,
   find the first branch, and take its target or fall-through by the next atom. If the current
   line holds no branch at or after the PC and the next sequential line is in the buffer, the
   next line's precomputed first branch is used in the same cycle, so a block that spans two
   buffered lines costs one cycle. The next PC's line is then looked up in the buffer; a hit costs
   no cycle.
-* Prefetch: the next sequential line is kept in flight, and the line of the next taken target in
-  the current line is requested as well.
+* Prefetch: the next sequential line is kept in flight. A resolved branch whose target line is
+  missing requests it in the same cycle, ahead of the sequential prefetch, and while the walk
+  waits for that line the line after it is fetched as well. The walk resumes as beat 1 of its
+  line arrives. Prefetches go only into free slots, so they never evict a line that the walk is
+  about to use again.
 * Errors: a response with the error bit marks its slot. The segment closes with ``ERR`` (fill
   error) only when the decoded path enters that line. An error in a slot that is replaced before
   it is entered is discarded.
@@ -560,9 +567,13 @@ Throughput and latency
 ----------------------
 
 Line rate is 6.4 branches a cycle (16 bytes x 0.4 branch per byte). A 4 KB segment fills in 256
-cycles and carries 1,638 branches, and each tile receives one every 2,048 cycles. Fill, start-up
-and decode must fit in 2,048 cycles, so the walker must average 0.92 branch a cycle and stalls
-may cost at most 0.08 cycle a branch.
+cycles and carries 1,638 branches, and each tile receives one every 2,048 cycles. The segment
+buffer has one port, so a tile is busy from the first written word until its parser has read the
+last word. The 256-atom queue lets the walker's tail overlap the next fill, so what must fit in
+2,048 cycles is the fill plus the time from the parser's start to its last read, about 1,790
+cycles for a 4 KB segment: the walker must average about 0.92 branch a cycle over that time.
+Lines stay in the buffer across segments; a failing line is dropped at the next segment's start,
+so each segment fetches it again.
 
 Line fetch without contention, from the walker's request register to the last beat in the
 walker's input register: walker output register, crossbar input register, crossbar output

@@ -131,9 +131,11 @@ module tdu_walker_slot (
     end
 
     // FETCH AGE
+    // The age counts the cycle in which the request is decided, so an uncontended fetch reads
+    // 10: the budget counts the walker's request register as the first of its ten cycles.
     always @(posedge clk) begin
         if (alloc)
-            age <= 6'd0;
+            age <= 6'd1;
         else if (pending && age != 6'd63)
             age <= age + 6'd1;
     end
