@@ -575,6 +575,13 @@ cycles for a 4 KB segment: the walker must average about 0.92 branch a cycle ove
 Lines stay in the buffer across segments; a failing line is dropped at the next segment's start,
 so each segment fetches it again.
 
+Line rate holds with warm caches. After a reset every bank is invalid, so the first segments fetch
+their lines from memory, each miss holding its bank for a whole memory read, and a tile of the
+first round can take longer than 2,048 cycles. Segments that then find no free tile are dropped
+and reported as any other loss. The throughput figure is therefore taken in steady state, on a
+second pass of the workload after a first pass has warmed the caches, and the first pass's losses
+are reported with it.
+
 Line fetch without contention, from the walker's request register to the last beat in the
 walker's input register: walker output register, crossbar input register, crossbar output
 register, bank input register, SRAM read, bank output register (beat 0), crossbar input,
