@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS (setup) and FF (hold) with 5% OCV
+and the specification's uncertainty; "ideal" means before the clock tree. Each run's record is
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - b103970
+     - tdu_tile
+     - floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 127 x 127 die
+     - `tile edge <r01_tile_edge.rst>`_
+   * - P2
+     - b601f1e
+     - tdu_tile
+     - placement
+     - +48.7 (ideal)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 137.376 x 137.376 die, 54.2% utilization
+     - `first placement <r02_first_placement.rst>`_
+   * - P3
+     - b601f1e
+     - tdu
+     - placement
+     - -49.2 (ideal)
+     - -138.3
+     - n/a
+     - n/a
+     - n/a
+     - 638.496 x 359.1 die
+     - `first placement <r02_first_placement.rst>`_
+   * - P4
+     - 6089537
+     - tdu
+     - clock tree (trial)
+     - -68.8
+     - -4,079
+     - +9.5
+     - n/a
+     - n/a
+     - 638.496 x 359.1 die
+     - `first placement <r02_first_placement.rst>`_
+   * - B1
+     - 423c0b6
+     - tdu
+     - RTL bench, workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `decode throughput <r03_throughput.rst>`_
