@@ -26,7 +26,7 @@ The top's four worst paths (-49.2, -47.9, -26.7 and -3.6 ps) all ran from the ra
 around the reset synchronizer. Synthesis had built the test-mode bypass as one complex gate with a
 consensus term (raw reset and second stage), so holding ``test_mode`` at 0 did not cut the raw
 reset, and a functional-mode path ran from the pin straight to the tiles. The bypass is now a
-library AND gate of ``test_mode`` and the raw reset (commit 6a1fd3e), which case analysis turns
+library AND gate of ``test_mode`` and the raw reset (commit 8d6cdeb), which case analysis turns
 constant. The next path, ``u_regport.u_core.fetch_q[4]`` to ``fetch_max[1]`` at -6.4 ps, had 22
 logic levels in the maximum over eight tiles, and became a two-cycle tree of maxima (12 levels,
 commit 9254b97).
