@@ -15,6 +15,7 @@ cell_liberty = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEF := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_MACRO_LEF := $(filter-out %/fakeregfile_128x64.lef,$(MACRO_LEF)) $(BUILD)/lef/fakeregfile_128x64.lef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -23,6 +24,15 @@ SYNTH_LIBERTY := $(call cell_liberty,LVT,SS) $(call cell_liberty,RVT,SS) $(MACRO
 SYNTH_LEF := $(TECH_LEF) $(wordlist 1,2,$(CELL_LEF)) $(MACRO_LEF)
 PROOF_LIBERTY := $(SYNTH_LIBERTY) $(call cell_liberty,SLVT,SS)
 
+# The register file's supply bars run to 0.048 um from its pin edge, between
+# pins on every third M4 track, and no wire end at those pins meets the M4
+# end-of-line rules: the router left about 180 violations there. The layout
+# takes a copy whose bars stop 0.336 um in, clear of the wire ends, and the
+# M5 straps still cross them inside the macro.
+$(BUILD)/lef/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	mkdir -p $(dir $@)
+	sed -E '/PIN VDD/,/END VDD/s/RECT 0\.048 /RECT 0.336 /; /PIN VSS/,/END VSS/s/RECT 0\.048 /RECT 0.336 /' $< > $@
+
 # SOURCES
 RTL ?= $(wildcard rtl/*.v)
 TILE_VIEWS := $(BUILD)/tdu_tile/views
@@ -30,12 +40,23 @@ TILE_VIEWS := $(BUILD)/tdu_tile/views
 # LAYOUT FLOW
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_FINAL=$(abspath $(BUILD)/tdu_tile/final) MACRO_LEF_DIR=$(abspath $(BUILD)/lef)
 
 # $(call level_flow,LEVEL) runs the layout flow of one level.
 level_flow = $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	-o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(call publish,LEVEL) copies the routed level where sign-off and the next
+# level read it.
+publish = mkdir -p $(BUILD)/$(1)/final && \
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def && \
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds && \
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v && \
+	cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/final/$(1).sdc && \
+	cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/$(1).spef && \
+	grep '^final:' $(BUILD)/$(1)/logs/asap7/$(1)/base/6_report.log
 
 # $(call write_def,LEVEL,STAGE,NAME) writes a stage's database as DEF.
 write_def = DEF_DB=$(call results,$(1))/$(2).odb DEF_OUT=$(BUILD)/$(1)/$(3).def \
@@ -43,7 +64,7 @@ write_def = DEF_DB=$(call results,$(1))/$(2).odb DEF_OUT=$(BUILD)/$(1)/$(3).def 
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-equiv tile-cts tile-views tile-image
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-image check-floorplan ci ci-top images
-.PHONY: tile-timing top-timing
+.PHONY: tile-timing top-timing tile-final top-final
 
 # TILE
 TILE_SDC := constraints/tdu_tile/func.sdc
@@ -56,7 +77,7 @@ $(BUILD)/tdu_tile/synth/tdu_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
 # A new netlist, setting or hook clears the layout results, because the flow is
 # told to take the netlist as given and tracks few of its settings.
 HOOKS := $(wildcard flow/scripts/*.tcl)
-$(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC) flow/tdu_tile/config.mk $(HOOKS)
+$(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC) flow/tdu_tile/config.mk $(HOOKS) $(BUILD)/lef/fakeregfile_128x64.lef
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(BUILD)/tdu_tile/synth/tdu_tile.v $@
 	cp $(TILE_SDC) $(call results,tdu_tile)/1_2_yosys.sdc
@@ -90,6 +111,14 @@ tile-views:
 
 tile-cts: $(call results,tdu_tile)/1_2_yosys.v
 	$(call level_flow,tdu_tile) cts
+
+# The routed tile with its GDS, then its views from the routed database,
+# which the top's placement and tree take.
+tile-final: $(call results,tdu_tile)/1_2_yosys.v
+	$(call level_flow,tdu_tile) finish
+	$(call publish,tdu_tile)
+	$(MAKE) -f flow/Makefile tile-views TILE_VIEW_STAGE=6_final
+	$(MAKE) -f flow/Makefile final-image LEVEL=tdu_tile IMAGE_LEFS='$(LAYOUT_MACRO_LEF)'
 
 tile-image:
 	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(MACRO_LEF)' IMAGE_DEF=$(BUILD)/tdu_tile/placed.def \
@@ -127,10 +156,23 @@ top-check:
 top-cts: $(call results,tdu)/1_2_yosys.v
 	$(call level_flow,tdu) cts
 
+top-final: $(call results,tdu)/1_2_yosys.v
+	$(call level_flow,tdu) finish
+	$(call publish,tdu)
+	$(MAKE) -f flow/Makefile final-image LEVEL=tdu IMAGE_LEFS='$(TILE_VIEWS)/tdu_tile.lef'
+
 top-image:
 	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(TILE_VIEWS)/tdu_tile.lef' IMAGE_DEF=$(BUILD)/tdu/placed.def \
 	  IMAGE_OUT=$(BUILD)/tdu/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/tdu/image.log 2>&1
+
+# The routed level for the README, small enough to commit.
+FINAL_IMAGE_RESOLUTION ?= 0.5
+final-image:
+	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(BUILD)/$(LEVEL)/final/$(LEVEL).def \
+	  IMAGE_OUT=runs/$(LEVEL).png IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/$(LEVEL)/final_image.log 2>&1
+	ls -l runs/$(LEVEL).png
 
 # CHECKS
 check-floorplan:

@@ -1,9 +1,96 @@
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Nets of the tree below NET that clock registers, reached through buffers
+# and inverters, each with its driver and whether it is inverted.
+proc clock_leaves {net} {
+    set leaves {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKBUF|HB)} $master]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next $inverted]
+                }
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next [expr {!$inverted}]]
+                }
+            } elseif {[string match SDF* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves [list $net $inverted]
+        }
+    }
+    return $leaves
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the register leaf of its own clock whose driver is
+# nearest, so the SRAM is clocked with the registers around it.
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+    lassign $entry iterm net_name
+    set root [$block findNet $net_name]
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set best {}
+    set best_distance {}
+    foreach leaf [clock_leaves $root] {
+        lassign $leaf net inverted
+        if {$inverted} continue
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq {}} continue
+        lassign [centre [$driver getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        error "post cts: no register leaf of $net_name for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "post cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# REPAIR
 # Port budgets count from the mean arrival at the registers, which exists only
 # once the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
 
 repair_timing_helper
 detailed_placement

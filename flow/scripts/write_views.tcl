@@ -11,10 +11,14 @@ if {![string match 3_* $::env(VIEW_STAGE)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
-if {[info exists ::clock_tree_built]} {
-    set_wire_rc -clock -layer M5
+if {[string match 6_* $::env(VIEW_STAGE)]} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    if {[info exists ::clock_tree_built]} {
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 # Views are named by the kit's corner names, as sign-off reads them.

@@ -14,7 +14,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export TILE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
-export ADDITIONAL_LEFS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LEF_DIR ?= build/lef
+export ADDITIONAL_LEFS = $(foreach macro,$(filter-out fakeregfile_128x64,$(TILE_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(MACRO_LEF_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -46,3 +48,8 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING AND FINISH
+# Filler only: decap cells put in after routing can break spacing to wires.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export POST_FINAL_REPORT_TCL = flow/scripts/final_report.tcl
