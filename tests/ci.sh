@@ -31,8 +31,8 @@ step signoff-bench-tile signoff run signoff/tdu_tile.toml --only lock,design,ben
 
 # LAYOUT TO GLOBAL PLACEMENT
 # Tile synthesis, floorplan, placement with its checks, equivalence of the placed netlist, the
-# tile's views, and the top's synthesis.
-step flow make -f flow/Makefile ci
+# tile's views, and the top's synthesis and placement.
+step flow make -f flow/Makefile ci-top
 step early-tile signoff run signoff/tdu_tile.toml --early build/tdu_tile/placed.def --out build/signoff/early-tdu_tile
 step early-top signoff run signoff/tdu.toml --early build/tdu/synth/tdu.v --out build/signoff/early-tdu
 step floorplan-check make -f flow/Makefile check-floorplan
