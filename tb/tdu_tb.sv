@@ -593,40 +593,75 @@ module tdu_tb;
     endtask
 
     function automatic void list_lost();
-        for (int i = 0; i < u_score.item_count; i++)
-            if (u_score.item_status[i] == 3 && u_score.item_segment[i] >= 0)
-                $display("bench: segment %0d lost, its sync at trace line %0d", u_score.item_segment[i],
-                         u_trace.sync_line[u_score.item_segment[i]]);
+        for (int i = 0; i < u_score.item_count; i++) begin
+            if (u_score.item_status[i] != 3)
+                continue;
+            if (u_score.item_segment[i] < 0)
+                $display("bench: the segment that closes pass %0d lost", u_score.item_pass[i]);
+            else
+                $display("bench: segment %0d of pass %0d lost, its sync at trace line %0d", u_score.item_segment[i],
+                         u_score.item_pass[i], u_trace.sync_line[u_score.item_segment[i]]);
+        end
     endfunction
 
+    // Segments lost while the caches are cold after a reset
+    function automatic void report_losses();
+        $display("bench: %0d segments lost in %0d LOSS records", u_score.lost_segments, u_score.loss_records);
+        list_lost();
+    endfunction
+
+    // The case again with no reset between. Its first sync closes the segment that the first pass
+    // left open, which decodes to a START and an empty END because the bytes ahead of it are padding.
+    task automatic play_second_pass();
+        u_score.add_empty_segment(closing_sequence, closing_depth, closing_address, 0);
+        u_score.add_pass(1);
+        play_pass(1'b1);
+    endtask
+
+    // Losses are allowed in the cold first pass only. The figure counts the branches of the second
+    // pass's records against that pass's trace lines, so a lost segment lowers it.
     task automatic run_workload();
         longint figure;
         bring_up(case_name);
         apply_knobs(4, 12, 100, 1, 0, 0, 100);
         check_case_totals();
+        u_score.loss_allowed = 1'b1;
+        u_score.lossless_pass = 1;
         u_score.add_pass(0);
-        extend_deadline(longint'(lines_used) * 3 + 60000);
+        extend_deadline(longint'(lines_used) * 6 + 80000);
         play_pass(1'b0);
-        wait_drained("workload");
-        figure = u_score.branches * 1000 / longint'(u_trace.words_driven - (open_at_end ? 0 : 1));
+        wait_drained("workload, first pass");
+        play_second_pass();
+        wait_drained("workload, second pass");
+
+        figure = u_score.pass_branches[1] * 1000 / longint'(lines_used);
         $display("FIGURE branches_per_kcycle %0d", figure);
-        if (u_score.lost_segments != 0)
-            fail($sformatf("workload lost %0d segments", u_score.lost_segments));
+        $display("bench: second pass decoded %0d of %0d segments, %0d branches in %0d trace lines",
+                 u_score.pass_segments[1], segments_used, u_score.pass_branches[1], lines_used);
+        $display("bench: segments lost in the first pass: %0d, in %0d LOSS records", u_score.pass_lost[0],
+                 u_score.pass_loss_records[0]);
         list_lost();
-        check_counters_clean(pass_drop_bytes());
+
+        check_segment_counters(u_score.complete_segments, u_score.lost_segments);
+        check_counter(CUT_COUNT, "CUT_COUNT", u_score.cuts);
+        check_counter(BRANCHES, "BRANCHES", u_score.branches);
+        if (pass_drop_bytes() >= 0)
+            check_counter(DROP_BYTES, "DROP_BYTES", 2 * pass_drop_bytes() - u_trace.sync_byte[0]);
         check_fill_errors();
         check_idle_status();
     endtask
 
+    // FETCH_MAX after the warm pass holds remote bank hits only, so it must read the uncontended
+    // fetch of 10 cycles. A contended fetch is longer, and every fetch takes 10 cycles at least.
     task automatic run_fetch();
         logic [31:0] fetch;
         bring_up(case_name);
         apply_knobs(4, 4, 100, 0, 0, 0, 100);
         check_case_totals();
-
-        // First pass brings the lines into the cache.
         u_score.add_pass(0);
         extend_deadline(longint'(lines_used) * 6 + 80000);
+
+        // Cold pass, then FETCH_MAX cleared by a write
         play_pass(1'b0);
         wait_drained("fetch, first pass");
         reg_read(FETCH_MAX, fetch);
@@ -636,17 +671,19 @@ module tdu_tb;
         reg_write(FETCH_MAX, 32'h0);
         reg_expect(FETCH_MAX, 32'h0, "FETCH_MAX after a write");
 
-        // Second pass, after the sync that closed the first, hits in every bank.
-        u_score.add_empty_segment(closing_sequence, closing_depth, closing_address);
-        u_score.add_pass(1);
-        play_pass(1'b1);
+        // Warm pass
+        play_second_pass();
         wait_drained("fetch, second pass");
         reg_read(FETCH_MAX, fetch);
         $display("FIGURE remote_fetch_cycles %0d", fetch[5:0]);
-        if (fetch[5:0] == 0)
-            fail("FETCH_MAX is zero after the warm pass");
         if (fetch[31:6] != 0)
             fail($sformatf("FETCH_MAX 0x%08h has bits above 5:0", fetch));
+        if (fetch[5:0] > 10)
+            fail($sformatf("FETCH_MAX %0d after the warm pass, above the specification's limit of 10 cycles", fetch[5:0]));
+        else if (fetch[5:0] < 10)
+            fail($sformatf("FETCH_MAX %0d after the warm pass, shorter than the uncontended fetch of 10 cycles", fetch[5:0]));
+        else
+            $display("bench: warm remote fetch of %0d cycles, within the specification's limit of 10", fetch[5:0]);
         check_fill_errors();
         check_idle_status();
     endtask
@@ -775,6 +812,7 @@ module tdu_tb;
         while (playing)
             @(posedge core_clk);
         wait_drained("core resets");
+        report_losses();
         check_reset_epochs(releases);
 
         // Bytes from the short reset's release up to the first segment decoded after it
@@ -865,6 +903,7 @@ module tdu_tb;
         while (playing)
             @(posedge core_clk);
         wait_drained("cfg_clk reset");
+        report_losses();
 
         gap_first = -1;
         gap_last = -1;

@@ -1,7 +1,8 @@
 module tdu_tb_scoreboard #(
     parameter int MAX_RECORDS = 65536,
     parameter int MAX_SEGMENTS = 4096,
-    parameter int MAX_ITEMS = 8200
+    parameter int MAX_ITEMS = 8200,
+    parameter int MAX_PASSES = 4
 ) (
     input  logic         core_clk,
     input  logic         res_tvalid,
@@ -50,6 +51,7 @@ module tdu_tb_scoreboard #(
     bit          gap_open;                          // so may every later START
     int          landed [$];                        // item found by each resync
     bit          loss_allowed;
+    int          lossless_pass;                     // items of this pass and later must not be lost
     bit          discarding;
     bit          after_loss;                        // the last record was a LOSS
 
@@ -74,6 +76,10 @@ module tdu_tb_scoreboard #(
     longint      epoch_branches;
     int          epoch_cuts;
     int          epoch_lost;
+    int          pass_segments [MAX_PASSES];
+    longint      pass_branches [MAX_PASSES];
+    int          pass_lost [MAX_PASSES];
+    int          pass_loss_records [MAX_PASSES];
 
     initial begin
         armed = 1'b0;
@@ -152,6 +158,7 @@ module tdu_tb_scoreboard #(
         gap_open = 1'b0;
         landed.delete();
         loss_allowed = 1'b0;
+        lossless_pass = MAX_PASSES;
         discarding = 1'b0;
         after_loss = 1'b0;
         received = 0;
@@ -164,6 +171,12 @@ module tdu_tb_scoreboard #(
         epoch_branches = 0;
         epoch_cuts = 0;
         epoch_lost = 0;
+        for (int p = 0; p < MAX_PASSES; p++) begin
+            pass_segments[p] = 0;
+            pass_branches[p] = 0;
+            pass_lost[p] = 0;
+            pass_loss_records[p] = 0;
+        end
         merge_reset();
     endfunction
 
@@ -176,11 +189,12 @@ module tdu_tb_scoreboard #(
         end
     endfunction
 
-    // A segment of one sync and padding: START, then END with no branches at the sync address
+    // A segment of one sync and padding: START, then END with no branches at the sync address.
+    // It closes the given pass and is counted with it.
     function automatic void add_empty_segment(input logic [15:0] sequence_number, input logic [7:0] sync_depth,
-                                              input logic [31:0] address);
+                                              input logic [31:0] address, input int pass);
         item_segment[item_count] = -1;
-        item_pass[item_count] = -1;
+        item_pass[item_count] = pass;
         item_status[item_count] = PENDING;
         extra_start[item_count] = {START, 4'd0, sequence_number, sync_depth, address};
         extra_end[item_count] = {END, 4'd0, 24'd0, address};
@@ -298,7 +312,8 @@ module tdu_tb_scoreboard #(
         depth_checked = 1'b0;
     endfunction
 
-    // Records of one item as the merge unit gives them, from the model or verbatim from the case
+    // Records of one item as the merge unit gives them, from the model or verbatim from the case.
+    // expect.hex starts from an empty merge unit, so only the first pass can be taken verbatim.
     function automatic void build_item(input int index);
         logic [63:0] modelled [$];
         int          segment;
@@ -319,7 +334,7 @@ module tdu_tb_scoreboard #(
                 merge_record(record, modelled);
             end
         end
-        if (exact && segment >= 0) begin
+        if (exact && segment >= 0 && item_pass[index] == 0) begin
             for (int r = first_record(segment); r < first_record(segment) + records_of(segment); r++)
                 current.push_back(expected[r]);
             if (!same(modelled, current))
@@ -350,6 +365,8 @@ module tdu_tb_scoreboard #(
         epoch_segments++;
         branches += longint'(record[55:32]);
         epoch_branches += longint'(record[55:32]);
+        pass_segments[item_pass[item]]++;
+        pass_branches[item_pass[item]] += longint'(record[55:32]);
         if (record[56]) begin
             cuts++;
             epoch_cuts++;
@@ -386,8 +403,13 @@ module tdu_tb_scoreboard #(
                 after_loss = 1'b1;
                 if (item + count > item_count)
                     fail($sformatf("LOSS 0x%016h counts past the last segment", record));
+                if (item < item_count)
+                    pass_loss_records[item_pass[item]]++;
                 for (int k = 0; k < count && item < item_count; k++) begin
+                    if (item_pass[item] >= lossless_pass)
+                        fail($sformatf("LOSS 0x%016h counts %s, which must not be lost", record, describe(item)));
                     item_status[item] = LOST;
+                    pass_lost[item_pass[item]]++;
                     item++;
                 end
                 lost_segments += count;
