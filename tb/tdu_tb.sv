@@ -194,6 +194,7 @@ module tdu_tb;
     int          lines_used;                   // trace lines that this run plays
     bit          open_at_end;                  // the played trace ends with a sync whose segment stays open
     bit          open_handed;                  // and that segment went to a tile
+    longint      end_byte;                     // first stream byte not played, -1 for the whole trace
     bit          playing;
     realtime     deadline;
     realtime     core_released;
@@ -307,9 +308,11 @@ module tdu_tb;
         segments_used = int'(params[7]);
         lines_used = int'(params[2]);
         open_handed = open_at_end;
+        end_byte = -1;
         if ($value$plusargs("segments=%d", limit) && limit < segments_used) begin
             segments_used = limit;
-            lines_used = u_trace.line_of_byte(u_trace.sync_byte[limit] + 14) + 1;
+            end_byte = u_trace.sync_byte[limit] + 15;
+            lines_used = u_trace.line_of_byte(end_byte - 1) + 1;
             open_at_end = 1'b1;
             open_handed = 1'b1;
         end
@@ -419,7 +422,7 @@ module tdu_tb;
 
     task automatic play_pass(input bit pad);
         int tail;
-        u_trace.play(0, lines_used - 1, pad);
+        u_trace.play(0, lines_used - 1, pad, end_byte);
         if ($value$plusargs("tail_words=%d", tail))
             for (int i = 0; i < tail; i++)
                 u_trace.drive(1'b1, '0);

@@ -109,8 +109,10 @@ module tdu_tb_trace_source #(
             drive(1'b0, '0);
     endtask
 
-    // Replaces the bytes ahead of the first sync with padding, for a replay that follows an open segment.
-    task automatic play(input int first, input int last, input bit pad_to_first_sync = 1'b0);
+    // Replaces the bytes ahead of the first sync with padding, for a replay that follows an open segment,
+    // and the bytes of the last line from stream byte end_byte on, for a cut after a sync's payload.
+    task automatic play(input int first, input int last, input bit pad_to_first_sync = 1'b0,
+                        input longint end_byte = -1);
         busy = 1'b1;
         position = first;
         for (int i = first; i <= last && i < line_count; i++) begin
@@ -121,6 +123,13 @@ module tdu_tb_trace_source #(
                 first_byte = sync_byte[0] - 16 * valid_lines_before(i);
                 for (int b = 0; b < 16; b++)
                     if (i < sync_line[0] || b < first_byte)
+                        data[8*b +: 8] = 8'h00;
+            end
+            if (i == last && end_byte >= 0) begin
+                longint line_byte;
+                line_byte = 16 * valid_lines_before(i);
+                for (int b = 0; b < 16; b++)
+                    if (line_byte + b >= end_byte)
                         data[8*b +: 8] = 8'h00;
             end
             drive(lines[i][128], data);
