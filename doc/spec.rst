@@ -582,7 +582,15 @@ and reported as any other loss. The throughput figure is therefore taken in stea
 second pass of the workload after a first pass has warmed the caches, and the first pass's losses
 are reported with it.
 
-Line fetch without contention, from the walker's request register to the last beat in the
+Line fetch without contention, counted from the cycle in which the walker decides a request
+(its request register loads at the end of that cycle) to the cycle in which beat 1 is in the
 walker's input register: walker output register, crossbar input register, crossbar output
 register, bank input register, SRAM read, bank output register (beat 0), crossbar input,
-crossbar output, walker input (beat 0), beat 1: 10 cycles.
+crossbar output, walker input (beat 0), beat 1: 10 cycles. Any other request on the same path
+is contention, the walker's own included. ``FETCH_MAX`` is the longest fetch of all, so the
+figure is read after a run whose fetches do not overlap.
+
+The throughput figure counts ingress cycles, that is cycles of the trace whether ``trc_valid``
+is high or not. In the first round after a reset, while a tile still holds a segment that it began
+with cold caches, a segment may find no free tile. The segment that the trace's final sync opens
+never closes and is not counted.
