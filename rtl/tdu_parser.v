@@ -51,8 +51,11 @@ module tdu_parser (
     reg  [1:0]   pay_pos;
     reg  [31:0]  last_target;
 
+    localparam TARGETS = 16;
+    localparam TARGET_BITS = 5;
+
     wire [8:0]   atom_count;
-    wire [2:0]   target_count;
+    wire [TARGET_BITS-1:0] target_count;
     wire [127:0] ram_rdata;
 
     wire start = state == P_IDLE && pend_ready;
@@ -158,7 +161,7 @@ module tdu_parser (
     // A group is taken whole, or waits until both queues have room for it.
     wire decode = state == P_RUN && word_valid;
     wire room = {1'b0, atom_count} + {5'd0, atom_total} <= 10'd256 &&
-                {1'b0, target_count} + {2'd0, target_total} <= 4'd4;
+                {1'b0, target_count} + {{TARGET_BITS-1{1'b0}}, target_total} <= TARGETS;
     wire accept = decode && room;
     wire last_group = bytes_left <= 13'd4;
     wire truncated = next_pay_left != 3'd0 && !sync_cut;
@@ -284,7 +287,10 @@ module tdu_parser (
         .head       (atom_taken)
     );
 
-    tdu_parser_targets u_targets (
+    tdu_parser_targets #(
+        .DEPTH      (TARGETS),
+        .COUNT_BITS (TARGET_BITS)
+    ) u_targets (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),

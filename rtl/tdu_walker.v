@@ -774,7 +774,10 @@ module tdu_walker (
     wire [SLOTS-1:0] spare = eligible & (~slot_valid | (slot_filled & slot_error));
     // A resolved branch requests its missing line at once, ahead of the next line's prefetch.
     wire       early = resolve && !far_taken && !(|loop_match);
-    wire       issue = lreq_ready && pending_count < 3'd3 && |victim && (early || demand || want_next || want_after);
+    // A request is never issued in the cycle after another. The response port takes a line every
+    // two cycles, and two requests a cycle apart would collide there and delay the second.
+    wire       issue = lreq_ready && !lreq_valid && pending_count < 3'd3 && |victim &&
+                       (early || demand || want_next || want_after);
 
     assign request_line = early ? next_pc[30:4] : demand ? redirect_line : want_after ? waited_next : cur_line_next;
     assign alloc = issue ? victim : {SLOTS{1'b0}};

@@ -248,7 +248,7 @@ module tb_walker_perf;
             seen.delete();
         end
         if (walking >= 0 && w_state != 3'd0) begin
-            for (int s = 0; s < 4; s++)
+            for (int s = 0; s < $bits(u_walker.slot_ready); s++)
                 if (u_walker.slot_ready[s])
                     seen[u_walker.slot_line[27*s +: 27]] = 1'b1;
             wanted = u_walker.redirect_line;
