@@ -261,9 +261,10 @@ Segment buffer and parser
 The dispatcher writes a segment one word a cycle, from word 0, into the 256x128 segment buffer
 (``fakeram_256x128``). The macro has one port, so the parser reads the buffer only after the
 write of the segment's last word. The parser reads one word a cycle, aligns bytes, and decodes one
-aligned group of four bytes a cycle into an atom queue of 256 atoms, a target queue of four
+aligned group of four bytes a cycle into an atom queue of 256 atoms, a target queue of sixteen
 targets and the sync fields. Because every target packet follows its atom byte, the oldest queued
-target is always the next one needed. When it has read the last word, the tile pulses ``seg_release``
+target is always the next one needed. A queue of four targets held the parser back on segments
+with many target packets, and the tile then stayed busy past its hand-out period. When it has read the last word, the tile pulses ``seg_release``
 and the dispatcher may write the next segment while the walker finishes from the queues.
 
 Walker
@@ -287,7 +288,9 @@ three outstanding line requests.
   missing requests it in the same cycle, ahead of the sequential prefetch, and while the walk
   waits for that line the line after it is fetched as well. The walk resumes as beat 1 of its
   line arrives. Prefetches go only into free slots, so they never evict a line that the walk is
-  about to use again.
+  about to use again. The walker issues at most one line request every other cycle. Its response
+  port takes a line every two cycles, so the spacing costs no bandwidth, and two requests a cycle
+  apart would collide at the crossbar's response arbiter.
 * Errors: a response with the error bit marks its slot. The segment closes with ``ERR`` (fill
   error) only when the decoded path enters that line. An error in a slot that is replaced before
   it is entered is discarded.

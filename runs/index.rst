@@ -74,3 +74,14 @@ named in the last column.
      - n/a
      - n/a
      - `decode throughput <r03_throughput.rst>`_
+   * - B2
+     - 6826702
+     - tdu
+     - RTL bench, all runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `decode throughput <r03_throughput.rst>`_

@@ -59,3 +59,40 @@ on beat 1, and precomputes the first far target of each half line. The atom queu
 The segment still lost is in the first round after reset, while every bank is cold and each
 miss holds its bank for a whole memory read. The specification now takes the throughput figure in
 steady state, on a second pass after a warming pass, and reports the first pass's losses.
+
+Second round
+------------
+
+With the workload run changed to measure a warm second pass, that pass still lost segment 9. The
+slow segments were not limited by the walk: the parser's four-entry target queue was full, so the
+parser could not run ahead, and segment 1 released 1,948 cycles after its last word. The target
+queue now holds sixteen targets (commit 6826702). In the same commit the walker stopped issuing a
+request in the cycle after another, because the line after a missing line, requested one cycle
+later, collided with it at the walker's response port and read 11 cycles in the fetch run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - harness, hand-out every 2,015 cycles: last word to release, mean (worst)
+     - 1,570 (1,861) cycles
+     - 1,559 (1,708) cycles
+   * - harness with fetch jitter and refused requests: mean (worst)
+     - 1,692 (2,033) cycles
+     - 1,684 (1,853) cycles
+   * - bench workload, warm pass: branches per kcycle
+     - 6,262
+     - 6,406
+   * - bench workload, warm pass: segments lost
+     - 1
+     - 0
+   * - bench fetch: ``remote_fetch_cycles``
+     - 11
+     - 10
+
+The cold first pass still loses one segment (segment 12), which the specification allows. The
+margin is thin: 6,406 against 6,400, and the worst segment releases within about 300 cycles of
+the hand-out period. The remaining walk stalls are line waits of about 0.14 cycle a branch. The
+parser grew by about 1,700 cells a tile for the larger queue.
