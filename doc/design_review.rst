@@ -25,8 +25,8 @@ First review
      - high
      - The design workload keeps record-making branches at or below 12% (0.77 record a cycle,
        about 200 a segment). Heavier traces are throttled by back-pressure, in order.
-     - Bench run ``workload`` (throughput figure); the record-heavy segment of the directed
-       runs.
+     - Bench run ``merge`` (a segment with 414 records, throttled in order); ``workload``
+       (6,406 branches per kcycle, run B2).
    * - R2
      - The segment buffer has one port, so decode starts after the fill. A tile is busy about
        2,314 cycles per 2,048 and one segment in nine is dropped. A 4,096-byte segment whose sync
@@ -35,7 +35,8 @@ First review
      - The dispatcher realigns each segment to byte 0. Fill, start-up and decode fit in 2,048
        cycles (walker average 0.92 branch a cycle). A tile is free once its parser has read the
        last word.
-     - Directed run with a 4,096-byte segment whose sync starts at byte 15; ``workload``.
+     - Bench run ``dispatch`` (a 4,096-byte segment whose sync starts at byte 15);
+       ``workload``.
    * - R3
      - A cold demand line and a warm prefetch at two banks. A response tagged only by walker is
        taken for the wrong line, and strict request order per walker deadlocks two walkers on
@@ -43,14 +44,15 @@ First review
      - high
      - Each request carries its line-buffer slot, returned with the response. Walkers accept
        responses in any order, and no bank holds a response for ordering.
-     - Protocol message model; directed run with a cold demand and a warm prefetch.
+     - Protocol message model; bench run ``walker`` (a cold demand and a warm prefetch on two
+       banks).
    * - R4
      - Recursion nine deep in one segment overflows the return stack and the rest of the
        segment decodes wrongly without an error.
      - medium
      - Source rule: returns are compressed only while the source's eight-entry stack, emptied at
        each sync, is not empty. The walker keeps the same stack.
-     - Directed run with call depth 12 inside one segment.
+     - Bench run ``walker`` (call depth 12 inside one segment).
    * - R5
      - Straight-line or call-heavy code leaves the four-line buffer often. With one prefetch a
        walker gets two lines per 10 cycles, far below 0.8 branch a cycle.
@@ -58,14 +60,15 @@ First review
      - Prefetch of the fall-through line and of the next taken target's line, three requests
        outstanding. The workload's locality (97% of branches within four lines) is stated, and
        the reference model reports the hit rate of every workload.
-     - Reference model hit-rate report; ``workload``.
+     - Reference model hit-rate report (98.3% of the workload's branches within four lines);
+       ``workload``.
    * - R6
      - A DECERR fill, or a PC in a region without branches, leaves a walker waiting forever. The
        merge unit then waits on that segment and every later segment is dropped.
      - high
      - Every request waiting on a failed fill gets an error response. A walker stops after 64
        lines without a branch. Both close the segment with ``ERR`` and ``END``.
-     - Bench run ``fill_error``; directed run with a branch-free region.
+     - Bench runs ``fill_error`` and ``walker`` (a branch-free region of more than 64 lines).
    * - R7
      - ``core_rst_n`` alone during a fill burst clears the bank's outstanding flag. A new read
        on the same ID then takes the old burst's beats, and an AR caught by the reset is
@@ -74,7 +77,8 @@ First review
      - The fill port's slice is cleared only when both resets are asserted. After a core reset
        alone it completes a started AR, holds ``fill_rready`` low, then drains old beats, and
        issues no new read for a bank until its old burst has ended.
-     - Protocol message model; bench run ``reset_core``.
+     - Protocol message model; the fill engine's unit test (core reset with bursts open);
+       bench run ``reset_core``.
    * - R8
      - After ``cfg_rst_n`` alone the core keeps the old configuration while readback gives the
        defaults. After ``core_rst_n`` alone the reverse.
@@ -88,14 +92,15 @@ First review
      - high
      - Two rows of four tiles on a central spine that holds the top. Every tile pin is on the
        spine edge and channels carry no buses. The east strip holds the keep-out.
-     - Top-level global route without overflow; the floorplan check (pin edges, channels).
+     - The floorplan check (pin edges, channels); the top-level global route without overflow
+       is still to be shown.
    * - R10
      - Six macros with 369.6 um of pin edge do not fit along two 127 um tile edges, and a north
        row would need R90.
      - medium
      - Macros stand in facing pairs (R0 and MY) across pin channels in a band along the outer
        edge. The tile edge is derived from that placement with halos.
-     - Tile floorplan run; the floorplan check (orientation, halos, utilization).
+     - Tile floorplan run P2; the floorplan check (orientation, utilization).
 
 Second review
 -------------
@@ -117,7 +122,8 @@ Second review
      - Two write paths, used by alternate segments, so the last word of one segment and the
        first of the next go to their two tiles in the same cycle. A segment holds its path only
        from its first word to its last, so a path is always free when a segment starts.
-     - Directed run with back-to-back 4,081-byte segments at line rate.
+     - Bench run ``dispatch`` (back-to-back 4,081-byte segments at line rate, no loss); the
+       dispatcher's unit test.
    * - S2
      - Nine nested calls and nine returns after a sync. The rule "compressed only within the top
        eight entries" lets the source compress the ninth return, whose call the walker has
@@ -125,7 +131,7 @@ Second review
      - high
      - The source's stack is defined as eight entries, emptied at each sync and dropping the
        oldest. A return is compressed only when that stack is not empty.
-     - Directed run with nine nested calls.
+     - Bench run ``walker`` (nine nested calls after a sync).
    * - S3
      - A core reset of four core cycles (4.3 ns) can fall between two ``cfg_clk`` edges. A
        register port that learns of the reset from the reset pulse misses it, starts no
@@ -133,7 +139,8 @@ Second review
      - high
      - A core-side configuration-missing flag, set by the core reset and cleared only by a
        completed copy, reaches ``cfg_clk`` as a level through a two-flop synchronizer.
-     - Bench run ``reset_core`` with a four-cycle reset between ``cfg_clk`` edges.
+     - Bench run ``reset_core`` (a four-cycle core reset between ``cfg_clk`` edges); the
+       register port's unit test (ten such resets at different phases).
    * - S4
      - A block that starts at entry 14 and branches at entry 1 of the next line takes two cycles
        when the select searches only the current line. For four-entry blocks at random
@@ -142,7 +149,7 @@ Second review
      - medium
      - Each buffered line carries its precomputed first branch, so a block that spans two
        buffered lines resolves in one cycle.
-     - Directed run with two-line blocks; ``workload``.
+     - Bench run ``walker`` (a block from entry 14 to entry 1 of the next line); ``workload``.
    * - S5
      - A prefetched line beyond the image, or the line of a branch target that is not taken,
        answers with a bus error. Closing the segment on every error beat loses a valid segment.
