@@ -159,7 +159,10 @@ top-cts: $(call results,tdu)/1_2_yosys.v
 top-final: $(call results,tdu)/1_2_yosys.v
 	$(call level_flow,tdu) finish
 	$(call publish,tdu)
-	$(MAKE) -f flow/Makefile final-image LEVEL=tdu IMAGE_LEFS='$(TILE_VIEWS)/tdu_tile.lef'
+	$(call level_flow,tdu) run RUN_SCRIPT=flow/scripts/top_bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMP_FILE=$(abspath $(BUILD)/tdu/final/power_sources.toml) > /dev/null
+	grep '^sources' $(BUILD)/tdu/final/power_sources.toml | cut -c1-80
+	$(MAKE) -f flow/Makefile final-image LEVEL=tdu IMAGE_LEFS='$(TILE_VIEWS)/tdu_tile.lef' FINAL_IMAGE_RESOLUTION=1.25
 
 top-image:
 	TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEF)' ADDITIONAL_LEFS='$(TILE_VIEWS)/tdu_tile.lef' IMAGE_DEF=$(BUILD)/tdu/placed.def \

@@ -132,11 +132,21 @@ foreach entry $::env(SCAN_CHAINS) {
         set count [llength $members]
         lappend centres [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
+    # The first half of the leaves runs from the scan input, the second half
+    # back from the scan output, so that the chain ends next to its output pin.
     set pin [$in_port getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set half [expr {([llength $centres] + 1) / 2}]
+    set leaf_order [lrange [nearest_order $centres $x $y] 0 [expr {$half - 1}]]
+    set rest [lmap item $centres {expr {[lindex $item 0] in $leaf_order ? [continue] : $item}}]
+    set pin [$out_port getBBox]
+    set out_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set out_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lappend leaf_order {*}[lreverse [nearest_order $rest $out_x $out_y]]
+
     set order {}
-    foreach leaf [nearest_order $centres $x $y] {
+    foreach leaf $leaf_order {
         set members [lmap inst [dict get $leaves $leaf] {concat [list $inst] [inst_centre $inst]}]
         set part [nearest_order $members $x $y]
         lassign [inst_centre [lindex $part end]] x y

@@ -22,6 +22,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
 # The tiles' supply pins are their M6 straps; the top's M7 straps cross them.
-# The default V6 arrays break the deck's spacing, hence the cut pitch.
+# The default V6 arrays put cuts 34 nm apart where the deck wants 45, hence
+# the cut pitch.
 define_pdn_grid -name tiles -macro -cells tdu_tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -9,11 +9,14 @@ export SDC_FILE = constraints/tdu/func.sdc
 export FLOW_SDC = constraints/tdu/func.sdc
 
 # LIBRARIES
-# The tile enters as its abstract and its timing views from the placed tile.
+# The tile enters as its abstract, its timing views from the routed tile and
+# its GDS, from the folders that the make file passes.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export TILE_VIEWS = build/tdu_tile/views
+export TILE_VIEWS ?= build/tdu_tile/views
+export TILE_FINAL ?= build/tdu_tile/final
+export ADDITIONAL_GDS = $(TILE_FINAL)/tdu_tile.gds
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/tdu_tile.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/tdu_tile_FF.lib
@@ -25,7 +28,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export PRE_FLOORPLAN_TCL = flow/scripts/top_size.tcl
 export TILE_CHANNEL = 11.664
 export STRIP_WIDTH = 54.0
-export SPINE_HEIGHT = 79.92
+# The spine is 99.9 um, not the plan's 80: about 3,500 nets cross its middle,
+# where the plan counted 2,000, and at 80 um global routing found the middle
+# 250 um of the spine short of horizontal tracks over its whole height.
+export SPINE_HEIGHT = 99.90
 export PIN_MARGIN = 2.16
 export KEEP_OUT = 50.0
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
@@ -51,3 +57,9 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING AND FINISH
+# Filler only: decap cells put in after routing can break spacing to wires.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = flow/scripts/final_report.tcl
