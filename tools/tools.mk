@@ -5,6 +5,10 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 TOOL_THREADS ?= 8
 
+# LAYOUT HOOKS
+# Steps that use the layout tool's own commands.
+PNR_HOOKS := POST_DETAIL_ROUTE_TCL=tools/post_route.tcl
+
 # SYNTHESIS
 # $(call synthesize,TOP,OUT,SDC,RTL,LIBERTY,LEF,BLACKBOXES)
 # The netlist is OUT/TOP.v, with OUT/stages for the equivalence check.

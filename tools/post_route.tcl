@@ -1,0 +1,9 @@
+# Timing after detailed routing, on extracted parasitics. Global routing
+# foretold the top's port paths about 35 ps too well, and hold buffers that it
+# put on a tile's scan output kept 158 ps more hold than needed and cost 14.5 ps
+# of setup. The router's own repair takes such buffers out, resizes, routes
+# again and undoes a round that loses.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
