@@ -40,7 +40,7 @@ TILE_VIEWS := $(BUILD)/tdu_tile/views
 # LAYOUT FLOW
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(PNR_HOOKS) \
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_FINAL=$(abspath $(BUILD)/tdu_tile/final) MACRO_LEF_DIR=$(abspath $(BUILD)/lef)
 
 # $(call level_flow,LEVEL) runs the layout flow of one level.
@@ -76,7 +76,7 @@ $(BUILD)/tdu_tile/synth/tdu_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
 
 # A new netlist, setting or hook clears the layout results, because the flow is
 # told to take the netlist as given and tracks few of its settings.
-HOOKS := $(wildcard flow/scripts/*.tcl)
+HOOKS := $(wildcard flow/scripts/*.tcl tools/post_route.tcl)
 $(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC) flow/tdu_tile/config.mk $(HOOKS) $(BUILD)/lef/fakeregfile_128x64.lef
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(BUILD)/tdu_tile/synth/tdu_tile.v $@
