@@ -453,8 +453,30 @@ module tdu_tb;
         address = {payload[6], payload[5], payload[4], payload[3]};
     endtask
 
+    // Segments lost at the end of the trace keep their LOSS record in the dispatcher, so the stream
+    // stays quiet with them due. They count as lost only once every tile is idle and LOST_COUNT
+    // holds them and the segment that the final sync opens, which was lost as well because its
+    // hand-out would have carried the record.
+    task automatic settle_end_losses();
+        logic [31:0] status;
+        logic [31:0] lost;
+        longint      last_beat;
+        int          due;
+        last_beat = u_sink.last_beat_cycle;
+        due = u_score.item_count - u_score.next_item();
+        reg_read(CORE_STATUS, status);
+        if (status[7:0] != 0)
+            return;
+        reg_read(LOST_COUNT, lost);
+        if (int'(lost) != u_score.epoch_lost + due + 1 || u_sink.last_beat_cycle != last_beat || u_score.position >= 0)
+            return;
+        $display("bench: %0d segments lost at the end of the trace, LOST_COUNT %0d", due, lost);
+        u_score.hold_losses();
+    endtask
+
     // Waits for every expected segment, and gives up once the stream has been quiet for 12,000 cycles.
-    task automatic wait_drained(input string what, input longint limit = 400000);
+    // A pass that another pass follows leaves losses at its end to the LOSS record of the next.
+    task automatic wait_drained(input string what, input longint limit = 400000, input bit trace_ends = 1'b1);
         longint waited;
         longint quiet;
         waited = 0;
@@ -463,6 +485,8 @@ module tdu_tb;
             @(posedge core_clk);
             waited++;
             quiet = (playing || u_trace.busy || u_sink.cycle - u_sink.last_beat_cycle < 2) ? 0 : quiet + 1;
+            if (trace_ends && u_score.loss_allowed && quiet % 1000 == 999)
+                settle_end_losses();
         end
         if (!u_score.finished())
             fail($sformatf("%s: %0d of %0d segments accounted after %0d cycles, %0d records into the next, stream quiet for %0d cycles",
@@ -527,12 +551,17 @@ module tdu_tb;
     endtask
 
     // SEG_COUNT and LOST_COUNT. The segment that the final sync opens is handed to a tile only if
-    // one is free when it starts; otherwise it is lost, and its LOSS record waits for a later hand-out.
+    // one is free when it starts; otherwise it is lost, and its LOSS record waits for a later hand-out,
+    // as does that of any segments lost just before it.
     task automatic check_segment_counters(input int delivered, input int lost_reported);
         logic [31:0] lost;
         reg_read(LOST_COUNT, lost);
         open_handed = open_at_end;
-        if (open_at_end && int'(lost) == lost_reported + 1) begin
+        if (u_score.held_lost != 0) begin
+            open_handed = 1'b0;
+            check_counter(LOST_COUNT, "LOST_COUNT", lost_reported + u_score.held_lost + 1);
+            check_counter(SEG_COUNT, "SEG_COUNT", delivered);
+        end else if (open_at_end && int'(lost) == lost_reported + 1) begin
             open_handed = 1'b0;
             $display("bench: the segment that the final sync opens found no free tile");
             check_counter(SEG_COUNT, "SEG_COUNT", delivered);
@@ -609,7 +638,8 @@ module tdu_tb;
 
     // Segments lost while the caches are cold after a reset
     function automatic void report_losses();
-        $display("bench: %0d segments lost in %0d LOSS records", u_score.lost_segments, u_score.loss_records);
+        $display("bench: %0d segments lost in %0d LOSS records, %0d at the end of the trace without one",
+                 u_score.lost_segments, u_score.loss_records, u_score.held_lost);
         list_lost();
     endfunction
 
@@ -633,7 +663,7 @@ module tdu_tb;
         u_score.add_pass(0);
         extend_deadline(longint'(lines_used) * 6 + 80000);
         play_pass(1'b0);
-        wait_drained("workload, first pass");
+        wait_drained("workload, first pass", 400000, 1'b0);
         play_second_pass();
         wait_drained("workload, second pass");
 
@@ -666,7 +696,7 @@ module tdu_tb;
 
         // Cold pass, then FETCH_MAX cleared by a write
         play_pass(1'b0);
-        wait_drained("fetch, first pass");
+        wait_drained("fetch, first pass", 400000, 1'b0);
         reg_read(FETCH_MAX, fetch);
         $display("bench: FETCH_MAX 0x%08h after the cold pass", fetch);
         if (fetch[5:0] == 0)
@@ -702,8 +732,9 @@ module tdu_tb;
         $display("bench: %0d segments lost in %0d LOSS records, the case model says %0d",
                  u_score.lost_segments, u_score.loss_records, params[10]);
         list_lost();
-        if (u_score.lost_segments != int'(params[10]))
-            fail($sformatf("%0d segments lost, the case is built to lose %0d", u_score.lost_segments, params[10]));
+        if (u_score.lost_segments + u_score.held_lost != int'(params[10]))
+            fail($sformatf("%0d segments lost, the case is built to lose %0d", u_score.lost_segments + u_score.held_lost,
+                           params[10]));
         check_segment_counters(u_score.complete_segments, u_score.lost_segments);
         check_counter(CUT_COUNT, "CUT_COUNT", u_score.cuts);
         check_counter(BRANCHES, "BRANCHES", u_score.branches);

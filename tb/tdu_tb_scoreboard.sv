@@ -76,6 +76,7 @@ module tdu_tb_scoreboard #(
     longint      epoch_branches;
     int          epoch_cuts;
     int          epoch_lost;
+    int          held_lost;                        // lost at the end of the trace, no LOSS record yet
     int          pass_segments [MAX_PASSES];
     longint      pass_branches [MAX_PASSES];
     int          pass_lost [MAX_PASSES];
@@ -171,6 +172,7 @@ module tdu_tb_scoreboard #(
         epoch_branches = 0;
         epoch_cuts = 0;
         epoch_lost = 0;
+        held_lost = 0;
         for (int p = 0; p < MAX_PASSES; p++) begin
             pass_segments[p] = 0;
             pass_branches[p] = 0;
@@ -230,6 +232,7 @@ module tdu_tb_scoreboard #(
         epoch_branches = 0;
         epoch_cuts = 0;
         epoch_lost = 0;
+        held_lost = 0;
     endfunction
 
     // Trace dropped for want of a configuration, with the merge unit left running. Segments handed
@@ -239,6 +242,18 @@ module tdu_tb_scoreboard #(
         resync = 1'b1;
         gap_open = 1'b1;
         exact = 1'b0;
+    endfunction
+
+    // The remaining segments were lost at the end of the trace. Their LOSS record stays in the
+    // dispatcher until a later hand-out, which the trace no longer brings.
+    function automatic void hold_losses();
+        for (; item < item_count; item++) begin
+            if (!loss_allowed || item_pass[item] >= lossless_pass)
+                fail($sformatf("%s lost at the end of the trace, which must not lose it", describe(item)));
+            item_status[item] = LOST;
+            pass_lost[item_pass[item]]++;
+            held_lost++;
+        end
     endfunction
 
     // MERGE UNIT MODEL
