@@ -5,5 +5,6 @@
 # again and undoes a round that loses.
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# The flow clears HOLD_SLACK_MARGIN before routing, so its 10 ps stand here.
+repair_routed_timing -setup_margin 5 -hold_margin 10 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
