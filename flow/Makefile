@@ -26,12 +26,13 @@ PROOF_LIBERTY := $(SYNTH_LIBERTY) $(call cell_liberty,SLVT,SS)
 
 # The register file's supply bars run to 0.048 um from its pin edge, between
 # pins on every third M4 track, and no wire end at those pins meets the M4
-# end-of-line rules: the router left about 180 violations there. The layout
-# takes a copy whose bars stop 0.336 um in, clear of the wire ends, and the
-# M5 straps still cross them inside the macro.
+# end-of-line rules: the router left about 180 violations there. The router
+# takes a copy whose bars stop 0.12 um in, and its wires then also keep their
+# spacing to the bars of the kit's own abstract, which sign-off reads. Bars
+# cut back to 0.336 um let three wires come too close to them.
 $(BUILD)/lef/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	mkdir -p $(dir $@)
-	sed -E '/PIN VDD/,/END VDD/s/RECT 0\.048 /RECT 0.336 /; /PIN VSS/,/END VSS/s/RECT 0\.048 /RECT 0.336 /' $< > $@
+	sed -E '/PIN VDD/,/END VDD/s/RECT 0\.048 /RECT 0.120 /; /PIN VSS/,/END VSS/s/RECT 0\.048 /RECT 0.120 /' $< > $@
 
 # SOURCES
 RTL ?= $(wildcard rtl/*.v)

@@ -46,9 +46,14 @@ proc centre {box} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the register leaf of its own clock whose driver is
-# nearest, so the SRAM is clocked with the registers around it.
+# Each SRAM gets a buffer of its own beside the register leaf of its clock
+# whose driver is nearest, fed from that leaf's input net and of the same
+# cell, so it is clocked with the registers around it. An SRAM clock pin
+# loads 25 fF: hung on the leaf itself, it took the leaf's registers to
+# 160 ps of clock slew.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm net_name
     set root [$block findNet $net_name]
@@ -68,17 +73,43 @@ foreach entry $::sram_clock_pins {
         lassign [centre [$driver getBBox]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq {} || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq {}} {
         error "post cts: no register leaf of $net_name for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "post cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # One buffer for each SRAM, shared by its clock pins.
+    set sram [[$iterm getInst] getName]
+    if {![dict exists $sram_buffers $sram]} {
+        set name "clkbuf_sram_[dict size $sram_buffers]"
+        set buffer [odb::dbInst_create $block [$best getMaster] $name]
+        $buffer setLocation {*}[$best getLocation]
+        $buffer setPlacementStatus PLACED
+        set input {}
+        foreach candidate [$best getITerms] {
+            if {[$candidate isInputSignal]} {
+                set input [$candidate getNet]
+            }
+        }
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        foreach candidate [$buffer getITerms] {
+            if {[$candidate isInputSignal]} {
+                $candidate connect $input
+            } elseif {[$candidate isOutputSignal]} {
+                $candidate connect $output
+            }
+        }
+        dict set sram_buffers $sram $output
+        puts [format "post cts: %s for %s, beside %s (%.1f um)" $name $sram [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+    $iterm connect [dict get $sram_buffers $sram]
 }
+global_connect
+detailed_placement
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
