@@ -328,7 +328,7 @@ transfers, which covers the registers on the way.
    * - ``tile_id``
      - in
      - 3
-     - the tile's number, tied at the top; it is the walker's number and the bank's
+     - the tile's number, tied at the top. It is the walker's number and the bank's, and no logic in the tile reads it, because the crossbar routes by port and the tags leave out the bank bits.
    * - ``cfg_cov_en``, ``cfg_cov_base``
      - in
      - 1, 16

@@ -52,3 +52,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer and no test multiplexer; the port keeps the test interface alike on both levels"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_id"]
+reason = "the tile needs no number of its own: the crossbar routes requests and responses by port, and a bank's tags leave out the bank bits"

@@ -14,7 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # changes with the clocks slow, between shift and capture, and its trees through
 # both levels would not fit one core period. The scan inputs stay timed, so
 # the chains still get hold repair.
-set_case_analysis 0 [get_ports scan_en]
+# The layout times scan enable against its port budget instead (SCAN_EN_TIMED),
+# because repair leaves a constant net's slew alone and its tree then broke
+# the slew limit. The views keep it constant.
+if {![info exists ::env(SCAN_EN_TIMED)] || [info exists ::env(TIMING_VIEWS)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES

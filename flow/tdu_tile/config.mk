@@ -7,6 +7,7 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tdu_tile.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = constraints/tdu_tile/func.sdc
 export FLOW_SDC = constraints/tdu_tile/func.sdc
+export SCAN_EN_TIMED = 1
 
 # LIBRARIES
 # LVT first, so the tree and the flops are LVT; SLVT only for repair.
