@@ -56,6 +56,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# SIMULATION
+# $(call scan_shift,DIR,NETLISTS) runs tools/scan_shift.sh on the chain table
+# and wrapper in DIR.
+SIM_THREADS ?= 4
+scan_shift = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) bash tools/scan_shift.sh $(1) $(2)
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_EXE) --version
