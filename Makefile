@@ -1,4 +1,5 @@
 .PHONY: all lint xcheck bench bench-% cases model model-check unit ci signoff signoff-tile signoff-top early clean-bench
+.PHONY: own-checks scan-shift flat-timing vt-share ir-budget bad-inputs
 .PHONY: tile-synth tile-place tile-equiv tile-image top-synth top-place top-image check-floorplan
 
 THREADS ?= 8
@@ -48,7 +49,13 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/tdu.toml -j $(THREADS)
 
-signoff: signoff-tile signoff-top
+# Both levels rebuilt to GDS, the sign-off command on each and our own checks,
+# with a summary; a failing step does not stop the others.
+signoff:
+	THREADS=$(THREADS) bash tests/signoff.sh
+
+own-checks scan-shift flat-timing vt-share ir-budget bad-inputs:
+	$(MAKE) -f flow/signoff.mk $@
 
 ci:
 	bash tests/ci.sh

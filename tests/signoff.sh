@@ -1,0 +1,51 @@
+#!/bin/bash
+# Both levels to GDS, the sign-off command on each, then our own checks; every step runs.
+cd "$(dirname "$0")/.."
+logs=${OWN:-build/own}
+mkdir -p "$logs"
+threads=${THREADS:-8}
+passed=0
+failed=0
+summary=()
+
+# SIGNOFF_STEPS="scan-shift vt-share" runs only the steps named.
+step() {
+    local name=$1
+    shift
+    if [ -n "${SIGNOFF_STEPS:-}" ] && [[ " $SIGNOFF_STEPS " != *" $name "* ]]; then
+        summary+=("$(printf '%-16s not run' "$name")")
+        return
+    fi
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        summary+=("$(printf '%-16s pass  %5d s' "$name" $((SECONDS - start)))")
+    else
+        failed=$((failed + 1))
+        summary+=("$(printf '%-16s FAIL  %5d s  %s' "$name" $((SECONDS - start)) "$logs/$name.log")")
+    fi
+    tail -15 "$logs/$name.log"
+}
+
+# LAYOUT
+step tile-final make -f flow/Makefile tile-final
+step top-final make -f flow/Makefile top-final
+
+# SIGN-OFF COMMAND
+# One level at a time: a whole run of the top needs most of the memory.
+step signoff-tile signoff run signoff/tdu_tile.toml -j "$threads"
+step signoff-top signoff run signoff/tdu.toml -j "$threads"
+
+# OWN CHECKS
+step floorplan make -f flow/Makefile tile-check top-check
+step scan-shift make -f flow/signoff.mk scan-shift
+step flat-timing make -f flow/signoff.mk flat-timing
+step vt-share make -f flow/signoff.mk vt-share
+step ir-budget make -k -f flow/signoff.mk ir-budget
+step bad-inputs make -f flow/signoff.mk bad-inputs
+
+echo "=== summary"
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
