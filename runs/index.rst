@@ -85,3 +85,25 @@ named in the last column.
      - n/a
      - n/a
      - `decode throughput <r03_throughput.rst>`_
+   * - S1
+     - bffdf78
+     - tdu_tile
+     - full sign-off
+     - +31.0
+     - 0
+     - +9.7
+     - none
+     - 1 (M4)
+     - 139.536 x 139.536 die, 57.4% utilization
+     - `first sign-off <r04_first_signoff.rst>`_
+   * - S2
+     - bffdf78
+     - tdu
+     - full sign-off
+     - +25.6
+     - 0
+     - +10.5
+     - none
+     - 82,212 (V6)
+     - 647.136 x 383.4 die
+     - `first sign-off <r04_first_signoff.rst>`_
