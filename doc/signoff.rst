@@ -84,11 +84,12 @@ reads its own. One session analyzes one corner: setup at SS and hold at FF, in t
 mode.
 
 The top's port budgets are set against the mean clock arrival at its own registers. Linked flat,
-the tiles' registers would join that mean and move every port budget by about 150 ps. The flat
+the tiles' registers would join that mean and move every port budget by about 40 ps. The flat
 run therefore reads the constraints that the flow wrote for the routed top, in which the
 reference pins are already fixed, with their library names removed so that each corner takes its
-own port driver. The log lists the drivers without parasitics, which should be tie cells and
-unused SRAM outputs only.
+own port driver. With the hand-written constraints read directly, the worst setup slack at SS
+was -40.7 ps at ``res_tdata[88]`` where the top alone has +11.1 ps. The log lists the drivers
+without parasitics, which should be tie cells and unused SRAM outputs only.
 
 SLVT share
 ----------

@@ -30,7 +30,7 @@ scan-shift-top:
 # FLAT TIMING
 # The top's port budgets refer to the mean clock arrival at its own
 # registers. Linked flat, the tiles' registers would join that mean and move
-# every budget by about 150 ps, so the flat run takes the constraints that the
+# every budget by about 40 ps, so the flat run takes the constraints that the
 # flow wrote for the routed top, where the reference pins are fixed. Their
 # library names are dropped so that each corner takes its own port driver.
 FLAT_DIR ?= $(OWN)/flat
