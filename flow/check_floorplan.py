@@ -249,7 +249,7 @@ def main():
                     flops.add(owner)
                 elif pin.startswith("scan_in") and owner in macros:
                     tiles.add(owner)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", placed.get(owner, {}).get("master", "")):
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", placed.get(owner, {}).get("master", "")):
                     todo.append(pin_net.get((owner, "Y")))
         return flops, ports_reached, tiles
 
