@@ -31,6 +31,7 @@ module tdu_parser (
     localparam P_DONE = 2'd2;
 
     integer i;
+    integer j;
 
     reg  [1:0]   state;
     reg  [7:0]   write_addr;
@@ -130,7 +131,9 @@ module tdu_parser (
             byte_value = group_bytes[8*i +: 8];
             if (live[i] && !bad) begin
                 if (next_pay_left != 3'd0) begin
-                    next_target[8*next_pay_pos +: 8] = byte_value;
+                    for (j = 0; j < 4; j = j + 1)
+                        if (next_pay_pos == j[1:0])
+                            next_target[8*j +: 8] = byte_value;
                     next_pay_pos = next_pay_pos + 2'd1;
                     next_pay_left = next_pay_left - 3'd1;
                     if (next_pay_left == 3'd0) begin

@@ -863,9 +863,13 @@ module tdu_walker (
         end
     end
 
+    // Written at constant positions: a select at a variable start is read
+    // as a shift with a negative offset by some simulators' front ends.
+    integer tag;
     always @(posedge clk) begin
-        if (issue)
-            tag_slot[3*free_tag +: 3] <= victim_index;
+        for (tag = 0; tag < 4; tag = tag + 1)
+            if (issue && free_tag == tag[1:0])
+                tag_slot[3*tag +: 3] <= victim_index;
     end
 
     // FETCH STATISTIC

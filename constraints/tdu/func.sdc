@@ -36,7 +36,12 @@ set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
 # reset bypasses out. Scan enable only changes with the clocks slow, between
 # shift and capture, and its trees through both levels would not fit one core
 # period. The scan inputs stay timed, so the chains still get hold repair.
-set_case_analysis 0 [get_ports scan_en]
+# The layout times scan enable against its port budget instead (SCAN_EN_TIMED),
+# because repair leaves a constant net's slew alone and its tree then broke
+# the slew limit.
+if {![info exists ::env(SCAN_EN_TIMED)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES

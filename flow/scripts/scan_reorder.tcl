@@ -96,17 +96,23 @@ foreach entry $::env(SCAN_CHAINS) {
         error "scan reorder: [[lindex $flops end] getName] reaches [llength $loads] scan inputs"
     }
 
-    # Back from the scan output through its buffers to the first pin on a flop's net.
+    # Back from the scan output through the buffers that serve it alone, to the
+    # first pin on a net with other loads: repair and port buffering may hang
+    # the last flop's functional loads behind the output's buffers, and those
+    # must stay on that flop.
     set tail [$out_port getNet]
     set tail_pin $out_port
     while 1 {
         set driver {}
+        set loads [llength [$tail getBTerms]]
         foreach iterm [$tail getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq {} || ![is_repeater $driver]} break
+        if {$driver eq {} || ![is_repeater $driver] || $loads != 1} break
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
                 set tail_pin $iterm

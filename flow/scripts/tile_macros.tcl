@@ -103,3 +103,60 @@ foreach row [$block getRows] {
 create_blockage -region [list [expr {$band_x0 / double($dbu)}] [expr {$band_y0 / double($dbu)}] [expr {$cut_x / double($dbu)}] [expr {$cut_y / double($dbu)}]]
 
 puts "tile macros: band [format %.2f $band_width] x [format %.2f $band_depth] um at ($core_x, $core_y)"
+
+# REGISTER FILE SUPPLY BARS
+# The router reads a copy of the register file's abstract whose M4 supply bars
+# start 0.12 um in (see the make file), because signal pins stand in front of
+# some bars. The kit's bars start 0.048 um in, and M4 wants 0.072 um from a
+# wide shape even at a zero run length, so a wire end outside the edge on a
+# bar's track, or on the track that touches it, could come too close to the
+# real bar. These obstructions hold those tracks clear from 0.024 um outside
+# the edge to 0.048 um in, except where a signal pin stands.
+set m4 [[ord::get_db_tech] findLayer M4]
+set track [expr {round(0.048 * $dbu)}]
+set wire [expr {round(0.024 * $dbu)}]
+set obstructions 0
+foreach inst $coverage {
+    if {[$inst getOrient] ne "R0"} {
+        error "tile macros: the register file's bar obstructions assume R0, found [$inst getOrient]"
+    }
+    lassign [$inst getOrigin] ox oy
+    set master [$inst getMaster]
+    set pin_spans {}
+    set bars {}
+    foreach mterm [$master getMTerms] {
+        set type [$mterm getSigType]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} continue
+                if {$type eq "SIGNAL" && [$box xMin] == 0} {
+                    lappend pin_spans [list [$box yMin] [$box yMax]]
+                } elseif {$type eq "POWER" || $type eq "GROUND"} {
+                    lappend bars [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    if {[llength $bars] == 0 || [llength $pin_spans] == 0} {
+        error "tile macros: found [llength $bars] supply bars and [llength $pin_spans] edge pins on the register file's M4"
+    }
+    foreach bar $bars {
+        lassign $bar b0 b1
+        # tracks [m * track, m * track + wire] that overlap or touch the bar
+        set first [expr {int(ceil(($b0 - $wire) / double($track)))}]
+        set last [expr {int(floor($b1 / double($track)))}]
+        for {set m $first} {$m <= $last} {incr m} {
+            set t0 [expr {$m * $track}]
+            set t1 [expr {$t0 + $wire}]
+            set pinned 0
+            foreach span $pin_spans {
+                if {[lindex $span 0] < $t1 && [lindex $span 1] > $t0} { set pinned 1 }
+            }
+            if {$pinned} continue
+            odb::dbObstruction_create $block $m4 [expr {$ox - $wire}] [expr {$oy + $t0}] \
+                [expr {$ox + 2 * $wire}] [expr {$oy + $t1}]
+            incr obstructions
+        }
+    }
+}
+puts "tile macros: $obstructions M4 obstructions in front of the register file's supply bars"

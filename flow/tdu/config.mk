@@ -7,6 +7,7 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tdu.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = constraints/tdu/func.sdc
 export FLOW_SDC = constraints/tdu/func.sdc
+export SCAN_EN_TIMED = 1
 
 # LIBRARIES
 # The tile enters as its abstract, its timing views from the routed tile and
