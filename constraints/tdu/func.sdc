@@ -39,8 +39,12 @@ set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
 # The layout times scan enable against its port budget instead (SCAN_EN_TIMED),
 # because repair leaves a constant net's slew alone and its tree then broke
 # the slew limit.
+# Its budget is on core_clk, so the register port's cfg_clk flops are left
+# out: repair still holds that branch inside the slew limit.
 if {![info exists ::env(SCAN_EN_TIMED)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 set_case_analysis 0 [get_ports test_mode]
 
