@@ -34,8 +34,11 @@ step top-final make -f flow/Makefile top-final
 
 # SIGN-OFF COMMAND
 # One level at a time: a whole run of the top needs most of the memory.
-step signoff-tile signoff run signoff/tdu_tile.toml -j "$threads"
-step signoff-top signoff run signoff/tdu.toml -j "$threads"
+# SIGNOFF_RECORD=1 also writes the runs' figures into runs/signoff.csv.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step signoff-tile signoff run signoff/tdu_tile.toml -j "$threads" "${record[@]}"
+step signoff-top signoff run signoff/tdu.toml -j "$threads" "${record[@]}"
 
 # OWN CHECKS
 step floorplan make -f flow/Makefile tile-check top-check
