@@ -527,10 +527,10 @@ buffer, the two data macros, then the tag and the coverage slice. The band is 10
 84 um deep, and the logic lies between it and the pin edge. The macros take 5,547.7 um2.
 
 The tile is square and sized from its own netlist at 54% starting utilization (cells after the
-scan swap, taps and macros over the core). With 9,991 um2 of cells and macros the core edge is
-136.0 um; with a 0.54 um margin on each side, rounded up to the 0.432 um site and M5 track, the
-tile edge T is 137.376 um. The plan's 127 um assumed about 3,160 um2 of logic, and the tile's
-logic measures about 4,440 um2. Every tile pin is on M5 along the spine edge, grouped by
+scan swap, taps and macros over the core). With 10,336 um2 of cells and macros (the frozen RTL's
+synthesis, commit 6adf4cf) and a 0.54 um margin on each side, rounded up to the 0.432 um site and
+M5 track, the tile edge T is 139.536 um. The plan's 127 um assumed about 3,160 um2 of logic, and
+the tile's logic measures about 4,790 um2. Every tile pin is on M5 along the spine edge, grouped by
 interface: segment write, results, walker requests and responses, control and scan, ``core_clk``
 in the middle, then the bank, fill and coverage ports. Signals route on M1 to M6. The grid has M1
 and M2 rails and M5 and M6 straps at a 4.32 um pitch, with the power pins on M6.
@@ -539,16 +539,18 @@ Top
 ~~~
 
 * Channels c between tiles are 11.664 um (27 sites), under the 12 um limit, and carry only power.
-* The spine height S is 79.92 um. About 2,900 signals cross a vertical cut just west of the
-  crossbar (the request, response, coverage, result and miss buses of four tiles, and the two
-  segment-write paths). The spine offers about 4,960 horizontal tracks on M2, M4 and M6, so
-  about 60% of them are used at that cut, which the global route must confirm. The top's cells
+* The spine height S is 99.90 um. About 3,500 nets cross the spine's middle (the request,
+  response, coverage, result and miss buses of four tiles, the two segment-write paths and the
+  repair buffers' branches). At the first estimate's 79.92 um the global route found the middle
+  250 um of the spine short of horizontal tracks over its whole height; at 99.90 um it
+  overflows nowhere and the router leaves no violation. The top's cells
   (about 8,000 um2) use about 13% of the spine and strip.
 * The 50 x 50 um keep-out would fall on T3, so the die carries a 54 um strip K on the east edge
   instead of moving tiles. The strip holds the merge unit's output stage and the result pins. The
   keep-out at its south end has a placement blockage and routing blockages on M1 to M7.
 * The rows stand 2.16 um inside the north and south edges to leave the pin placer its slots.
-  The die is (4T + 3c + K) x (2T + S + 2 x 2.16) = 638.496 x 359.1 um.
+  The die is (4T + 3c + K) x (2T + S + 2 x 2.16), rounded up to the grid: 647.136 x 383.4 um,
+  0.248 mm2; the tile is 139.536 x 139.536 um, 0.0195 mm2.
 * Trace pins and ``core_clk`` are on the west edge at the spine, fill pins on the north edge over
   T5, register-port and test pins on the south edge over T1 (both on M7), and result pins on the
   strip's east edge.
@@ -565,6 +567,10 @@ the plan's 48 SRAMs are those of eight tiles. The design is therefore about 244,
 the planned 194,000. The top's own logic is 2.5 times its estimate of 18,000, mostly in the
 crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry input stages that the
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
+
+After layout of the frozen RTL (run L2, commit e15f110) the tile holds 33,945 cells and the top
+93,964 of its own, 365,524 in all with eight tiles, without fill, decap and taps. Scan flops,
+clock trees, hold buffers and timing repair account for the growth from synthesis.
 
 Throughput and latency
 ----------------------
@@ -597,3 +603,20 @@ The throughput figure counts ingress cycles, that is cycles of the trace whether
 is high or not. In the first round after a reset, while a tile still holds a segment that it began
 with cold caches, a segment may find no free tile. The segment that the trace's final sync opens
 never closes and is not counted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6adf4cf. The last changes before the freeze, each with its cause:
+
+* The segment dispatcher's second write path, the source's eight-entry return stack, the
+  core-side configuration-missing flag, the precomputed first branch of each buffered line, the
+  fill error kept with its line-buffer slot and the merge unit's unknown stack entries: the
+  second review's six cases (silverweed-tdu design review).
+* The walker's tag table and the parser's target assembly write at constant positions: the
+  sign-off command's mutation flow read the two variable-start part-select writes as selects
+  with a negative start, which its simulator shifts the wrong way, so its bench failed with no
+  mutant on. The logic is unchanged; the bench's twelve runs pass before and after.
+
+A later RTL change needs a reason from a sign-off or layout report, a review finding or a failing
+test, named in its commit.
