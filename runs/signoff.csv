@@ -1,0 +1,15 @@
+name,figure,value
+tdu_tile,bench_branches_per_kcycle,6406
+tdu_tile,bench_remote_fetch_cycles,10
+tdu_tile,cell_area_um2,5432.39
+tdu_tile,core_area_um2,19140.2
+tdu_tile,die_area_um2,19470.3
+tdu_tile,excepted_endpoints,0
+tdu_tile,exceptions,4
+tdu_tile,hold_slack_ns,0.012124
+tdu_tile,period_ns,1.0667
+tdu_tile,power_mw,33.799
+tdu_tile,setup_slack_ns,0.019885
+tdu_tile,synth_cells,26977
+tdu_tile,timed_endpoints,32290
+tdu_tile,wire_length_um,321886
