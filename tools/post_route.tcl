@@ -6,5 +6,10 @@
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 # The flow clears HOLD_SLACK_MARGIN before routing, so its 10 ps stand here.
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
+# A level's configuration may ask for more setup margin (ROUTED_SETUP_MARGIN).
+set setup_margin 5
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+    set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin 10 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
