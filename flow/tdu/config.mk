@@ -9,6 +9,12 @@ export SDC_FILE = constraints/tdu/func.sdc
 export FLOW_SDC = constraints/tdu/func.sdc
 export SCAN_EN_TIMED = 1
 
+# ROUTED REPAIR
+# Sign-off read the top's port paths about 10 ps worse than the layout's own
+# extraction (run S5: -4.6 ps against +5.2), so repair after routing aims
+# 20 ps above zero here.
+export ROUTED_SETUP_MARGIN = 20
+
 # LIBRARIES
 # The tile enters as its abstract, its timing views from the routed tile and
 # its GDS, from the folders that the make file passes.
