@@ -226,6 +226,9 @@ class Walk:
     line_hits: int = 0
     failing_lines_entered: int = 0
     late_targets: int = 0
+    cycles: int = 0                 # walk cycles by the specification, with every line in the buffer
+    long_blocks: int = 0            # blocks across more than two lines, whose cost it leaves open
+    first_record_branch: int = -1   # the branch that makes the first record after START
 
 
 class LineHistory:
@@ -240,6 +243,19 @@ class LineHistory:
 
     def holds(self, address):
         return (address >> 5) in self.lines
+
+
+def far_costs_a_cycle(image, address):
+    """A far branch at entry 7 or 15, or a second one in its half line, has no precomputed target
+    and costs one extra cycle in the walker's second stage."""
+    entry = (address >> 1) & 15
+    if entry & 7 == 7:
+        return True
+    half = address & ~15 & MASK32
+    for earlier in range(half, address, 2):
+        if image.entry(earlier) >> 13 == FAR:
+            return True
+    return False
 
 
 def find_branch(image, pc, history):
@@ -284,8 +300,11 @@ def walk_segment(parsed, image, cut, coverage):
             error_address = address
             break
 
-        # branch decode
+        # cost by the specification: a branch a cycle, a block may span two buffered lines
         kind = entry >> 13
+        if (address >> 5) - (pc >> 5) > 1 or address < pc:
+            walk.long_blocks += 1
+        walk.cycles += 1 + (kind == FAR and far_costs_a_cycle(image, address))
         size = 4 if kind == FAR or entry & 0x1000 else 2
         fall = (address + size) & MASK32
         target = None
@@ -320,6 +339,8 @@ def walk_segment(parsed, image, cut, coverage):
             target_index += 1
 
         # records and return stack
+        if taken and walk.first_record_branch < 0 and (is_call or kind in (JMPI, CALLI, RET)):
+            walk.first_record_branch = walk.branches
         if taken:
             if is_call:
                 if len(stack) == RETURN_STACK_ENTRIES:
@@ -550,7 +571,26 @@ def read_case(folder):
     return params, image, words
 
 
-def case_files(params, image, words, result):
+def walk_budgets(result, timed):
+    """Walk cycles by the specification for the timed segments, 0 for the others. A timed segment's
+    lines must all be in its walker's buffer, which the case ensures; the model checks the rest.
+    The cost runs from the first branch, whose record leaves with START, to the END record."""
+    budgets = []
+    for number, walk in enumerate(result.walks):
+        if number not in timed:
+            budgets.append(0)
+            continue
+        # START leaves in one beat with the record after it, so that record must come from the
+        # first branch for the walk to be timed from the START beat
+        if walk.error or walk.long_blocks or walk.first_record_branch != 0:
+            raise ValueError("segment %d cannot be timed: error %d, %d blocks across more than two lines, "
+                             "first record from branch %d" % (number, walk.error, walk.long_blocks,
+                                                             walk.first_record_branch))
+        budgets.append(walk.cycles)
+    return budgets
+
+
+def case_files(params, image, words, result, timed=()):
     cover = params[13] != 0
     files = {
         "params.hex": ["%08x" % value for value in params],
@@ -563,10 +603,12 @@ def case_files(params, image, words, result):
         files["cover.hex"] = ["%016x" % value for value in result.coverage]
     if result.lost:
         files["expect_loss.hex"] = ["%016x" % value for value in result.lossy_records]
+    if params[14]:
+        files["timing.hex"] = ["%08x" % value for value in walk_budgets(result, timed)]
     return files
 
 
-def build_params(image, words, ctrl, cov_base, result, cover):
+def build_params(image, words, ctrl, cov_base, result, cover, timed=()):
     params = [0] * 16
     params[0] = image.base
     params[1] = len(image.data) // WORD_BYTES
@@ -582,17 +624,18 @@ def build_params(image, words, ctrl, cov_base, result, cover):
     params[11] = result.cut_count
     params[12] = result.drop_bytes
     params[13] = COVER_LINES if cover else 0
+    params[14] = len(result.segments) if timed else 0
     return params
 
 
-def write_case(folder, image, words, ctrl, cov_base, cover=True):
+def write_case(folder, image, words, ctrl, cov_base, cover=True, timed=()):
     result = decode(words, image, ctrl, cov_base)
-    params = build_params(image, words, ctrl, cov_base, result, cover and bool(ctrl & 2))
+    params = build_params(image, words, ctrl, cov_base, result, cover and bool(ctrl & 2), timed)
     os.makedirs(folder, exist_ok=True)
-    for name in ("cover.hex", "expect_loss.hex"):
+    for name in ("cover.hex", "expect_loss.hex", "timing.hex"):
         if os.path.exists(os.path.join(folder, name)):
             os.remove(os.path.join(folder, name))
-    for name, lines in case_files(params, image, words, result).items():
+    for name, lines in case_files(params, image, words, result, timed).items():
         write_hex(os.path.join(folder, name), lines)
     return result
 
@@ -600,8 +643,16 @@ def write_case(folder, image, words, ctrl, cov_base, cover=True):
 def check_case(folder):
     params, image, words = read_case(folder)
     result = decode(words, image, params[5], params[6])
-    expected = case_files(build_params(image, words, params[5], params[6], result, params[13] != 0),
-                          image, words, result)
+    # which segments are timed is the case's choice; their budgets are the model's
+    timed = ()
+    if params[14] and os.path.exists(os.path.join(folder, "timing.hex")):
+        timed = {number for number, line in enumerate(read_hex(os.path.join(folder, "timing.hex")))
+                 if int(line, 16)}
+    try:
+        expected = case_files(build_params(image, words, params[5], params[6], result, params[13] != 0, timed),
+                              image, words, result, timed)
+    except ValueError as problem:
+        return result, [str(problem)]
     problems = []
     present = set(name for name in os.listdir(folder) if name.endswith(".hex"))
     for name in sorted(present | set(expected)):

@@ -381,6 +381,34 @@ class LossTest(unittest.TestCase):
         self.assertEqual(result.lossy_records[-1], make_record(model.LOSS_RECORD, 0, 1, 0))
 
 
+class WalkCostTest(unittest.TestCase):
+    def test_first_far_of_a_half_costs_one_cycle_and_others_two(self):
+        # far branches at entries 2 and 4 of the lower half and 7; a call first, not taken
+        memory = image({0: call(16, size=4), 2: far(2), 4: far(2), 7: far(16)}, lines=4)
+        result = decode(sync(BASE) + atoms(False, False, False, False), memory)
+        self.assertEqual(result.walks[0].branches, 4)
+        self.assertEqual(result.walks[0].cycles, 6)
+
+    def test_block_across_three_lines_is_long(self):
+        memory = image({0: branch(1), 40: branch(-40)}, lines=4)
+        result = decode(sync(BASE) + atoms(True, True), memory)
+        self.assertEqual(result.walks[0].long_blocks, 1)
+
+    def test_timed_segment_needs_a_record_from_its_first_branch(self):
+        folder = tempfile.mkdtemp()
+        try:
+            memory = image({0: call(2, size=4), 2: branch(-1)})
+            data = words(sync(BASE) + atoms(True, True, True, True))
+            model.write_case(folder, memory, data, 3, BASE, timed={0})
+            self.assertEqual(model.read_hex(os.path.join(folder, "timing.hex")), ["00000004"])
+            self.assertEqual(model.check_case(folder)[1], [])
+            memory = image({0: branch(2, size=4), 2: branch(-1)})
+            with self.assertRaises(ValueError):
+                model.write_case(folder, memory, data, 3, BASE, timed={0})
+        finally:
+            shutil.rmtree(folder)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_corrupted_case_fails(self):
         folder = tempfile.mkdtemp()
