@@ -515,14 +515,14 @@ def random_program(rng, base, tasks, leaves, style=WORKLOAD_STYLE, far_gap=0):
 
 # CASE HELPERS
 
-def finish(name, asm, trace, source, executor, ctrl=3, cov_base=None, error=(0, 0), cover=True):
+def finish(name, asm, trace, source, executor, ctrl=3, cov_base=None, error=(0, 0), cover=True, timed=()):
     trace.add(source.sync(executor))
     data = asm.built[0]
     image = model.Image(asm.base, data, error[0], error[1])
     if cov_base is None:
         cov_base = asm.base & 0xFFFF0000
     words = trace.words()
-    result = model.write_case(os.path.join(CASES_FOLDER, name), image, words, ctrl, cov_base, cover)
+    result = model.write_case(os.path.join(CASES_FOLDER, name), image, words, ctrl, cov_base, cover, timed)
 
     # every branch that the source encoded must come back from the model
     if len(result.walks) != len(source.counts):
@@ -542,6 +542,13 @@ def build(asm, end=None):
 
 def executor_for(asm, rng, start="main", stack=()):
     return Executor(asm.base, asm.executed, asm.built[1], rng, asm.where(start), stack)
+
+
+def jump(executor, address, stack=()):
+    """Moves the program to another place between two segments, as a new task would start there."""
+    executor.pc = address
+    executor.stack = list(stack)
+    executor.pending = None
 
 
 # CASES
@@ -777,6 +784,7 @@ def case_walker(rng):
     asm.label("main")
     asm.plain(1)
     asm.call("span")
+    asm.call("boundary")
     asm.call("far_site")
     asm.call("warm")
     asm.call("recurse")
@@ -877,17 +885,65 @@ def case_walker(rng):
     asm.far("helper", call=True)
     asm.plain(1)
     asm.ret()
+
+    # five lines in a ring, each left by a far branch at entry 8, the first far branch of its
+    # upper half, whose target the fill precomputes; the sixth line is only prefetched. A walk
+    # enters at a call to the next instruction, whose record leaves with the START.
+    ring = base + 0x3000
+    for number in range(5):
+        asm.org(ring + 32 * number)
+        asm.label("ring_%d" % number)
+        if number == 4:
+            asm.call("ring_4_loop")
+            asm.label("ring_4_loop")
+            asm.plain(6, size=2)
+        else:
+            asm.plain(8, size=2)
+        asm.far("ring_%d" % ((number + 1) % 5) if number < 3 else "ring_4_loop" if number == 3 else "ring_0")
+        asm.plain(6, size=2)
+    asm.plain(16, size=2)
+
+    # a line without a branch before the last line under a 16 KB boundary, whose first branch
+    # goes across it: taken again from the line before, with both lines buffered
+    asm.org(base + 0x4000 - 64)
+    asm.label("boundary")
+    asm.plain(16, size=2)
+    asm.branch(BR, "boundary_far", size=2)
+    asm.plain(15, size=2)
+    asm.org(base + 0x4000 + 32)
+    asm.label("boundary_far")
+    asm.plain(1, size=2)
+    asm.branch(BR, "boundary", ("loop", 4, 4), size=2)
+    asm.ret(size=2)
     build(asm)
     executor = executor_for(asm, rng)
     source = Source(rng)
     trace = Trace()
+
+    # From reset, the ring walked from its last line fills the buffer's six slots, and a second
+    # walk on the same tile finds every line there: one branch a cycle by the specification. A
+    # sync alone closes the first walk on another tile, so the tile is free again for the second.
+    jump(executor, asm.where("ring_4"))
+    source.atom_weights = (0, 0, 0, 0, 0, 1)
+    trace.add(source.segment(executor, branches=16)[0])
+    trace.add(source.segment(executor, branches=0)[0])
+    trace.align()
+    trace.idle(1000)
+    jump(executor, asm.where("ring_4"), executor.stack)
+    trace.add(source.segment(executor, branches=1501)[0])
+    source.atom_weights = (1, 1, 1, 1, 1, 1)
+
+    # the walk runs alone: the next segment waits after its sync until it is done
+    jump(executor, asm.where("main"))
+    start = len(trace.data)
     trace.add(source.segment(executor, stop=occurrence(nine, 1))[0])
+    trace.idle(3000, start + model.SYNC_LENGTH)
     trace.add(source.segment(executor, stop=occurrence(halt_call, 1))[0])
     trace.add(source.segment(executor, stop=occurrence(reserved_call, 1))[0])
     trace.add(source.segment(executor, stop=occurrence(region_jump, 1), inject={6: bytes([0x05])})[0])
     trace.add(source.segment(executor, stop=occurrence(final_branch, 1))[0])
     trace.add(source.segment(executor, branches=40)[0])
-    return finish("walker", asm, trace, source, executor)
+    return finish("walker", asm, trace, source, executor, timed={2})
 
 
 def case_merge(rng):
@@ -1049,6 +1105,11 @@ Files
      - any
      - only in cases built to lose segments: the record stream with the lost segments replaced
        by ``LOSS`` records and the merge unit's state after each loss applied
+   * - ``timing.hex``
+     - ``params[14]``
+     - only in cases that time a walk: one line a segment, the walk's cycles by the
+       specification from its first branch to its ``END`` with every line in the buffer, or 0
+       for a segment that is not timed
 
 .. list-table:: ``params.hex``
    :header-rows: 1
@@ -1082,7 +1143,9 @@ Files
      - expected ``DROP_BYTES``, 0xFFFFFFFF where it cannot be predicted
    * - 13
      - lines in ``cover.hex`` (0 or 1,024)
-   * - 14, 15
+   * - 14
+     - lines in ``timing.hex`` (0 or the segment count)
+   * - 15
      - reserved, 0
 
 Reads outside the image and outside the fill-error region answer DECERR. ``FILL_ERRORS`` is not
@@ -1098,6 +1161,14 @@ the loss case so that its segments are lost even at the fastest timing the speci
 allows, and so that every other segment is surely handed to a tile. ``params[10]`` gives that
 count and ``expect_loss.hex`` the stream to expect. Each segment of ``expect.hex`` can be
 checked alone through ``segs.hex``.
+
+A timed segment's cost follows the specification's walker: one cycle a branch, a block across
+two buffered lines in one cycle, and one more cycle for a far branch at entry 7 or 15 or after
+another far branch in its half line. The case makes sure that every line of the walk is in the
+walker's buffer when it starts, on the same tile as a walk before it, and that its first branch
+makes a record, because ``START`` leaves in one beat with the record after it. The model refuses
+to time a segment that ends with an error, holds a block across more than two lines, or whose
+first branch makes no record.
 """
 
 
@@ -1218,6 +1289,12 @@ SCENARIOS = """.. list-table:: Scenarios
      - ``walker``
    * - A ``HALT`` on the path, a reserved header, and 80 lines without a branch
      - ``walker``
+   * - A ring of five buffered lines left by far branches at entry 8, walked 1,501 branches at
+       one a cycle on a tile whose six slots it fills from reset (timed)
+     - ``walker``
+   * - A line without a branch whose next line's first branch, used in the same cycle, goes
+       across a 16 KB boundary
+     - ``walker``
    * - A segment in which a quarter of the branches make a record (414 records)
      - ``merge``
    * - Cross returns that resolve, that mismatch, that find the stack empty, and two that fall
@@ -1236,7 +1313,7 @@ CASE_NOTES = {
     "loss": "ten short segments while eight long walks hold every tile, with a call before them and its return after",
     "fill_error": "a failing line that is only prefetched, one that the walk enters, and prefetches outside the image",
     "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",
-    "walker": "blocks across lines, a far branch at entry 15, recursion 12 and 9 deep, a cold line beside a warm one, format errors, 80 lines without a branch",
+    "walker": "a timed walk around five buffered lines, blocks across lines and a 16 KB boundary, a far branch at entry 15, recursion 12 and 9 deep, a cold line beside a warm one, format errors, 80 lines without a branch",
     "merge": "returns into frames from before the trace, a record-heavy segment, 18 calls deep, cross returns that resolve and mismatch, a depth mismatch",
 }
 

@@ -24,6 +24,11 @@ module tdu_tb;
     // Core cycles from a reset release to the end of the configuration copy, with margin
     localparam int COPY_BOUND = 400;
 
+    // Cycles that a walk may take beyond its branches' cost by the specification, from its START
+    // beat to its END beat on the result stream: the START record, the lookup of the sync
+    // address's line, the cycle in which the walk finds no atom left, and the END record.
+    localparam int WALK_ALLOWANCE = 8;
+
     // CLOCKS AND RESETS
     real         period_ns;
     real         core_high_ns;
@@ -189,6 +194,7 @@ module tdu_tb;
     string       case_path;
     logic [31:0] params [0:15];
     logic [63:0] coverage_expected [0:1023];
+    logic [31:0] walk_budget [0:4095];             // cycles by the specification, 0 for an untimed segment
     int          errors;
     int          segments_used;                // case segments that this run plays
     int          lines_used;                   // trace lines that this run plays
@@ -294,6 +300,10 @@ module tdu_tb;
             coverage_expected[i] = '0;
         if (params[13] != 0)
             $readmemh({case_path, "/cover.hex"}, coverage_expected);
+        for (int i = 0; i < 4096; i++)
+            walk_budget[i] = '0;
+        if (params[14] != 0)
+            $readmemh({case_path, "/timing.hex"}, walk_budget);
 
         if (u_score.check_case() != 0)
             fail($sformatf("case %s: expect.hex and segs.hex disagree", name));
@@ -599,6 +609,31 @@ module tdu_tb;
         end
     endtask
 
+    // Segments that the case times walk with every line in their walker's buffer, so the
+    // specification fixes their cost: one branch a cycle, a block across two buffered lines in
+    // one cycle, a hit on the next PC's line in none, and one more cycle only for a far branch
+    // whose target the fill does not precompute. Their START and END beats must lie no further
+    // apart than that cost and the allowance for starting and ending a walk.
+    task automatic check_walk_times();
+        for (int i = 0; i < u_score.item_count; i++) begin
+            int     segment;
+            longint cycles;
+            segment = u_score.item_segment[i];
+            if (segment < 0 || u_score.item_pass[i] != 0 || walk_budget[segment] == 0)
+                continue;
+            if (u_score.item_status[i] != 1) begin
+                fail($sformatf("timed segment %0d did not come out whole", segment));
+                continue;
+            end
+            cycles = u_score.item_end_cycle[i] - u_score.item_start_cycle[i];
+            $display("bench: segment %0d walked %0d branches in %0d cycles, %0d by the specification and %0d allowed",
+                     segment, end_record(segment)[55:32], cycles, walk_budget[segment], WALK_ALLOWANCE);
+            if (cycles > longint'(walk_budget[segment]) + WALK_ALLOWANCE)
+                fail($sformatf("segment %0d took %0d cycles from START to END, over its %0d cycles by the specification and %0d allowed",
+                               segment, cycles, walk_budget[segment], WALK_ALLOWANCE));
+        end
+    endtask
+
     // RUNS
     task automatic run_replay(input bit check_cover_full);
         bring_up(case_name);
@@ -613,6 +648,7 @@ module tdu_tb;
         extend_deadline(longint'(lines_used) * 3 + 60000);
         play_pass(1'b0);
         wait_drained("replay");
+        check_walk_times();
         if (u_score.lost_segments != 0 || params[10] != 0)
             fail($sformatf("%0d segments lost, the case expects %0d", u_score.lost_segments, params[10]));
         check_counters_clean(pass_drop_bytes());

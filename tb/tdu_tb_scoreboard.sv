@@ -37,7 +37,8 @@ module tdu_tb_scoreboard #(
     int          item_segment [0:MAX_ITEMS-1];       // -1 for a made-up segment
     int          item_pass [0:MAX_ITEMS-1];
     int          item_status [0:MAX_ITEMS-1];
-    longint      item_start_cycle [0:MAX_ITEMS-1];
+    longint      item_start_cycle [0:MAX_ITEMS-1];   // cycle of the beat that carried its START
+    longint      item_end_cycle [0:MAX_ITEMS-1];     // and its END
     logic [63:0] extra_start [0:MAX_ITEMS-1];
     logic [63:0] extra_end [0:MAX_ITEMS-1];
 
@@ -488,6 +489,7 @@ module tdu_tb_scoreboard #(
         position++;
         if (position == current.size()) begin
             item_status[item] = COMPLETE;
+            item_end_cycle[item] = cycle;
             account_end(record);
             item++;
             position = -1;
