@@ -652,7 +652,26 @@ def case_coverage(rng):
         asm.label(skip)
     asm.call("outside")
     asm.branch(BR, "main_loop")
-    build(asm, 0x50010800)
+
+    # eight lanes, one a walker, each on two words of its own in slices 0 and 1: a branch at each
+    # entry of the slice-0 line goes to the same entry of the slice-1 line, and from there to the
+    # next entry of the first, so that every taken branch changes the coverage word
+    lanes = 8
+    for lane in range(lanes):
+        asm.org(0x50012000 + 512 * lane)
+        for entry in range(16):
+            asm.label("lane_%d_a%d" % (lane, entry))
+            asm.branch(BR, "lane_%d_b%d" % (lane, entry), ("script", [False, True]), size=2)
+        asm.plain(16, size=2)
+        for entry in range(16):
+            asm.label("lane_%d_b%d" % (lane, entry))
+            if entry < 15:
+                asm.branch(BR, "lane_%d_a%d" % (lane, entry + 1), ("script", [False, True]), size=2)
+            else:
+                asm.branch(BR, "lane_%d_a0" % lane, "never", size=2)
+        asm.plain(15, size=2)
+        asm.branch(BR, "lane_%d_a0" % ((lane + 1) % lanes), size=2)
+    build(asm)
     executor = executor_for(asm, rng)
 
     # eight walkers on the same words at once
@@ -660,6 +679,22 @@ def case_coverage(rng):
     trace = Trace()
     for _ in range(8):
         trace.add(source.segment(executor, length=rng.randint(150, 200))[0])
+
+    # One walk through every lane on the not-taken side, which brings their lines into the cache
+    # and sets the not-taken bits, closed by a sync alone; then the eight lanes at once on the
+    # taken side, 31 branches each. The slices take one word a cycle and each walker sends one a
+    # cycle, so they fall behind, and every taken bit comes from one branch only.
+    trace.align()
+    trace.idle(2000)
+    jump(executor, asm.where("lane_0_a0"))
+    source.atom_weights = (0, 0, 0, 0, 0, 1)
+    trace.add(source.segment(executor, branches=lanes * 33 - 1)[0])
+    trace.add(source.segment(executor, branches=0)[0])
+    trace.align()
+    trace.idle(4000)
+    for lane in range(lanes):
+        jump(executor, asm.where("lane_%d_a0" % lane))
+        trace.add(source.segment(executor, branches=31, length=48)[0])
     return finish("coverage", asm, trace, source, executor, cov_base=0x50010000)
 
 
@@ -1295,6 +1330,9 @@ SCENARIOS = """.. list-table:: Scenarios
    * - A line without a branch whose next line's first branch, used in the same cycle, goes
        across a 16 KB boundary
      - ``walker``
+   * - Eight walkers at once on words of their own in two slices, every branch in the other
+       slice, so that the slices fall behind and each walker holds its next update
+     - ``coverage``
    * - A segment in which a quarter of the branches make a record (414 records)
      - ``merge``
    * - Cross returns that resolve, that mismatch, that find the stack empty, and two that fall
@@ -1309,7 +1347,7 @@ CASE_NOTES = {
     "smoke": "three short segments apart in time, so that one walker runs at a time",
     "workload": "sustained line rate for the throughput figure (next section)",
     "fetch": "one segment that walks sixteen cold lines from bank 1 on, then the same lines again from the cache",
-    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function",
+    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function; then eight at once on words of their own in two slices",
     "loss": "ten short segments while eight long walks hold every tile, with a call before them and its return after",
     "fill_error": "a failing line that is only prefetched, one that the walk enters, and prefetches outside the image",
     "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",
