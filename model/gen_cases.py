@@ -544,8 +544,8 @@ def executor_for(asm, rng, start="main", stack=()):
     return Executor(asm.base, asm.executed, asm.built[1], rng, asm.where(start), stack)
 
 
+# Between two segments the program can restart elsewhere, as a new task would.
 def jump(executor, address, stack=()):
-    """Moves the program to another place between two segments, as a new task would start there."""
     executor.pc = address
     executor.stack = list(stack)
     executor.pending = None
@@ -653,9 +653,10 @@ def case_coverage(rng):
     asm.call("outside")
     asm.branch(BR, "main_loop")
 
-    # eight lanes, one a walker, each on two words of its own in slices 0 and 1: a branch at each
-    # entry of the slice-0 line goes to the same entry of the slice-1 line, and from there to the
-    # next entry of the first, so that every taken branch changes the coverage word
+    # eight lanes in slices 0 and 1
+    # Each lane owns one coverage word in each slice. A taken branch at an entry of the slice-0
+    # line goes to the same entry of the slice-1 line and from there to the next entry, so every
+    # taken branch changes the word.
     lanes = 8
     for lane in range(lanes):
         asm.org(0x50012000 + 512 * lane)
@@ -680,16 +681,19 @@ def case_coverage(rng):
     for _ in range(8):
         trace.add(source.segment(executor, length=rng.randint(150, 200))[0])
 
-    # One walk through every lane on the not-taken side, which brings their lines into the cache
-    # and sets the not-taken bits, closed by a sync alone; then the eight lanes at once on the
-    # taken side, 31 branches each. The slices take one word a cycle and each walker sends one a
-    # cycle, so they fall behind, and every taken bit comes from one branch only.
+    # warm walk through every lane, not taken
+    # It brings the lanes' lines into the cache and sets their not-taken bits. A sync alone
+    # closes it.
     trace.align()
     trace.idle(2000)
     jump(executor, asm.where("lane_0_a0"))
     source.atom_weights = (0, 0, 0, 0, 0, 1)
     trace.add(source.segment(executor, branches=lanes * 33 - 1)[0])
     trace.add(source.segment(executor, branches=0)[0])
+
+    # eight lanes at once, taken
+    # Every walker sends a word each cycle and each slice takes one a cycle, so the slices fall
+    # behind. Each taken bit comes from one branch only.
     trace.align()
     trace.idle(4000)
     for lane in range(lanes):
@@ -921,9 +925,10 @@ def case_walker(rng):
     asm.plain(1)
     asm.ret()
 
-    # five lines in a ring, each left by a far branch at entry 8, the first far branch of its
-    # upper half, whose target the fill precomputes; the sixth line is only prefetched. A walk
-    # enters at a call to the next instruction, whose record leaves with the START.
+    # ring of five lines
+    # Each line is left by a far branch at entry 8, the first of its upper half, so the fill
+    # precomputes its target. The walk enters with a call to the next instruction, because START
+    # leaves only with the record after it.
     ring = base + 0x3000
     for number in range(5):
         asm.org(ring + 32 * number)
@@ -936,10 +941,14 @@ def case_walker(rng):
             asm.plain(8, size=2)
         asm.far("ring_%d" % ((number + 1) % 5) if number < 3 else "ring_4_loop" if number == 3 else "ring_0")
         asm.plain(6, size=2)
+
+    # sixth line, prefetched only
     asm.plain(16, size=2)
 
-    # a line without a branch before the last line under a 16 KB boundary, whose first branch
-    # goes across it: taken again from the line before, with both lines buffered
+    # block across a 16 KB boundary
+    # A line without a branch comes before the last line under the boundary, whose first branch
+    # goes across it. The loop takes that branch again from the line before, with both lines
+    # buffered.
     asm.org(base + 0x4000 - 64)
     asm.label("boundary")
     asm.plain(16, size=2)
@@ -955,9 +964,9 @@ def case_walker(rng):
     source = Source(rng)
     trace = Trace()
 
-    # From reset, the ring walked from its last line fills the buffer's six slots, and a second
-    # walk on the same tile finds every line there: one branch a cycle by the specification. A
-    # sync alone closes the first walk on another tile, so the tile is free again for the second.
+    # ring walk from reset, then the timed walk
+    # The first walk fills the six slots. A sync alone closes it and goes to another tile, so the
+    # timed walk gets the first tile back and finds every line buffered.
     jump(executor, asm.where("ring_4"))
     source.atom_weights = (0, 0, 0, 0, 0, 1)
     trace.add(source.segment(executor, branches=16)[0])
@@ -968,7 +977,7 @@ def case_walker(rng):
     trace.add(source.segment(executor, branches=1501)[0])
     source.atom_weights = (1, 1, 1, 1, 1, 1)
 
-    # the walk runs alone: the next segment waits after its sync until it is done
+    # The next segment pauses after its sync so that the timed walk runs alone.
     jump(executor, asm.where("main"))
     start = len(trace.data)
     trace.add(source.segment(executor, stop=occurrence(nine, 1))[0])
@@ -1142,8 +1151,8 @@ Files
        by ``LOSS`` records and the merge unit's state after each loss applied
    * - ``timing.hex``
      - ``params[14]``
-     - only in cases that time a walk: one line a segment, the walk's cycles by the
-       specification from its first branch to its ``END`` with every line in the buffer, or 0
+     - only in cases that time a walk, one line a segment. A line holds the walk's cycles from
+       its first branch to its ``END`` by the specification, with every line in the buffer, or 0
        for a segment that is not timed
 
 .. list-table:: ``params.hex``
@@ -1197,13 +1206,13 @@ allows, and so that every other segment is surely handed to a tile. ``params[10]
 count and ``expect_loss.hex`` the stream to expect. Each segment of ``expect.hex`` can be
 checked alone through ``segs.hex``.
 
-A timed segment's cost follows the specification's walker: one cycle a branch, a block across
-two buffered lines in one cycle, and one more cycle for a far branch at entry 7 or 15 or after
-another far branch in its half line. The case makes sure that every line of the walk is in the
-walker's buffer when it starts, on the same tile as a walk before it, and that its first branch
-makes a record, because ``START`` leaves in one beat with the record after it. The model refuses
-to time a segment that ends with an error, holds a block across more than two lines, or whose
-first branch makes no record.
+We time a segment by the walker's costs in the silverweed-tdu specification (sections Program
+image and Walker). A branch costs one cycle, and so does a block across two buffered lines. A far
+branch at entry 7 or 15, or after another far branch in its half line, costs one more. The case
+must have every line of the walk in the walker's buffer when it starts, so we run it on the same
+tile as an earlier walk over those lines. Its first branch must make a record, because ``START``
+leaves in one beat with the record after it. The model refuses to time a segment that ends with
+an error, holds a block across more than two lines, or makes no record at its first branch.
 """
 
 
@@ -1324,14 +1333,14 @@ SCENARIOS = """.. list-table:: Scenarios
      - ``walker``
    * - A ``HALT`` on the path, a reserved header, and 80 lines without a branch
      - ``walker``
-   * - A ring of five buffered lines left by far branches at entry 8, walked 1,501 branches at
-       one a cycle on a tile whose six slots it fills from reset (timed)
+   * - A timed walk of 1,501 branches at one a cycle around five buffered lines, each left by a
+       far branch at entry 8, on a tile whose six slots an earlier walk filled from reset
      - ``walker``
-   * - A line without a branch whose next line's first branch, used in the same cycle, goes
-       across a 16 KB boundary
+   * - A block from a line without a branch into the next line's first branch, which is used in
+       the same cycle and goes across a 16 KB boundary
      - ``walker``
-   * - Eight walkers at once on words of their own in two slices, every branch in the other
-       slice, so that the slices fall behind and each walker holds its next update
+   * - Eight walkers at once, each on words of its own in two slices with every taken branch in
+       the other slice, so that the slices fall behind and each walker must hold its next update
      - ``coverage``
    * - A segment in which a quarter of the branches make a record (414 records)
      - ``merge``
@@ -1347,7 +1356,7 @@ CASE_NOTES = {
     "smoke": "three short segments apart in time, so that one walker runs at a time",
     "workload": "sustained line rate for the throughput figure (next section)",
     "fetch": "one segment that walks sixteen cold lines from bank 1 on, then the same lines again from the cache",
-    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function; then eight at once on words of their own in two slices",
+    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function, then eight at once on words of their own in two slices",
     "loss": "ten short segments while eight long walks hold every tile, with a call before them and its return after",
     "fill_error": "a failing line that is only prefetched, one that the walk enters, and prefetches outside the image",
     "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",

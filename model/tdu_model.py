@@ -226,9 +226,9 @@ class Walk:
     line_hits: int = 0
     failing_lines_entered: int = 0
     late_targets: int = 0
-    cycles: int = 0                 # walk cycles by the specification, with every line in the buffer
-    long_blocks: int = 0            # blocks across more than two lines, whose cost it leaves open
-    first_record_branch: int = -1   # the branch that makes the first record after START
+    cycles: int = 0                 # cost with every line buffered
+    long_blocks: int = 0            # blocks across more than two lines
+    first_record_branch: int = -1   # branch of the first record
 
 
 class LineHistory:
@@ -245,9 +245,9 @@ class LineHistory:
         return (address >> 5) in self.lines
 
 
+# The fill precomputes the target of the first far branch in each half line only, and never one at
+# entry 7 or 15, whose second half lies in the next half line.
 def far_costs_a_cycle(image, address):
-    """A far branch at entry 7 or 15, or a second one in its half line, has no precomputed target
-    and costs one extra cycle in the walker's second stage."""
     entry = (address >> 1) & 15
     if entry & 7 == 7:
         return True
@@ -300,7 +300,7 @@ def walk_segment(parsed, image, cut, coverage):
             error_address = address
             break
 
-        # cost by the specification: a branch a cycle, a block may span two buffered lines
+        # walk cost and branch decode
         kind = entry >> 13
         if (address >> 5) - (pc >> 5) > 1 or address < pc:
             walk.long_blocks += 1
@@ -571,17 +571,16 @@ def read_case(folder):
     return params, image, words
 
 
+# The model does not track the walker's line buffer, so the case must make sure that every line
+# of a timed walk is already buffered when the walk starts.
 def walk_budgets(result, timed):
-    """Walk cycles by the specification for the timed segments, 0 for the others. A timed segment's
-    lines must all be in its walker's buffer, which the case ensures; the model checks the rest.
-    The cost runs from the first branch, whose record leaves with START, to the END record."""
     budgets = []
     for number, walk in enumerate(result.walks):
         if number not in timed:
             budgets.append(0)
             continue
-        # START leaves in one beat with the record after it, so that record must come from the
-        # first branch for the walk to be timed from the START beat
+        # START leaves in one beat with the record after it. The first branch must make that
+        # record, or the START beat would not mark the start of the walk.
         if walk.error or walk.long_blocks or walk.first_record_branch != 0:
             raise ValueError("segment %d cannot be timed: error %d, %d blocks across more than two lines, "
                              "first record from branch %d" % (number, walk.error, walk.long_blocks,
@@ -643,7 +642,7 @@ def write_case(folder, image, words, ctrl, cov_base, cover=True, timed=()):
 def check_case(folder):
     params, image, words = read_case(folder)
     result = decode(words, image, params[5], params[6])
-    # which segments are timed is the case's choice; their budgets are the model's
+    # segments that the case times
     timed = ()
     if params[14] and os.path.exists(os.path.join(folder, "timing.hex")):
         timed = {number for number, line in enumerate(read_hex(os.path.join(folder, "timing.hex")))

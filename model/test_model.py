@@ -383,7 +383,7 @@ class LossTest(unittest.TestCase):
 
 class WalkCostTest(unittest.TestCase):
     def test_first_far_of_a_half_costs_one_cycle_and_others_two(self):
-        # far branches at entries 2 and 4 of the lower half and 7; a call first, not taken
+        # a call, then far branches at entries 2, 4 and 7, none taken
         memory = image({0: call(16, size=4), 2: far(2), 4: far(2), 7: far(16)}, lines=4)
         result = decode(sync(BASE) + atoms(False, False, False, False), memory)
         self.assertEqual(result.walks[0].branches, 4)

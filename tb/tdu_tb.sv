@@ -24,9 +24,8 @@ module tdu_tb;
     // Core cycles from a reset release to the end of the configuration copy, with margin
     localparam int COPY_BOUND = 400;
 
-    // Cycles that a walk may take beyond its branches' cost by the specification, from its START
-    // beat to its END beat on the result stream: the START record, the lookup of the sync
-    // address's line, the cycle in which the walk finds no atom left, and the END record.
+    // Cycles a timed walk may take beyond its cost by the specification, between its START and
+    // END beats. The cost counts branches only, not the cycle that finds no atom left or the END.
     localparam int WALK_ALLOWANCE = 8;
 
     // CLOCKS AND RESETS
@@ -194,7 +193,7 @@ module tdu_tb;
     string       case_path;
     logic [31:0] params [0:15];
     logic [63:0] coverage_expected [0:1023];
-    logic [31:0] walk_budget [0:4095];             // cycles by the specification, 0 for an untimed segment
+    logic [31:0] walk_budget [0:4095];         // 0 for an untimed segment
     int          errors;
     int          segments_used;                // case segments that this run plays
     int          lines_used;                   // trace lines that this run plays
@@ -609,11 +608,7 @@ module tdu_tb;
         end
     endtask
 
-    // Segments that the case times walk with every line in their walker's buffer, so the
-    // specification fixes their cost: one branch a cycle, a block across two buffered lines in
-    // one cycle, a hit on the next PC's line in none, and one more cycle only for a far branch
-    // whose target the fill does not precompute. Their START and END beats must lie no further
-    // apart than that cost and the allowance for starting and ending a walk.
+    // Timed walks, START beat to END beat
     task automatic check_walk_times();
         for (int i = 0; i < u_score.item_count; i++) begin
             int     segment;

@@ -37,8 +37,8 @@ module tdu_tb_scoreboard #(
     int          item_segment [0:MAX_ITEMS-1];       // -1 for a made-up segment
     int          item_pass [0:MAX_ITEMS-1];
     int          item_status [0:MAX_ITEMS-1];
-    longint      item_start_cycle [0:MAX_ITEMS-1];   // cycle of the beat that carried its START
-    longint      item_end_cycle [0:MAX_ITEMS-1];     // and its END
+    longint      item_start_cycle [0:MAX_ITEMS-1];   // cycle of its START beat
+    longint      item_end_cycle [0:MAX_ITEMS-1];     // cycle of its END beat
     logic [63:0] extra_start [0:MAX_ITEMS-1];
     logic [63:0] extra_end [0:MAX_ITEMS-1];
 
