@@ -14,6 +14,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tdu $(RTL) tb/models/*.v
 
 $(BENCH_DIR)/Vtdu_tb: $(RTL) $(BENCH)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal --top-module tdu_tb -j $(THREADS) -Mdir $(BENCH_DIR) \
 	  $(BENCH) $(RTL) > $(BENCH_DIR).log 2>&1 || (tail -30 $(BENCH_DIR).log; false)
 
