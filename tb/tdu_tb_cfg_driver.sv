@@ -46,12 +46,17 @@ module tdu_tb_cfg_driver (
     endfunction
 
     // FOUR-PHASE ACCESS
+    // Inputs change a little after the edge, as in the trace source, so that a
+    // gate-level model never samples them within the edge's own time step.
+    localparam realtime DRIVE_SKEW = 0.1ns;
+
     // Raises cfg_req on the next cfg_clk edge, so a call made just after a reset release
     // places the request in the first cycle after it.
     task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] rdata, output logic err, output bit timed_out);
         int wait_cycles;
         @(posedge cfg_clk);
+        #DRIVE_SKEW;
         cfg_req <= 1'b1;
         cfg_we <= write;
         cfg_addr <= address[11:2];
@@ -69,11 +74,13 @@ module tdu_tb_cfg_driver (
             timed_out = 1'b1;
             rdata = '0;
             err = 1'b0;
+            #DRIVE_SKEW;
             cfg_req <= 1'b0;
             return;
         end
         rdata = cfg_rdata;
         err = cfg_err;
+        #DRIVE_SKEW;
         cfg_req <= 1'b0;
         cfg_we <= 1'b0;
         wait_cycles = 0;

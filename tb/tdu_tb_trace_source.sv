@@ -93,9 +93,15 @@ module tdu_tb_trace_source #(
     endfunction
 
     // DRIVERS
+    // Inputs change a little after the edge. Driven from a task, they would
+    // change within the edge's own time step, and a gate-level model may then
+    // sample them before or after the change, flop by flop.
+    localparam realtime DRIVE_SKEW = 0.1ns;
+
     // Data is not trace while trc_valid is low, so it carries a pattern instead of zeros.
     task automatic drive(input logic valid, input logic [127:0] data);
         @(posedge core_clk);
+        #DRIVE_SKEW;
         trc_valid <= valid;
         trc_data <= valid ? data : {4{$urandom()}};
         if (valid) begin
@@ -160,6 +166,7 @@ module tdu_tb_trace_source #(
 
     task automatic stop();
         @(posedge core_clk);
+        #DRIVE_SKEW;
         trc_valid <= 1'b0;
         trc_data <= '0;
     endtask
