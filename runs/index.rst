@@ -107,3 +107,80 @@ named in the last column.
      - 82,212 (V6)
      - 647.136 x 383.4 die
      - `first sign-off <r04_first_signoff.rst>`_
+   * - L2
+     - 6adf4cf
+     - tdu_tile
+     - routed (layout report)
+     - +13.6
+     - 0
+     - +12.5
+     - 85 (global route), no router violation
+     - n/a
+     - 139.536 x 139.536 die, 57.6% utilization, 33,945 cells
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - L3
+     - 6adf4cf
+     - tdu
+     - routed (layout report)
+     - -250.8
+     - -31,698
+     - +13.5
+     - n/a
+     - n/a
+     - scan enable timed into cfg_clk flops
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - L4
+     - e15f110
+     - tdu
+     - routed (layout report)
+     - +5.2
+     - 0
+     - +13.1
+     - 20,802 (global route), no router violation
+     - n/a
+     - 647.136 x 383.4 die, 68.4%, 93,964 cells
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - S3
+     - e15f110
+     - tdu_tile
+     - full sign-off
+     - +19.9
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 24 pass; mutants 76.7%
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - S4
+     - ec57fdd
+     - tdu_tile
+     - full sign-off, recorded
+     - +19.9
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 26 pass; mutants 76.7%
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - S5
+     - ec57fdd
+     - tdu
+     - full sign-off, stopped in DRC
+     - -4.6
+     - -9.9
+     - n/a
+     - n/a
+     - not run
+     - gatesim, power, ir, mutants, slack fail
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - L5
+     - 15eef95
+     - tdu
+     - routed (layout report)
+     - +23.7
+     - 0
+     - +13.1
+     - n/a
+     - n/a
+     - 68.5%, 94,610 cells
+     - `second sign-off <r05_second_signoff.rst>`_
