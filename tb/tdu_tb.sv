@@ -713,6 +713,10 @@ module tdu_tb;
             check_counter(DROP_BYTES, "DROP_BYTES", 2 * pass_drop_bytes() - u_trace.sync_byte[0]);
         check_fill_errors();
         check_idle_status();
+
+        // Both passes together decode every segment, so coverage must equal the case's.
+        extend_deadline(1500000);
+        check_coverage(64, 1'b0);
     endtask
 
     // FETCH_MAX after the warm pass holds remote bank hits only, so it must read the uncontended
