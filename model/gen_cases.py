@@ -264,11 +264,12 @@ class Executor:
 # TRACE SOURCE
 
 class Source:
-    def __init__(self, rng, atom_weights=(1, 1, 1, 1, 1, 1), late=0.3, wide=0.05):
+    def __init__(self, rng, atom_weights=(1, 1, 1, 1, 1, 1), late=0.3, wide=0.05, full_targets=False):
         self.rng = rng
         self.atom_weights = atom_weights
         self.late = late
         self.wide = wide
+        self.full_targets = full_targets
         self.sequence = 0
         self.stack = []
         self.previous = 0
@@ -282,16 +283,22 @@ class Source:
         self.sequence += 1
         return data
 
-    def packet(self, target):
+    # With full_targets, every packet carries four bytes and padding puts its header on the last
+    # byte of an aligned group, so the whole payload lies in the parser's next group.
+    def packet(self, target, offset):
         size = 4
-        for width in (1, 2, 3):
-            if (target >> (8 * width)) == (self.previous >> (8 * width)):
-                size = width
-                break
-        if size < 4 and self.rng.random() < self.wide:
-            size = self.rng.randint(size + 1, 4)
+        padding = b""
+        if self.full_targets:
+            padding = bytes((3 - offset) % 4)
+        else:
+            for width in (1, 2, 3):
+                if (target >> (8 * width)) == (self.previous >> (8 * width)):
+                    size = width
+                    break
+            if size < 4 and self.rng.random() < self.wide:
+                size = self.rng.randint(size + 1, 4)
         self.previous = target
-        return bytes([size]) + (target & ((1 << (8 * size)) - 1)).to_bytes(size, "little")
+        return padding + bytes([size]) + (target & ((1 << (8 * size)) - 1)).to_bytes(size, "little")
 
     def needs_packet(self, event):
         if event.call:
@@ -326,13 +333,13 @@ class Source:
                 output.append(0x80 | (1 << len(atoms)) | sum(1 << bit for bit, taken in enumerate(atoms) if taken))
                 atoms = []
                 for target in older:
-                    output.extend(self.packet(target))
+                    output.extend(self.packet(target, len(output)))
                 older = []
                 if self.rng.random() < self.late:
                     older = current
                 else:
                     for target in current:
-                        output.extend(self.packet(target))
+                        output.extend(self.packet(target, len(output)))
                 current = []
                 size = self.atom_size()
 
@@ -340,7 +347,7 @@ class Source:
             nonlocal older, current
             close_atom_byte()
             for target in older + current:
-                output.extend(self.packet(target))
+                output.extend(self.packet(target, len(output)))
             older = []
             current = []
 
@@ -638,7 +645,7 @@ def case_coverage(rng):
     writer = CodeWriter(asm, rng, WORKLOAD_STYLE)
     writer.conditional()
     asm.branch(BR, head, ("loop", 2, 5))
-    asm.ret()
+    asm.branch(BR, "outside_exit")
 
     asm.org(0x50010000)
     asm.label("main")
@@ -652,6 +659,14 @@ def case_coverage(rng):
         asm.label(skip)
     asm.call("outside")
     asm.branch(BR, "main_loop")
+
+    # the called function leaves through a near branch into the next 16 KB
+    if asm.address > 0x50010800:
+        raise ValueError("coverage: the main loop runs into the exit at 0x50010800")
+    asm.org(0x50010800)
+    asm.label("outside_exit")
+    asm.plain(1)
+    asm.ret()
 
     # eight lanes in slices 0 and 1
     # Each lane owns one coverage word in each slice. A taken branch at an entry of the slice-0
@@ -704,14 +719,19 @@ def case_coverage(rng):
 
 def case_loss(rng):
     long_branches = 1500
+    short_branches = 40
     burst = 10
     burst_branches = 200
-    asm = Assembler(0x00070000, rng)
+
+    # The image sits at 0x78000, so every return address has bit 15 set.
+    asm = Assembler(0x00078000, rng)
     asm.label("main")
     asm.plain(1)
     spin = asm.label("main_spin")
     asm.plain(1)
-    asm.branch(BR, spin, ("loop", 7 * long_branches + 750, 7 * long_branches + 750))
+    trips = short_branches + 7 * long_branches + 750
+    asm.branch(BR, spin, ("loop", trips, trips))
+    asm.branch(CALLI, None, ("icall", ["helper"]))
     asm.call("worker")
     asm.label("main_after")
     asm.plain(1)
@@ -719,20 +739,35 @@ def case_loss(rng):
     asm.branch(BR, "main_after")
 
     asm.align(32)
+    asm.label("helper")
+    asm.plain(1)
+    asm.ret()
+
+    asm.align(32)
     asm.label("worker")
     asm.plain(2)
     spin = asm.label("worker_spin")
     asm.plain(1)
-    trips = long_branches - 751 + burst * burst_branches + 100
+    trips = long_branches - 753 + burst * burst_branches + 100
     asm.branch(BR, spin, ("loop", trips, trips))
     asm.ret()
     build(asm)
     executor = executor_for(asm, rng)
-    source = Source(rng, atom_weights=(0, 0, 0, 0, 0, 1))
+    source = Source(rng, atom_weights=(0, 0, 0, 0, 0, 1), full_targets=True)
     trace = Trace()
 
+    # a short segment that tile 0 releases before the long walks
+    # It moves the long walks to the other write path, so tile 6 takes its segment from path B
+    # and tile 7 from path A. The pause follows the first long walk's sync.
+    trace.add(source.segment(executor, branches=short_branches)[0])
+    start = len(trace.data)
+    trace.add(source.segment(executor, branches=long_branches)[0])
+    trace.idle(200, start + model.SYNC_LENGTH)
+
     # eight long walks hold every tile while the burst arrives
-    for _ in range(8):
+    # The last, on tile 7, makes an indirect call whose four-byte target starts a group and a
+    # return from it that the walker's stack resolves.
+    for _ in range(7):
         trace.add(source.segment(executor, branches=long_branches)[0])
     for _ in range(burst):
         trace.add(source.segment(executor, branches=burst_branches)[0])
@@ -1342,6 +1377,15 @@ SCENARIOS = """.. list-table:: Scenarios
    * - Eight walkers at once, each on words of its own in two slices with every taken branch in
        the other slice, so that the slices fall behind and each walker must hold its next update
      - ``coverage``
+   * - A near branch out of a called function into the next 16 KB, whose upper address bits
+       come from the line's slot, walked by each of the first eight segments
+     - ``coverage``
+   * - Eight long walks that hold tiles 0 to 7 after a short segment, so that tile 6 takes its
+       segment from write path B
+     - ``loss``
+   * - A four-byte target packet whose header is the last byte of a group, and a return that the
+       walker's stack resolves to an address with bit 15 set, both on tile 7
+     - ``loss``
    * - A segment in which a quarter of the branches make a record (414 records)
      - ``merge``
    * - Cross returns that resolve, that mismatch, that find the stack empty, and two that fall
@@ -1356,8 +1400,8 @@ CASE_NOTES = {
     "smoke": "three short segments apart in time, so that one walker runs at a time",
     "workload": "sustained line rate for the throughput figure (next section)",
     "fetch": "one segment that walks sixteen cold lines from bank 1 on, then the same lines again from the cache",
-    "coverage": "eight segments at once on the same coverage words, with a window that leaves out a called function, then eight at once on words of their own in two slices",
-    "loss": "ten short segments while eight long walks hold every tile, with a call before them and its return after",
+    "coverage": "eight segments at once on the same coverage words, with a window that leaves out most of a called function, then eight at once on words of their own in two slices",
+    "loss": "a short segment, then ten short segments while eight long walks hold every tile, with a call before them and its return after",
     "fill_error": "a failing line that is only prefetched, one that the walk enters, and prefetches outside the image",
     "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",
     "walker": "a timed walk around five buffered lines, blocks across lines and a 16 KB boundary, a far branch at entry 15, recursion 12 and 9 deep, a cold line beside a warm one, format errors, 80 lines without a branch",
