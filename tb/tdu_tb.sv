@@ -636,6 +636,7 @@ module tdu_tb;
             "fill_error": apply_knobs(2, 40, 70, 1, 1, 1, 60);
             "coverage": apply_knobs(4, 16, 90, 1, 0, 2, 50);
             "smoke": apply_knobs(4, 4, 100, 0, 0, 0, 100);
+            "merge": apply_knobs(3, 24, 80, 1, 1, 1, 60);
             default: apply_knobs(3, 24, 80, 1, 1, 0, 100);
         endcase
         check_case_totals();
