@@ -722,6 +722,7 @@ def case_loss(rng):
     short_branches = 40
     burst = 10
     burst_branches = 200
+    calls = 20
 
     # The image sits at 0x78000, so every return address has bit 15 set.
     asm = Assembler(0x00078000, rng)
@@ -731,7 +732,9 @@ def case_loss(rng):
     asm.plain(1)
     trips = short_branches + 7 * long_branches + 750
     asm.branch(BR, spin, ("loop", trips, trips))
+    head = asm.label("main_calls")
     asm.branch(CALLI, None, ("icall", ["helper"]))
+    asm.branch(BR, head, ("loop", calls, calls))
     asm.call("worker")
     asm.label("main_after")
     asm.plain(1)
@@ -748,7 +751,7 @@ def case_loss(rng):
     asm.plain(2)
     spin = asm.label("worker_spin")
     asm.plain(1)
-    trips = long_branches - 753 + burst * burst_branches + 100
+    trips = long_branches - 751 - 3 * calls + burst * burst_branches + 100
     asm.branch(BR, spin, ("loop", trips, trips))
     asm.ret()
     build(asm)
@@ -765,8 +768,9 @@ def case_loss(rng):
     trace.idle(200, start + model.SYNC_LENGTH)
 
     # eight long walks hold every tile while the burst arrives
-    # The last, on tile 7, makes an indirect call whose four-byte target starts a group and a
-    # return from it that the walker's stack resolves.
+    # The last, on tile 7, makes 20 indirect calls, each with a four-byte target that starts a
+    # group and a return that the walker's stack resolves. The parser runs ahead of the walk
+    # until its target queue is full, so the payload of a later target waits a cycle or more.
     for _ in range(7):
         trace.add(source.segment(executor, branches=long_branches)[0])
     for _ in range(burst):
@@ -1026,7 +1030,7 @@ def case_walker(rng):
 
 
 def case_merge(rng):
-    base = 0x000A0000
+    base = 0x000A0200
     asm = Assembler(base, rng)
 
     # frames that exist before the trace starts
