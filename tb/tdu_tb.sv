@@ -636,6 +636,7 @@ module tdu_tb;
             "fill_error": apply_knobs(2, 40, 70, 1, 1, 1, 60);
             "coverage": apply_knobs(4, 16, 90, 1, 0, 2, 50);
             "smoke": apply_knobs(4, 4, 100, 0, 0, 0, 100);
+            "merge": apply_knobs(3, 24, 80, 1, 1, 1, 60);
             default: apply_knobs(3, 24, 80, 1, 1, 0, 100);
         endcase
         check_case_totals();
@@ -713,6 +714,10 @@ module tdu_tb;
             check_counter(DROP_BYTES, "DROP_BYTES", 2 * pass_drop_bytes() - u_trace.sync_byte[0]);
         check_fill_errors();
         check_idle_status();
+
+        // Both passes together decode every segment, so coverage must equal the case's.
+        extend_deadline(1500000);
+        check_coverage(64, 1'b0);
     endtask
 
     // FETCH_MAX after the warm pass holds remote bank hits only, so it must read the uncontended
