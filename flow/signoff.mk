@@ -33,6 +33,8 @@ scan-shift-top:
 # every budget by about 40 ps, so the flat run takes the constraints that the
 # flow wrote for the routed top, where the reference pins are fixed. Their
 # library names are dropped so that each corner takes its own port driver.
+# The layout times scan enable, so the functional mode's case analysis on it
+# is added back.
 FLAT_DIR ?= $(OWN)/flat
 FLAT_MIN_SLACK ?= 0
 FLAT_THREADS ?= 4
@@ -44,6 +46,7 @@ FLAT_TOP_SDC ?= $(TOP_FINAL_DIR)/tdu.sdc
 define flat_timing
 	mkdir -p $(FLAT_DIR)
 	sed -E 's/ -library [^ ]+//' $(FLAT_TOP_SDC) > $(FLAT_DIR)/tdu_$(1).sdc
+	echo 'set_case_analysis 0 [get_ports scan_en]' >> $(FLAT_DIR)/tdu_$(1).sdc
 	@echo "flat timing at $(1), $(2): $(FLAT_DIR)/$(1)_$(2).log"
 	@FLAT_LIBERTY='$(call cell_liberty,LVT,$(1)) $(call cell_liberty,RVT,$(1)) $(call cell_liberty,SLVT,$(1)) $(MACRO_LIBERTY)' \
 	  FLAT_LEF='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)' FLAT_TOP=tdu \
