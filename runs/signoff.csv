@@ -22,7 +22,7 @@ tdu_tile,excepted_endpoints,0
 tdu_tile,exceptions,4
 tdu_tile,hold_slack_ns,0.012124
 tdu_tile,period_ns,1.0667
-tdu_tile,power_mw,33.799
+tdu_tile,power_mw,33.0519
 tdu_tile,setup_slack_ns,0.019885
 tdu_tile,synth_cells,26977
 tdu_tile,timed_endpoints,32290
