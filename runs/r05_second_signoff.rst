@@ -3,9 +3,9 @@ Faults of the first sign-off and the second full runs
 
 The first full runs (S1, S2) left faults in equivalence, routing, scan enable slew, DRC,
 structure and crossings. We traced each one, fixed it in the flow or the constraints, laid both
-levels out again and signed them off again: the tile in run S3 (``--only`` none, at commit
-e15f110) and again in S4 with ``--record`` inside ``make signoff``, the top in S5 (stopped
-before its DRC, see below) and S6.
+levels out again and signed them off again: the tile in runs S3, S4 and S7, the top in S5
+(stopped during its DRC, see below), S6 and, for the checks that the testbench's last fix
+touched, S8. The tile passes (S7). The top's full run S6 passed 23 checks.
 
 Causes and fixes
 ----------------
@@ -46,6 +46,17 @@ Causes and fixes
 * Port paths at the top. Run S5 missed setup by 4.6 ps on four ``fill_rdata`` inputs, whose
   paths carry six hold buffers. The layout's own extraction had read +5.2 ps. Repair after
   routing now aims 20 ps above zero at the top (run L5: +23.7 ps in the layout).
+* Gate-level runs of the routed top. Every run failed in S5 and S6, while equivalence passed.
+  The trace source and the register-port driver changed the inputs within the clock edge's own
+  time step, from tasks. In the routed netlist every flop is a scan flop, and the simulator then
+  kept the reset gate in front of ``in_valid`` and ``req_q`` as a net worked out before the
+  bench's write, so those flops took ``trc_valid`` and ``cfg_req`` a cycle late while the data
+  bits went straight in. A copy of both netlists dumped flop by flop showed the first difference
+  at core cycle 139. The bench now changes its inputs 0.1 ns after the edge; the layout is
+  unchanged.
+* Flat timing. The layout now times scan enable, and the flow-written top constraints that the
+  flat run reads carried no case analysis on it, so the flat run read -524.8 ps into a tile's
+  SE pins. It now adds the functional mode's case analysis.
 * Floorplan check. It followed a chain through buffers and inverters, but not through the
   clock-class inverter that repair put on the reset tree behind ``rst_n``, so it counted 1,694
   tile scan flops off the chains. It now follows those too, and both tile chains read 3,755
@@ -90,3 +101,34 @@ Runs
      - 15eef95
      - tdu
      - routed, slow setup +23.7 ps, fast hold +13.1 ps, 94,610 cells, 68.5%
+   * - S6
+     - 15eef95
+     - tdu
+     - full sign-off with ``--record``: setup +3.1 ps at SS, hold +12.6 ps at FF, 23 pass (DRC,
+       LVS, routing, slack, electrical, equiv, rtl, crossings among them); gatesim, power and ir
+       fail on the testbench race, mutants 80% on the bench before its new checks, levels open
+   * - S7
+     - 6839249
+     - tdu_tile
+     - full sign-off with ``--record``: **SIGNOFF PASS**, 27 checks, setup +19.9 ps, hold
+       +12.1 ps, mutants 26 of 30
+   * - S8
+     - 99bdb7a
+     - tdu
+     - bench, coverage, mutants, gatesim, power, ir, levels and record on the S6 layout with the
+       corrected testbench: S8_RESULT
+
+Lines from the reports::
+
+    S6 PASS  slack        36 of 36 items passed
+    S6 PASS  drc          the deck ran on 507 of the die's 2535 windows (V6 markers gone)
+    S6 figures: setup_slack_ns=0.003147 hold_slack_ns=0.012623 cell_area_um2=13823
+    S7 SIGNOFF PASS tdu_tile: 27 passed
+
+Own checks on layouts L2 and L5 (``make signoff`` steps, commit 99bdb7a): scan shift passes on
+every chain of both levels, flat timing reads SS setup +13.6 ps and FF hold +12.5 ps, the SLVT
+share is 7.6% in the tile and 13.6% at the top (limit 32%), the tile's IR drop is 0.401% (budget
+1.0%), and the floorplan checks pass. The sign-off command read the top's setup 20 ps worse than
+the layout's extraction (+3.1 ps against +23.7 ps), so the top's margin is thin.
+
+Not done: the ECO rounds toward 968.75 MHz have not started.
