@@ -28,6 +28,8 @@ step cases-agree bash -c 'for case in tests/cases/*/; do python3 model/tdu_model
 step xcheck make xcheck
 step signoff-bench-top signoff run signoff/tdu.toml --only lock,design,bench --out build/signoff/ci-tdu
 step signoff-bench-tile signoff run signoff/tdu_tile.toml --only lock,design,bench --out build/signoff/ci-tdu_tile
+step mutants-tile signoff run signoff/tdu_tile.toml --only mutants --out build/signoff/ci-mutants-tdu_tile -j 8
+step mutants-top signoff run signoff/tdu.toml --only mutants --out build/signoff/ci-mutants-tdu -j 8
 
 # LAYOUT TO GLOBAL PLACEMENT
 # Tile synthesis, floorplan, placement with its checks, equivalence of the placed netlist, the
