@@ -1,4 +1,4 @@
-include = "signoff/tdu.limits.toml"
+include = ["signoff/tdu.limits.toml", "signoff/tdu_bumps.toml"]
 design = "designs/tdu.json"
 patience = 4
 
