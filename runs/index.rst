@@ -184,3 +184,36 @@ named in the last column.
      - n/a
      - 68.5%, 94,610 cells
      - `second sign-off <r05_second_signoff.rst>`_
+   * - S6
+     - 15eef95
+     - tdu
+     - full sign-off, recorded
+     - +3.1
+     - 0
+     - +12.6
+     - n/a
+     - 0 (judged rules)
+     - 23 pass; gatesim, power, ir, mutants, levels open
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - S7
+     - 6839249
+     - tdu_tile
+     - full sign-off, recorded
+     - +19.9
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - `second sign-off <r05_second_signoff.rst>`_
+   * - S8
+     - 99bdb7a
+     - tdu
+     - bench to levels on the S6 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gatesim, power, mutants, levels pass; ir 51.5%
+     - `second sign-off <r05_second_signoff.rst>`_

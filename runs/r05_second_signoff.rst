@@ -116,7 +116,9 @@ Runs
      - 99bdb7a
      - tdu
      - bench, coverage, mutants, gatesim, power, ir, levels and record on the S6 layout with the
-       corrected testbench: S8_RESULT
+       corrected testbench: bench, coverage, mutants (29 of 30), gatesim (24 runs), power
+       (273.5 mW) and levels pass; ir fails at 51.5% of drop, with the grid fed only at its M8
+       edge pins
 
 Lines from the reports::
 
@@ -131,4 +133,8 @@ share is 7.6% in the tile and 13.6% at the top (limit 32%), the tile's IR drop i
 1.0%), and the floorplan checks pass. The sign-off command read the top's setup 20 ps worse than
 the layout's extraction (+3.1 ps against +23.7 ps), so the top's margin is thin.
 
-Not done: the ECO rounds toward 968.75 MHz have not started.
+The top's drop analysis had no supplies but the top's 30 M8 edge pins, so it read 51.5% of drop
+on VDD at the tiles (run S8). The configuration now names the M9 bumps on their 50 um grid, which
+the layout writes (commit after 99bdb7a); that run had not finished when this record was written.
+
+Not done: the ECO rounds toward 968.75 MHz have not started, and the top is not signed off.
