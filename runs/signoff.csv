@@ -9,6 +9,7 @@ tdu,exceptions,14
 tdu,hold_slack_ns,0.012623
 tdu,max_delays_ns,16.6334
 tdu,period_ns,1.0667
+tdu,power_mw,273.541
 tdu,setup_slack_ns,0.003147
 tdu,synth_cells,47474
 tdu,timed_endpoints,76936
