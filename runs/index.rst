@@ -217,3 +217,14 @@ named in the last column.
      - n/a
      - gatesim, power, mutants, levels pass; ir 51.5%
      - `second sign-off <r05_second_signoff.rst>`_
+   * - S9
+     - 2ef4a41
+     - tdu
+     - grid and ir on the S6 layout, bumps as supplies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid passes; VSS drop 2.72% (limit 2%); VDD not analysed (bump off its strap)
+     - `second sign-off <r05_second_signoff.rst>`_

@@ -135,6 +135,9 @@ the layout's extraction (+3.1 ps against +23.7 ps), so the top's margin is thin.
 
 The top's drop analysis had no supplies but the top's 30 M8 edge pins, so it read 51.5% of drop
 on VDD at the tiles (run S8). The configuration now names the M9 bumps on their 50 um grid, which
-the layout writes (commit after 99bdb7a); that run had not finished when this record was written.
+the layout writes. With them (run S9, ``--only grid,ir``) the grid check passes and VSS drops
+2.72% at ``u_tile0`` against the 2% limit, while VDD was not analysed: the bump list places a VDD
+bump at (8.2, 367.0) um, where no VDD strap lies on M9. Both are open: the bump list must follow
+the straps, and the grid over the tiles needs more strength or more bumps.
 
 Not done: the ECO rounds toward 968.75 MHz have not started, and the top is not signed off.
