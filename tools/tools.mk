@@ -68,3 +68,19 @@ tool-versions:
 	@$(PNR_EXE) -version
 	@$(EQUIV_EXE) --version
 	@$(SIM_EXE) --version
+
+# ECO HOOKS
+# The repair of a timing ECO round on the routed database.
+ECO_HOOKS := ECO_REPAIR_TCL=tools/eco_repair.tcl
+
+# $(call prove_netlists_equal,TOP,DIR,GOLDEN,CANDIDATE,LIBERTY,CLOCKS) proves
+# two gate-level netlists equal, register by register, with macros and
+# hardened blocks compared at their pins.
+define prove_netlists_equal
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(3) $(2)/in/golden.v
+	cp $(4) $(2)/in/candidate.v
+	cd $$(realpath $(2)) && { $(EQUIV_EXE) in/golden.v in/candidate.v --top $(1) $(foreach lib,$(5),--lib $(lib)) \
+	  --paired $(foreach clock,$(6),--clock $(clock)) --threads $(TOOL_THREADS) --wall 1800 \
+	  --report report.json --log eqcheck.log > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status; }
+endef
