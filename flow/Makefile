@@ -163,6 +163,8 @@ top-final: $(call results,tdu)/1_2_yosys.v
 	$(call level_flow,tdu) run RUN_SCRIPT=flow/scripts/top_bumps.tcl RUN_LOG_NAME_STEM=bumps \
 	  BUMP_FILE=$(abspath $(BUILD)/tdu/final/power_sources.toml) > /dev/null
 	grep '^sources' $(BUILD)/tdu/final/power_sources.toml | cut -c1-80
+	cmp -s $(BUILD)/tdu/final/power_sources.toml signoff/tdu_bumps.toml || \
+	  echo "bumps: the layout's list differs from signoff/tdu_bumps.toml; copy it there"
 	$(MAKE) -f flow/Makefile final-image LEVEL=tdu IMAGE_LEFS='$(TILE_VIEWS)/tdu_tile.lef' FINAL_IMAGE_RESOLUTION=1.25
 
 top-image:
@@ -177,6 +179,74 @@ final-image:
 	  IMAGE_OUT=runs/$(LEVEL).png IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl > $(BUILD)/$(LEVEL)/final_image.log 2>&1
 	ls -l runs/$(LEVEL).png
+
+# ECO
+# The 968.75 MHz revision. Each level's routed database is repaired under the
+# constraints that eco/period.patch gives to a copy, with floorplan, macros,
+# pins and clock tree as they are; the frozen results stay in place.
+ECO := $(BUILD)/eco
+ECO_PATCHED := constraints/tdu_tile/func.sdc constraints/tdu/func.sdc designs/tdu_tile.json designs/tdu.json
+ECO_SETUP_MARGIN ?= 5
+
+.PHONY: eco-src tile-eco top-eco
+
+eco-src: $(ECO)/constraints/tdu/func.sdc
+
+$(ECO)/constraints/tdu/func.sdc: eco/period.patch $(ECO_PATCHED)
+	rm -rf $(ECO)/constraints $(ECO)/designs
+	mkdir -p $(ECO)
+	cp -r --parents $(ECO_PATCHED) $(ECO)
+	patch -s -d $(ECO) -p1 < eco/period.patch
+
+# $(call eco_flow,LEVEL) runs the layout flow's steps on the ECO variant, the
+# top against the tile's ECO views.
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(ECO_HOOKS) \
+	TILE_VIEWS=$(abspath $(ECO)/tdu_tile/views) TILE_FINAL=$(abspath $(ECO)/tdu_tile/final) MACRO_LEF_DIR=$(abspath $(BUILD)/lef) \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=eco FLOW_SDC=$(abspath $(ECO)/constraints/$(1)/func.sdc) \
+	-o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
+
+# $(call eco_round,LEVEL,SETUP_MARGIN) repairs the routed level, reports and
+# streams it, and copies it where sign-off reads it.
+define eco_round
+	rm -rf $(call eco_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/eco $(BUILD)/$(1)/reports/asap7/$(1)/eco $(BUILD)/$(1)/objects/asap7/$(1)/eco
+	mkdir -p $(call eco_results,$(1))
+	$(call eco_flow,$(1)) run RUN_SCRIPT=flow/scripts/eco_round.tcl RUN_LOG_NAME_STEM=eco_round \
+	  ECO_START=$(abspath $(call results,$(1)))/6_final.odb ECO_SDC=$(abspath $(ECO)/constraints/$(1)/func.sdc) \
+	  ECO_SETUP_MARGIN=$(2) > /dev/null
+	grep -E '^eco:|RSZ-|worst slack' $(BUILD)/$(1)/logs/asap7/$(1)/eco/eco_round.log | tail -20
+	$(call eco_flow,$(1)) do-6_report do-gds > $(BUILD)/$(1)/eco_finish.log 2>&1
+	mkdir -p $(ECO)/$(1)/final
+	$(foreach kind,def gds v spef,cp $(call eco_results,$(1))/6_final.$(kind) $(ECO)/$(1)/final/$(1).$(kind) &&) true
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(ECO)/$(1)/final/$(1).sdc
+	grep '^final:' $(BUILD)/$(1)/logs/asap7/$(1)/eco/6_report.log
+endef
+
+tile-eco: eco-src
+	$(call eco_round,tdu_tile,$(ECO_SETUP_MARGIN))
+	$(foreach corner,slow typical fast,$(call eco_flow,tdu_tile) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_STAGE=6_final VIEW_DIR=$(abspath $(ECO)/tdu_tile/views) TIMING_VIEWS=1 > /dev/null &&) true
+	ls $(ECO)/tdu_tile/views
+
+# Sign-off read the frozen top 20.6 ps worse than the layout's own extraction
+# (runs L5 and S6), so the top's round aims 25 ps above zero.
+top-eco: eco-src
+	$(call eco_round,tdu,25)
+
+# Each level's ECO netlist against its frozen netlist, register by register.
+.PHONY: eco-equiv eco-equiv-tile eco-equiv-top
+eco-equiv: eco-equiv-tile eco-equiv-top
+
+ECO_EQUIV_DIR ?= $(ECO)/equiv
+ECO_TILE_NETLIST ?= $(ECO)/tdu_tile/final/tdu_tile.v
+ECO_TOP_NETLIST ?= $(ECO)/tdu/final/tdu.v
+
+eco-equiv-tile:
+	$(call prove_netlists_equal,tdu_tile,$(ECO_EQUIV_DIR)/tdu_tile,$(BUILD)/tdu_tile/final/tdu_tile.v,$(ECO_TILE_NETLIST),$(PROOF_LIBERTY),core_clk)
+
+eco-equiv-top:
+	$(call prove_netlists_equal,tdu,$(ECO_EQUIV_DIR)/tdu,$(BUILD)/tdu/final/tdu.v,$(ECO_TOP_NETLIST),$(PROOF_LIBERTY) $(TILE_VIEWS)/tdu_tile_SS.lib,core_clk cfg_clk)
 
 # CHECKS
 check-floorplan:

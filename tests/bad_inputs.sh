@@ -52,5 +52,12 @@ python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report[
     "$tile_report" "$out/report_without_figure.json"
 must_fail ir-no-figure make -f flow/signoff.mk ir-budget-tile IR_TILE_REPORT="$out/report_without_figure.json"
 
+# ECO EQUIVALENCE
+# The tile's ECO netlist with one AND gate turned into an OR gate.
+awk '/^ *AND2x2_ASAP7_75t_[LRS]+ / && !done {sub(/AND2x2/, "OR2x2"); done = 1} {print}' \
+    build/eco/tdu_tile/final/tdu_tile.v > "$out/tdu_tile_eco_or.v"
+must_fail eco-equiv-gate make -f flow/Makefile eco-equiv-tile ECO_TILE_NETLIST="$out/tdu_tile_eco_or.v" ECO_EQUIV_DIR="$out/equiv"
+must_fail eco-equiv-no-netlist make -f flow/Makefile eco-equiv-tile ECO_TILE_NETLIST="$out/missing.v" ECO_EQUIV_DIR="$out/equiv"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Both levels to GDS, the sign-off command on each, then our own checks; every step runs.
+# Both levels to GDS, the sign-off command on each, then our own checks, and the same for
+# the ECO revision; every step runs.
 cd "$(dirname "$0")/.."
 logs=${OWN:-build/own}
 mkdir -p "$logs"
@@ -46,6 +47,23 @@ step scan-shift make -f flow/signoff.mk scan-shift
 step flat-timing make -f flow/signoff.mk flat-timing
 step vt-share make -f flow/signoff.mk vt-share
 step ir-budget make -k -f flow/signoff.mk ir-budget
+
+# ECO REVISION
+# The 968.75 MHz rounds on the routed databases, their sign-off and the same
+# own checks on the result.
+eco=(TILE_FINAL_DIR=build/eco/tdu_tile/final TOP_FINAL_DIR=build/eco/tdu/final TILE_VIEWS=build/eco/tdu_tile/views OWN=build/own-eco)
+step tile-eco make -f flow/Makefile tile-eco
+step top-eco make -f flow/Makefile top-eco
+step signoff-tile-eco signoff run signoff/tdu_tile_eco.toml -j "$threads" "${record[@]}"
+step signoff-top-eco signoff run signoff/tdu_eco.toml -j "$threads" "${record[@]}"
+step eco-equiv make -f flow/Makefile eco-equiv
+step scan-shift-eco make -f flow/signoff.mk scan-shift "${eco[@]}"
+step flat-timing-eco make -f flow/signoff.mk flat-timing "${eco[@]}"
+step vt-share-eco make -f flow/signoff.mk vt-share "${eco[@]}"
+step ir-budget-eco make -k -f flow/signoff.mk ir-budget IR_TILE_REPORT=build/signoff/tdu_tile_eco/report.json \
+    IR_TOP_REPORT=build/signoff/tdu_eco/report.json
+
+# Every own check above, on a bad input.
 step bad-inputs make -f flow/signoff.mk bad-inputs
 
 echo "=== summary"
