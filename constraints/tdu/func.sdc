@@ -73,9 +73,16 @@ set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports co
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # fill port, north edge, across the die from the DRAM controller
+# Its pins stand a tile's height from the spine, and the layout's timer reads
+# the outside driver into that wire about 20 ps quicker than sign-off does, so
+# the layout adds LAYOUT_INPUT_MARGIN to the inputs' budget.
 set fill_in [get_ports {fill_arready fill_rvalid fill_rdata* fill_rresp* fill_rlast fill_rid*}]
 set fill_out [get_ports {fill_arvalid fill_araddr* fill_arlen* fill_arsize* fill_arburst* fill_arid* fill_rready}]
-set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] $fill_in
+set fill_margin 0
+if {[info exists ::env(LAYOUT_INPUT_MARGIN)]} {
+    set fill_margin $::env(LAYOUT_INPUT_MARGIN)
+}
+set_input_delay {*}$core_outside -max [expr {0.55 * $core_period + $fill_margin}] $fill_in
 set_input_delay {*}$core_outside -min 0 $fill_in
 set_output_delay {*}$core_outside -max [expr {0.55 * $core_period}] $fill_out
 set_output_delay {*}$core_outside -min 0 $fill_out

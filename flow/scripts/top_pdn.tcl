@@ -6,13 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2 where the spine and strip have rows, M7 straps across the
-# whole die, over the tiles too, and an M8 and M9 mesh for the bumps.
+# whole die, over the tiles too, and a dense M8 and M9 mesh for the bumps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M8 and M9 straps stay under 1.805 um, where the two-cut rule starts, and
+# take about a third of each layer a rail. Straps of 1.6 um at a 25 um pitch
+# dropped 2.7% between the bumps and the tiles, against the top's 2%.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stack from the rails to M7 gets the same cut pitch as the tiles' V6
 # arrays below: by default its V6 cuts stand 34 nm apart where the deck wants 45.

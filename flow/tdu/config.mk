@@ -15,6 +15,11 @@ export SCAN_EN_TIMED = 1
 # 20 ps above zero here.
 export ROUTED_SETUP_MARGIN = 20
 
+# The fill port's inputs cross a tile on M7 from the north edge. Sign-off read
+# their driver into that wire about 76 ps where the layout read about 25 (runs
+# S6 and L6), so the layout times them 25 ps inside their budget.
+export LAYOUT_INPUT_MARGIN = 25
+
 # LIBRARIES
 # The tile enters as its abstract, its timing views from the routed tile and
 # its GDS, from the folders that the make file passes.
