@@ -11,7 +11,11 @@ Running them
 
 ``make signoff`` rebuilds both levels to GDS (``tile-final``, then ``top-final``), runs the
 sign-off command on the tile and then on the top with 8 threads, and then runs the floorplan
-check and the four scripts below. Every step runs even when one before it fails. The run ends
+check and the four scripts below. It then makes the ECO revision's round on each level
+(``tile-eco``, ``top-eco``), runs the sign-off command on both ECO configurations, proves each ECO
+netlist equal to its frozen netlist (``eco-equiv``) and runs the scan shift, flat timing, SLVT
+share and IR budget scripts again on the ECO results, whose logs go to build/own-eco. Last come
+the bad inputs. Every step runs even when one before it fails. The run ends
 with a table of the steps and their verdicts and a line ``N passed, N failed``, and it exits
 non-zero when any step failed. The logs go to build/own. Setting ``SIGNOFF_STEPS`` to a list of
 step names runs only those steps, which is useful between layouts.
@@ -99,6 +103,14 @@ The share is counted over the standard cells of each level's final DEF: masters 
 are physical only, which gives the higher share. Macros and the tile instances are not standard
 cells, so the top's figure covers the top's own logic.
 
+ECO equivalence
+---------------
+
+``make -f flow/Makefile eco-equiv`` proves each level's ECO netlist equal to its frozen netlist,
+register by register, with the SRAMs and, at the top, the tile instances compared at their pins.
+The scan chains are compared too, since both netlists hold them. It fails unless the prover
+returns a pass.
+
 IR budget
 ---------
 
@@ -140,3 +152,9 @@ Bad inputs
    * - IR budget
      - the tile's report without the figure
      - fails, no ``ir_drop_pct``
+   * - ECO equivalence
+     - the tile's ECO netlist with one ``AND2x2`` turned into ``OR2x2``
+     - fails, not equivalent
+   * - ECO equivalence
+     - a netlist that does not exist
+     - fails before the proof

@@ -556,6 +556,15 @@ Top
   strip's east edge.
 * The grid has M7 straps over the tiles onto their M6 straps and an M8 and M9 mesh. Signals route
   on M1 to M7, and M8 and M9 carry power only.
+* The M8 and M9 straps are 1.8 um wide at a 6.25 um pitch, so each rail takes about a third of
+  both layers. They stay under 1.805 um, where the two-cut rule starts (the layers' limit is
+  2 um). Each rail has a bump every 50 um in both directions, VSS offset from VDD by half a pitch
+  in x and y. A bump is a 16 um pad on the M9 straps of its rail, and the drop analysis takes it
+  as points 4 um apart on each of those straps under the pad.
+* The top's share of the static drop is 2% of the supply, the tile's 1%. The tiles draw most of
+  the current (33.1 mW each of 274 mW in run S8), so the worst drop lies at a tile's supply pins. With
+  1.6 um straps at a 25 um pitch the top dropped 2.72% on VSS (run S9); with the mesh above it
+  drops 1.35% on VSS and 0.97% on VDD (run S11), and the tile adds 0.40% (run S7).
 
 Cell counts
 ~~~~~~~~~~~
@@ -620,3 +629,48 @@ The RTL is frozen at commit 6adf4cf. The last changes before the freeze, each wi
 
 A later RTL change needs a reason from a sign-off or layout report, a review finding or a failing
 test, named in its commit.
+
+ECO revision
+------------
+
+The second revision runs the core clock at 968.75 MHz (1,032.3 ps) once the 31 Gb/s lanes are
+qualified. It is reached by timing ECO rounds on the routed databases of the frozen design, whose
+RTL, scripts and results stay as they are, so that ``make`` still rebuilds the 937.5 MHz
+revision.
+
+* The constraints and design files of the ECO are copies under ``build/eco`` to which
+  ``eco/period.patch`` sets the period. The setup uncertainty stays 32 ps, and every port budget
+  stays the same share of the new period.
+* A round is a script on a level's routed database (``flow/scripts/eco_round.tcl``, with the
+  router's repair in the tools folder): fillers out, setup repair on extracted wires by sizing,
+  threshold swaps, buffers and pin swaps only, hold repair only where hold misses, routing of the
+  changed nets, fillers back, then the flow's final report and GDS merge.
+* Floorplan, macros, pins and clock tree do not move, and the logic changes only by sizes and
+  buffers. The sign-off check of the frozen table holds each level to that against its frozen
+  DEF, and ``make -f flow/Makefile eco-equiv`` proves each ECO netlist equal to its frozen
+  netlist, register by register.
+* At most 3% of each level's instances may be added, removed, resized or moved, and SLVT stays
+  at or below 32% of each level's cells.
+* The tile goes first. Its views are then written again from the ECO database, and the top's
+  round times the tiles by them.
+
+Each round's figures, in the layout's own extraction before and after the round, and at
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - WNS before
+     - TNS before
+     - WNS after
+     - TNS after
+     - Changed cells
+     - Sign-off
+   * - tile, 1
+     - -20.8 ps
+     - -211.7 ps
+     - +6.0 ps
+     - 0
+     - 52 of 33,945 (0.15%): 51 resized, 1 moved
+     - SIGNOFF PASS, setup +13.9 ps, hold +12.1 ps (run S10)

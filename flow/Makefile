@@ -246,7 +246,7 @@ eco-equiv-tile:
 	$(call prove_netlists_equal,tdu_tile,$(ECO_EQUIV_DIR)/tdu_tile,$(BUILD)/tdu_tile/final/tdu_tile.v,$(ECO_TILE_NETLIST),$(PROOF_LIBERTY),core_clk)
 
 eco-equiv-top:
-	$(call prove_netlists_equal,tdu,$(ECO_EQUIV_DIR)/tdu,$(BUILD)/tdu/final/tdu.v,$(ECO_TOP_NETLIST),$(PROOF_LIBERTY) $(TILE_VIEWS)/tdu_tile_SS.lib,core_clk cfg_clk)
+	$(call prove_netlists_equal,tdu,$(ECO_EQUIV_DIR)/tdu,$(BUILD)/tdu/final/tdu.v,$(ECO_TOP_NETLIST),$(PROOF_LIBERTY) $(abspath $(TILE_VIEWS)/tdu_tile_SS.lib),core_clk cfg_clk)
 
 # CHECKS
 check-floorplan:

@@ -39,6 +39,10 @@ step early-tile signoff run signoff/tdu_tile.toml --early build/tdu_tile/placed.
 step early-top signoff run signoff/tdu.toml --early build/tdu/synth/tdu.v --out build/signoff/early-tdu
 step floorplan-check make -f flow/Makefile check-floorplan
 
+# ECO REVISION
+# The period patch still applies to the constraints, and both ECO configurations read.
+step eco-configs bash -c 'make -f flow/Makefile eco-src && signoff validate signoff/tdu_tile_eco.toml && signoff validate signoff/tdu_eco.toml'
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
