@@ -228,3 +228,91 @@ named in the last column.
      - n/a
      - grid passes; VSS drop 2.72% (limit 2%); VDD not analysed (bump off its strap)
      - `second sign-off <r05_second_signoff.rst>`_
+   * - L6
+     - 4ce8868 without the fill input margin
+     - tdu
+     - routed (layout report), dense M8 and M9 mesh
+     - +18.0
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - 68.4%, 94,028 cells
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - S11
+     - 4ce8868 without the fill input margin
+     - tdu
+     - grid, ir, slack and electrical on L6
+     - -12.9
+     - -35.1
+     - +12.7
+     - n/a
+     - n/a
+     - drop 1.35% VSS, 0.97% VDD (limit 2%); fill_rdata inputs short
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - L7
+     - 4ce8868
+     - tdu
+     - routed (layout report)
+     - +19.1
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - 68.3%, 91,342 cells
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - L8
+     - not committed
+     - tdu
+     - routed, at most 4 x 4 cuts a mesh crossing
+     - -0.0
+     - -0.0
+     - +13.0
+     - n/a
+     - n/a
+     - 68.5%, 97,097 cells; dropped for L7
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - E1
+     - 22715a0
+     - tdu_tile
+     - ECO round 1 at 1,032.3 ps (layout report)
+     - -20.8 to +6.0
+     - -211.7 to 0
+     - +12.5
+     - n/a
+     - n/a
+     - 52 cells changed (0.15%)
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - S10
+     - 22715a0
+     - tdu_tile
+     - ECO full sign-off, recorded
+     - +13.9
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - E2
+     - 22f2726
+     - tdu
+     - ECO round 1 on L7 at 1,032.3 ps (layout report)
+     - -9.3 to -1.4
+     - -26.3 to -1.4
+     - +13.2
+     - n/a
+     - n/a
+     - 12 cells resized, 20 buffers added
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - S12
+     - 4ce8868
+     - tdu
+     - full sign-off of L7, recorded
+     - +16.8
+     - 0
+     - +12.7
+     - n/a
+     - 0 (judged rules)
+     - SIGNOFF PASS, 29 checks; drop 1.35%, 273.1 mW
+     - `drop and ECO <r06_drop_and_eco.rst>`_

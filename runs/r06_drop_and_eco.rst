@@ -58,7 +58,20 @@ height (about 140 um of M7) from the spine where their first buffer can stand. S
 outside driver (``BUFx4``) into that wire as 76 ps (run S6); the layout's timer read the same
 stage as 25 ps, because it takes the wire's resistance as shielding most of its capacitance.
 The layout now adds ``LAYOUT_INPUT_MARGIN`` (25 ps) to those inputs' budget; sign-off reads the
-constraints without it. Layout L7: setup +19.1 ps, hold +13.2 ps, 91,342 cells.
+constraints without it. Layout L7: setup +19.1 ps, hold +13.2 ps, 91,342 cells. Its full run
+S12 passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3012 s
+   PASS  ir           2 of 2 items passed, 5525 s
+   figures: ... power_mw=273.11 period_ns=1.0667 setup_slack_ns=0.016778 hold_slack_ns=0.01273 ...
+   SIGNOFF PASS tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup path at SS is still a fill input (``fill_rdata[66]``), now at +16.8 ps. The
+output path from tile 7's scan output to ``scan_out[14]``, which the layout reads as its worst
+at the ECO period, reads +64.7 ps here: for output ports the layout's timer is the more
+pessimistic one.
 
 ECO round 1
 -----------
@@ -104,6 +117,10 @@ Runs
      - not committed
      - tdu
      - at most 4 x 4 cuts a crossing: setup -0.0 ps, 97,097 cells; dropped
+   * - S12
+     - 4ce8868
+     - tdu
+     - full sign-off of L7: SIGNOFF PASS, setup +16.8 ps, hold +12.7 ps, drop 1.35%
    * - E1
      - 22715a0
      - tdu_tile
