@@ -674,3 +674,16 @@ sign-off:
      - 0
      - 52 of 33,945 (0.15%): 51 resized, 1 moved
      - SIGNOFF PASS, setup +13.9 ps, hold +12.1 ps (run S10)
+   * - top, 1
+     - -9.3 ps
+     - -26.3 ps
+     - -1.4 ps
+     - -1.4 ps
+     - 76 of 91,362 (0.08%): 20 added, 35 resized, 21 moved
+     - SIGNOFF PASS, setup +4.7 ps, hold +12.7 ps (run S14)
+
+The top's round ends 1.4 ps short in the layout's own report, at the output ``scan_out[14]``,
+whose path runs from tile 7's scan output across the die. Sign-off reads that output path much
+better (+64.7 ps at the base period, run S12), and its worst ECO path is +4.7 ps. Flat timing
+across the hierarchy reads +0.8 ps of setup at SS and +12.5 ps of hold at FF on the ECO
+results.

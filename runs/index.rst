@@ -316,3 +316,25 @@ named in the last column.
      - 0 (judged rules)
      - SIGNOFF PASS, 29 checks; drop 1.35%, 273.1 mW
      - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - S13
+     - 22f2726
+     - tdu
+     - ECO slack and electrical on E2
+     - +4.7
+     - 0
+     - +12.7
+     - n/a
+     - n/a
+     - slack and electrical pass at 1,032.3 ps
+     - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - S14
+     - 22f2726
+     - tdu
+     - ECO full sign-off of E2, recorded
+     - +4.7
+     - 0
+     - +12.7
+     - n/a
+     - 0 (judged rules)
+     - SIGNOFF PASS, 30 checks; 76 cells changed (0.08%); drop 1.38%; 278.9 mW
+     - `drop and ECO <r06_drop_and_eco.rst>`_

@@ -89,7 +89,20 @@ threshold swaps, buffers and pin swaps only (specification, ECO revision).
   0.5 ps. The limit rounds are now left out, since the period moves neither slew nor
   capacitance and sign-off passes both. On L7 the round read -9.3 ps before (TNS -26.3 ps) and
   -1.4 ps after, at ``scan_out[14]``, whose path runs from tile 7's scan output across the die
-  to the south edge; it resized 12 cells and added 20 buffers.
+  to the south edge; it resized 12 cells and added 20 buffers. Sign-off reads that path far
+  better, and run S14 passed every check:
+
+  .. code-block:: text
+
+     PASS  frozen       6 of 6 items passed, 464 s
+     PASS  slack        36 of 36 items passed, 3210 s
+     figures: ... power_mw=278.86 period_ns=1.0323 setup_slack_ns=0.004733 hold_slack_ns=0.012731 ... eco_changed_pct=0.083186
+     SIGNOFF PASS tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+  The frozen check counts 20 cells added, 35 resized and 21 moved, 76 of 91,362 (0.08%). The
+  ECO netlists of both levels are proved equal to the frozen ones, register by register. Flat
+  timing on the ECO results reads +0.8 ps of setup (at ``scan_out[14]``) and +12.5 ps of hold;
+  the thin flat setup margin is on the output whose path the layout's timer reads worst.
 
 Runs
 ----
@@ -133,3 +146,11 @@ Runs
      - 22f2726
      - tdu
      - ECO round 1 on L7: -9.3 ps to -1.4 ps, 32 cells changed
+   * - S13
+     - 22f2726
+     - tdu
+     - ECO slack and electrical on E2: setup +4.7 ps, hold +12.7 ps
+   * - S14
+     - 22f2726
+     - tdu
+     - ECO full sign-off: SIGNOFF PASS, 76 cells changed (0.08%), drop 1.38%
