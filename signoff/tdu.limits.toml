@@ -77,3 +77,7 @@ min = 6400                     # 6.4 branches a cycle at line rate
 [[goal]]
 figure = "bench_max_remote_fetch_cycles"
 max = 10                       # uncontended remote line fetch, request to last beat
+
+[[goal]]
+figure = "die_area_um2"
+max = 248112                   # outline frozen at RTL freeze: 647.136 x 383.4 um around the tiles

@@ -29,3 +29,7 @@ fakeram_256x128 = 2.5
 fakeram_256x64 = 1.5
 fakeregfile_128x64 = 1.5
 fakeram7_256x32 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 19471                    # outline frozen at RTL freeze: 139.536 um square, 54% starting utilization
