@@ -22,8 +22,11 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# The default via arrays between M8 and M9 break the deck's spacing.
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# The default via arrays between M8 and M9 break the deck's spacing. Full
+# arrays at every crossing held 2.8 million cuts and slowed the sign-off grid
+# and rule checks; each crossing gets at most 4 x 4 cuts instead, which carry
+# its share of a bump's current with a drop far below the straps' own.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # TILE GRID
 # The tiles' supply pins are their M6 straps; the top's M7 straps cross them.
