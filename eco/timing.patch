@@ -20,6 +20,19 @@
  create_clock -name core_clk -period $period [get_ports core_clk]
  set_clock_uncertainty -setup 32 [get_clocks core_clk]
  set_clock_uncertainty -hold 8 [get_clocks core_clk]
+@@ -62,6 +62,12 @@
+ # reset, scan and configuration
+ port_budget {core_rst_n scan_en test_mode scan_in* tile_id* cfg_cov_en cfg_cov_base* stat_clear} {scan_out* stat_fetch_max* tile_busy}
+ 
++# The chains leave the die at its south edge with no top register between, so
++# a scan output's far side also holds the top's wire from a north tile to its
++# pad (192 ps) and the tile's late clock against the top's registers (35 ps),
++# as flat timing read them on ECO round E2.
++set_output_delay {*}$outside -max [expr {$far_side + 230}] [get_ports scan_out*]
++
+ # segment input
+ port_budget {seg_valid seg_first seg_last seg_data* seg_len* seg_cut} {seg_release}
+ 
 --- a/designs/tdu.json
 +++ b/designs/tdu.json
 @@ -39,8 +39,8 @@

@@ -182,21 +182,21 @@ final-image:
 
 # ECO
 # The 968.75 MHz revision. Each level's routed database is repaired under the
-# constraints that eco/period.patch gives to a copy, with floorplan, macros,
+# constraints that eco/timing.patch gives to a copy, with floorplan, macros,
 # pins and clock tree as they are; the frozen results stay in place.
 ECO := $(BUILD)/eco
 ECO_PATCHED := constraints/tdu_tile/func.sdc constraints/tdu/func.sdc designs/tdu_tile.json designs/tdu.json
 ECO_SETUP_MARGIN ?= 5
 
-.PHONY: eco-src tile-eco top-eco
+.PHONY: eco-src tile-eco top-eco eco
 
 eco-src: $(ECO)/constraints/tdu/func.sdc
 
-$(ECO)/constraints/tdu/func.sdc: eco/period.patch $(ECO_PATCHED)
+$(ECO)/constraints/tdu/func.sdc: eco/timing.patch $(ECO_PATCHED)
 	rm -rf $(ECO)/constraints $(ECO)/designs
 	mkdir -p $(ECO)
 	cp -r --parents $(ECO_PATCHED) $(ECO)
-	patch -s -d $(ECO) -p1 < eco/period.patch
+	patch -s -d $(ECO) -p1 < eco/timing.patch
 
 # $(call eco_flow,LEVEL) runs the layout flow's steps on the ECO variant, the
 # top against the tile's ECO views.
@@ -208,19 +208,27 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 
 # $(call eco_round,LEVEL,SETUP_MARGIN) repairs the routed level, reports and
-# streams it, and copies it where sign-off reads it.
+# streams it, and copies it where sign-off reads it. Round 1 starts from the
+# frozen database and each later round from the one before, which is kept as
+# $(ECO)/LEVEL/roundN.odb.
+ECO_ROUND ?= 1
+eco_start = $(if $(filter 1,$(ECO_ROUND)),$(abspath $(call results,$(1)))/6_final.odb,$(abspath $(ECO)/$(1)/round$(shell expr $(ECO_ROUND) - 1).odb))
+
 define eco_round
+	$(if $(filter-out 1,$(ECO_ROUND)),cp $(call eco_results,$(1))/6_final.odb $(ECO)/$(1)/round$(shell expr $(ECO_ROUND) - 1).odb)
 	rm -rf $(call eco_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/eco $(BUILD)/$(1)/reports/asap7/$(1)/eco $(BUILD)/$(1)/objects/asap7/$(1)/eco
 	mkdir -p $(call eco_results,$(1))
 	$(call eco_flow,$(1)) run RUN_SCRIPT=flow/scripts/eco_round.tcl RUN_LOG_NAME_STEM=eco_round \
-	  ECO_START=$(abspath $(call results,$(1)))/6_final.odb ECO_SDC=$(abspath $(ECO)/constraints/$(1)/func.sdc) \
-	  ECO_SETUP_MARGIN=$(2) > /dev/null
-	grep -E '^eco:|RSZ-|worst slack' $(BUILD)/$(1)/logs/asap7/$(1)/eco/eco_round.log | tail -20
+	  ECO_START=$(call eco_start,$(1)) ECO_SDC=$(abspath $(ECO)/constraints/$(1)/func.sdc) \
+	  ECO_SETUP_MARGIN=$(2) ECO_ROUND=$(ECO_ROUND) > /dev/null
+	grep -E '^eco:|^worst slack|^tns' $(BUILD)/$(1)/logs/asap7/$(1)/eco/eco_round.log
 	$(call eco_flow,$(1)) do-6_report do-gds > $(BUILD)/$(1)/eco_finish.log 2>&1
 	mkdir -p $(ECO)/$(1)/final
 	$(foreach kind,def gds v spef,cp $(call eco_results,$(1))/6_final.$(kind) $(ECO)/$(1)/final/$(1).$(kind) &&) true
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(ECO)/$(1)/final/$(1).sdc
 	grep '^final:' $(BUILD)/$(1)/logs/asap7/$(1)/eco/6_report.log
+	{ grep -E '^eco:|^worst slack|^tns' $(BUILD)/$(1)/logs/asap7/$(1)/eco/eco_round.log; \
+	  grep '^final:' $(BUILD)/$(1)/logs/asap7/$(1)/eco/6_report.log; } > $(ECO)/$(1)/round$(ECO_ROUND).txt
 endef
 
 tile-eco: eco-src
@@ -233,6 +241,10 @@ tile-eco: eco-src
 # (runs L5 and S6), so the top's round aims 25 ps above zero.
 top-eco: eco-src
 	$(call eco_round,tdu,25)
+
+# Rounds on both levels until flat timing meets the round's margin.
+eco: eco-src
+	THREADS=$(THREADS) bash flow/eco_rounds.sh
 
 # Each level's ECO netlist against its frozen netlist, register by register.
 .PHONY: eco-equiv eco-equiv-tile eco-equiv-top

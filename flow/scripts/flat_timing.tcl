@@ -44,11 +44,12 @@ foreach path $paths {
     if {$worst eq {} || $slack < $worst} {
         set worst $slack
         set endpoint [get_full_name [get_property $path endpoint]]
+        set startpoint [get_full_name [get_property $path startpoint]]
     }
 }
 set verdict [expr {$worst >= $::env(FLAT_MIN_SLACK) ? "pass" : "FAIL"}]
-puts [format "flat: %s %s worst slack %.1f ps at %s, limit %s ps: %s" $corner $::env(FLAT_CHECK) \
-    $worst $endpoint $::env(FLAT_MIN_SLACK) $verdict]
+puts [format "flat: %s %s worst slack %.1f ps at %s from %s, limit %s ps: %s" $corner $::env(FLAT_CHECK) \
+    $worst $endpoint $startpoint $::env(FLAT_MIN_SLACK) $verdict]
 if {$verdict ne "pass"} {
     exit 1
 }
