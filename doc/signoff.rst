@@ -47,8 +47,13 @@ Each script also has a target of its own:
      - the static drop that the sign-off command reports for each level
      - 1.0% of the supply in the tile, 2.0% at the top
      - architecture plan, Clocks, scan and power (3% a rail, shared between the levels)
+   * - ``make routed-layers``
+     - every cell and routed shape in the final DEF of each level
+     - no shape above M6 in the tile, no signal shape above M7 at the top, and no cell and no
+       shape below M8 in the keep-out
+     - specification, Floorplan (Tile and Top)
 
-``make own-checks`` runs the four. ``make bad-inputs`` runs each of them on a bad input and
+``make own-checks`` runs the five. ``make bad-inputs`` runs each of them on a bad input and
 passes only when every one of them fails there. The floorplan targets (utilization, keep-out,
 pin sides, macro orientation, chains and routing layers) are checked by flow/check_floorplan.py
 in ``tile-check`` and ``top-check`` of the layout make file, which ``make signoff`` calls.
@@ -111,6 +116,33 @@ register by register, with the SRAMs and, at the top, the tile instances compare
 The scan chains are compared too, since both netlists hold them. It fails unless the prover
 returns a pass.
 
+Routed layers
+-------------
+
+The floorplan check reads the placed DEF, before the router has drawn anything, so
+flow/check_routed.py reads each level's final DEF as well. It streams the file line by line,
+because the top's DEF is about 270 MB. In the tile every net must stay on M1 to M6, special nets
+and pins included. At the top only the special nets VDD and VSS may use M8 and M9. The keep-out
+is the square of ``KEEP_OUT`` (50 um) at the southeast corner of the die area that the DEF
+states, and no cell and no shape below M8 may reach into it.
+
+A via is counted on every layer that it touches, its cut layer included. A V7 via joins M7 and
+M8, so on a signal net it is a shape above M7, and in the keep-out it is a shape below M8. A V8
+via is neither. The layers and size of each via come from the DEF's own via definitions or from
+the technology LEF. Wires are taken with their width, cells with the size of their LEF macro and
+the tile instances with the tile's abstract.
+
+Each level prints one line with its counts and the highest layer that its signal and supply nets
+use. The check fails on a shape out of place, an unplaced cell, a missing file, a DEF without
+its COMPONENTS, PINS, NETS or SPECIALNETS section, a section that holds a different count than
+its header states, and any line that it cannot parse. ``ROUTED_TILE_DEF``, ``ROUTED_TOP_DEF``
+and ``ROUTED_TILE_LEF`` name other files, for example those of the ECO revision. It is not yet
+a step of ``make signoff``.
+
+On the routed DEFs of both revisions both levels pass. The top has no cell and no shape below M8
+in the keep-out, and 176 shapes from M8 up (the M8 and M9 straps and their vias). A whole run
+takes about 4 s for the tile and 20 s for the top.
+
 IR budget
 ---------
 
@@ -118,6 +150,20 @@ The script reads the figure ``ir_drop_pct`` of the ``ir`` check from the sign-of
 report.json for each level (build/signoff/tdu_tile and build/signoff/tdu after ``make
 signoff``). It fails when the report, the check or the figure is missing, or when the figure is
 over the budget. ``IR_TILE_REPORT`` and ``IR_TOP_REPORT`` name other reports.
+
+Continuous integration
+----------------------
+
+``make ci`` runs parts of the sign-off command at every landing. Besides the lock, design,
+bench and mutation checks, it runs the coverage check at both levels, each into its own folder
+under build/signoff. After the layout steps, the early run judges each level on its placed DEF
+(build/tdu_tile/placed.def and build/tdu/placed.def, which ``ci-top`` writes). The top's early
+run read the synthesized netlist before, where no taps can be judged.
+
+We ran the coverage checks alone with 4 cores. The top took 103 s and the tile 65 s, and both
+passed 3 of 3 items. CI took about 16 minutes before these steps (966 s), so it now needs about
+19 minutes. The top's early run on the placed DEF of layout L9 passed its five checks in
+133 s, where it took 52 s on the netlist, so CI comes to about 20 minutes.
 
 Bad inputs
 ----------
@@ -158,3 +204,22 @@ Bad inputs
    * - ECO equivalence
      - a netlist that does not exist
      - fails before the proof
+   * - routed layers
+     - the tile's DEF with one signal via from M5 to M6 turned into one from M6 to M7
+     - fails, one shape above M6
+   * - routed layers
+     - the tile's DEF cut off inside its nets
+     - fails, no ``END NETS``
+   * - routed layers
+     - a DEF that does not exist
+     - fails before reading
+   * - routed layers
+     - the top's DEF with one signal wire moved to M8
+     - fails, one signal shape above M7
+   * - routed layers
+     - the top's DEF with one cell placed in the middle of the keep-out
+     - fails, one cell in the keep-out
+   * - routed layers
+     - the top's DEF with one supply via from M8 to M9 in the keep-out turned into one from M7
+       to M8
+     - fails, one shape below M8 in the keep-out

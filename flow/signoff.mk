@@ -1,13 +1,13 @@
 include flow/Makefile
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top flat-timing flat-timing-ss flat-timing-ff
-.PHONY: vt-share ir-budget ir-budget-tile ir-budget-top bad-inputs
+.PHONY: vt-share ir-budget ir-budget-tile ir-budget-top routed-layers routed-layers-tile routed-layers-top bad-inputs cell-classes
 
 OWN ?= $(BUILD)/own
 TILE_FINAL_DIR := $(BUILD)/tdu_tile/final
 TOP_FINAL_DIR := $(BUILD)/tdu/final
 
-own-checks: scan-shift flat-timing vt-share ir-budget
+own-checks: scan-shift flat-timing vt-share ir-budget routed-layers
 
 # SCAN SHIFT
 # Chain lengths and inversions come from the routed netlists, and the
@@ -92,6 +92,34 @@ ir-budget-tile:
 ir-budget-top:
 	python3 flow/ir_budget.py tdu $(IR_TOP_REPORT) --budget $(IR_TOP_BUDGET)
 
+# ROUTED LAYERS
+# The top's DEF carries the tiles as blocks, so their size comes from the
+# tile's abstract.
+ROUTED_TILE_DEF ?= $(TILE_FINAL_DIR)/tdu_tile.def
+ROUTED_TOP_DEF ?= $(TOP_FINAL_DIR)/tdu.def
+ROUTED_TILE_LEF ?= $(TILE_VIEWS)/tdu_tile.lef
+
+routed-layers:
+	python3 flow/check_routed.py tdu_tile $(ROUTED_TILE_DEF); \
+	  tile=$$?; python3 flow/check_routed.py tdu $(ROUTED_TOP_DEF) $(ROUTED_TILE_LEF) && [ $$tile -eq 0 ]
+
+routed-layers-tile:
+	python3 flow/check_routed.py tdu_tile $(ROUTED_TILE_DEF)
+
+routed-layers-top:
+	python3 flow/check_routed.py tdu $(ROUTED_TOP_DEF) $(ROUTED_TILE_LEF)
+
 # BAD INPUTS
 bad-inputs:
 	bash tests/bad_inputs.sh
+
+# CELL CLASSES
+# Each level's routed instances by class, beside its synthesized netlist.
+CLASS_TILE_DEF ?= $(TILE_FINAL_DIR)/tdu_tile.def
+CLASS_TOP_DEF ?= $(TOP_FINAL_DIR)/tdu.def
+CLASS_TILE_NETLIST ?= $(BUILD)/tdu_tile/synth/tdu_tile.v
+CLASS_TOP_NETLIST ?= $(BUILD)/tdu/synth/tdu.v
+
+cell-classes:
+	python3 flow/cell_classes.py tdu_tile $(CLASS_TILE_DEF) --netlist $(CLASS_TILE_NETLIST)
+	python3 flow/cell_classes.py tdu $(CLASS_TOP_DEF) --netlist $(CLASS_TOP_NETLIST)

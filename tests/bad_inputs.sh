@@ -59,5 +59,44 @@ awk '/^ *AND2x2_ASAP7_75t_[LRS]+ / && !done {sub(/AND2x2/, "OR2x2"); done = 1} {
 must_fail eco-equiv-gate make -f flow/Makefile eco-equiv-tile ECO_TILE_NETLIST="$out/tdu_tile_eco_or.v" ECO_EQUIV_DIR="$out/equiv"
 must_fail eco-equiv-no-netlist make -f flow/Makefile eco-equiv-tile ECO_TILE_NETLIST="$out/missing.v" ECO_EQUIV_DIR="$out/equiv"
 
+# ROUTED LAYERS
+# In the tile, one signal via raised to join M6 and M7, and the DEF cut off
+# inside its nets. At the top, one signal wire moved to M8, one cell placed in
+# the middle of the keep-out, and one supply via in the keep-out lowered to
+# join M7 and M8. The keep-out is found from the die area, as the check does.
+awk '/^NETS / {nets = 1} nets && / VIA56$/ && !done {sub(/ M5 /, " M6 "); sub(/VIA56$/, "VIA67"); done = 1} {print}' \
+    build/tdu_tile/final/tdu_tile.def > "$out/tdu_tile_via67.def"
+must_fail routed-tile-via-m7 make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/tdu_tile_via67.def"
+sed '/^END NETS/,$d' build/tdu_tile/final/tdu_tile.def | head -n -1000 > "$out/tdu_tile_cut_nets.def"
+must_fail routed-cut-def make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/tdu_tile_cut_nets.def"
+must_fail routed-no-def make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/missing.def"
+
+# Each copy of the top is about 270 MB, so it goes once its case has run.
+awk '/^NETS / {nets = 1}
+     nets && !done && /^ +(\+ ROUTED|NEW) M[2-7] \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$/ {sub(/ M[2-7] /, " M8 "); done = 1}
+     {print}' build/tdu/final/tdu.def > "$out/tdu_wire_m8.def"
+must_fail routed-top-wire-m8 make -f flow/signoff.mk routed-layers-top ROUTED_TOP_DEF="$out/tdu_wire_m8.def"
+rm -f "$out/tdu_wire_m8.def"
+keep_out=$(sed -nE 's/^export KEEP_OUT = //p' flow/tdu/config.mk)
+awk -v size="$keep_out" '/^UNITS DISTANCE MICRONS/ {units = $4}
+     /^DIEAREA/ {x = $7 - size / 2 * units; y = $4 + size / 2 * units}
+     /^COMPONENTS / {cells = 1}
+     cells && !done && / PLACED \(/ && !/FILLER|TAPCELL/ {sub(/PLACED \( -?[0-9]+ -?[0-9]+ \)/, "PLACED ( " x " " y " )"); done = 1}
+     {print}' build/tdu/final/tdu.def > "$out/tdu_keep_out_cell.def"
+must_fail routed-top-keep-out-cell make -f flow/signoff.mk routed-layers-top ROUTED_TOP_DEF="$out/tdu_keep_out_cell.def"
+rm -f "$out/tdu_keep_out_cell.def"
+awk -v size="$keep_out" '/^UNITS DISTANCE MICRONS/ {units = $4}
+     /^DIEAREA/ {west = $7 - size * units; north = $4 + size * units}
+     /^ +- via7_8_/ && !lower {lower = $2}
+     /^SPECIALNETS / {supply = 1}
+     supply && !done && / via8_9_[0-9_]+$/ {
+         n = split($0, words, " ")
+         for (i = 1; i <= n; i++) if (words[i] == "(") {x = words[i + 1]; y = words[i + 2]}
+         if (x > west && y < north) {sub(/ M8 /, " M7 "); sub(/via8_9_[0-9_]+$/, lower); done = 1}
+     }
+     {print}' build/tdu/final/tdu.def > "$out/tdu_keep_out_via78.def"
+must_fail routed-top-keep-out-via make -f flow/signoff.mk routed-layers-top ROUTED_TOP_DEF="$out/tdu_keep_out_via78.def"
+rm -f "$out/tdu_keep_out_via78.def"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
