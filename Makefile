@@ -1,5 +1,5 @@
 .PHONY: all lint xcheck bench bench-% cases model model-check unit ci signoff signoff-tile signoff-top early clean-bench
-.PHONY: own-checks scan-shift flat-timing vt-share ir-budget bad-inputs
+.PHONY: own-checks scan-shift flat-timing vt-share ir-budget routed-layers bad-inputs
 .PHONY: tile-synth tile-place tile-equiv tile-image top-synth top-place top-image check-floorplan
 
 THREADS ?= 8
@@ -55,8 +55,13 @@ signoff-top:
 signoff:
 	THREADS=$(THREADS) bash tests/signoff.sh
 
-own-checks scan-shift flat-timing vt-share ir-budget bad-inputs:
+own-checks scan-shift flat-timing vt-share ir-budget routed-layers bad-inputs:
 	$(MAKE) -f flow/signoff.mk $@
+
+# HAND-OFF VIEWS
+.PHONY: views views-check
+views views-check:
+	$(MAKE) -f flow/views.mk $@
 
 ci:
 	bash tests/ci.sh
