@@ -71,6 +71,12 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING AND FINISH
+# At 99.9 um the global route still reported 20,687 overflow with the
+# platform's layer adjustment (L7), at the tile pin edges on M2 and in the
+# spine on M6, where the detailed router then found tracks and left no
+# violation. top_fastroute.tcl plans with the tracks that are there (L10:
+# 1,524, M2 653 and M6 577 at tile pin edges, 0 router violations).
+export FASTROUTE_TCL = flow/scripts/top_fastroute.tcl
 # Filler only: decap cells put in after routing can break spacing to wires.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
