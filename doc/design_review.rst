@@ -92,8 +92,8 @@ First review
      - high
      - Two rows of four tiles on a central spine that holds the top. Every tile pin is on the
        spine edge and channels carry no buses. The east strip holds the keep-out.
-     - The floorplan check (pin edges, channels); the top-level global route without overflow
-       is still to be shown.
+     - The floorplan check (pin edges, channels). The top's global route still ends 1,524
+       over, at the tile pin edges on the spine, and the router leaves no violation (run L10).
    * - R10
      - Six macros with 369.6 um of pin edge do not fit along two 127 um tile edges, and a north
        row would need R90.

@@ -9,16 +9,38 @@ in build/<level>/final, and each has been seen to fail on a bad input.
 Running them
 ------------
 
-``make signoff`` rebuilds both levels to GDS (``tile-final``, then ``top-final``), runs the
-sign-off command on the tile and then on the top with 8 threads, and then runs the floorplan
-check and the four scripts below. It then makes the ECO revision's round on each level
-(``tile-eco``, ``top-eco``), runs the sign-off command on both ECO configurations, proves each ECO
-netlist equal to its frozen netlist (``eco-equiv``) and runs the scan shift, flat timing, SLVT
-share and IR budget scripts again on the ECO results, whose logs go to build/own-eco. Last come
-the bad inputs. Every step runs even when one before it fails. The run ends
-with a table of the steps and their verdicts and a line ``N passed, N failed``, and it exits
-non-zero when any step failed. The logs go to build/own. Setting ``SIGNOFF_STEPS`` to a list of
-step names runs only those steps, which is useful between layouts.
+``make signoff`` (tests/signoff.sh) rebuilds both levels of both revisions from the RTL, runs
+the sign-off command on each, runs our own checks and writes the hand-off views. Steps whose
+inputs are ready run side by side where the memory allows, in four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+   * - 1
+     - ``tile-final``: the tile from synthesis to GDS and its views
+   * - 2
+     - ``signoff-tile`` (5 threads), beside ``top-final`` and then ``eco``, the ECO rounds of
+       both levels with their flat criterion (specification, ECO revision)
+   * - 3
+     - ``signoff-tile-eco`` (4 threads), beside ``signoff-top`` (11 threads)
+   * - 4
+     - ``signoff-top-eco`` (12 threads), beside our own checks one after another:
+       ``floorplan``, ``routed-layers``, ``scan-shift``, ``flat-timing``, ``vt-share``,
+       ``cell-classes``, ``cell-classes-eco``, ``eco-equiv``, then the ECO revision's routed
+       layers, scan shift, flat timing (at least 6 ps at SS) and SLVT share, and ``bad-inputs``
+
+Last come ``ir-budget`` and ``ir-budget-eco``, which read the sign-off reports, then ``views``
+and ``views-check``. The two runs of the top never overlap, because each needs most of the
+machine's memory. Layout steps use ``THREADS`` (8 by default).
+
+Every step runs even when one before it fails. Each step's log goes to build/own/<step>.log,
+and build/own/steps holds its verdict, its wall time and the peak memory of its whole process
+tree (tests/peak_memory.py, which sums the resident memory of the step's processes every 5 s). The run ends with a table of the steps with these three figures and a line ``N passed,
+N failed``, and it exits non-zero when any step failed. With ``SIGNOFF_RECORD=1`` the sign-off
+runs also write their figures to runs/signoff.csv. Setting ``SIGNOFF_STEPS`` to a list of step
+names runs only those steps, which is useful between layouts.
 
 Each script also has a target of its own:
 
@@ -136,8 +158,7 @@ Each level prints one line with its counts and the highest layer that its signal
 use. The check fails on a shape out of place, an unplaced cell, a missing file, a DEF without
 its COMPONENTS, PINS, NETS or SPECIALNETS section, a section that holds a different count than
 its header states, and any line that it cannot parse. ``ROUTED_TILE_DEF``, ``ROUTED_TOP_DEF``
-and ``ROUTED_TILE_LEF`` name other files, for example those of the ECO revision. It is not yet
-a step of ``make signoff``.
+and ``ROUTED_TILE_LEF`` name other files, and ``make signoff`` runs it on both revisions.
 
 On the routed DEFs of both revisions both levels pass. The top has no cell and no shape below M8
 in the keep-out, and 176 shapes from M8 up (the M8 and M9 straps and their vias). A whole run

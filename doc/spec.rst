@@ -542,9 +542,16 @@ Top
 * The spine height S is 99.90 um. About 3,500 nets cross the spine's middle (the request,
   response, coverage, result and miss buses of four tiles, the two segment-write paths and the
   repair buffers' branches). At the first estimate's 79.92 um the global route found the middle
-  250 um of the spine short of horizontal tracks over its whole height; at 99.90 um it
-  overflows nowhere and the router leaves no violation. The top's cells
-  (about 8,000 um2) use about 13% of the spine and strip.
+  250 um of the spine short of horizontal tracks over its whole height. At 99.90 um the global
+  route still ended 20,687 tracks over the capacity that it planned with (the platform holds
+  back a quarter of every layer) on 17,308 gcell edges, nearly all of it
+  horizontal in the spine between x = 200 and 450 um, while the router left no violation (run
+  L7). The held-back tracks are there for pin access, and above M3 the top has no cell pins, so
+  the global route now holds back a tenth of M4 to M7 and keeps the quarter on M2 and M3
+  (flow/scripts/top_fastroute.tcl). It then ends 1,524 over (M2 653, M6 577, M4 173, M3 100,
+  M5 19, M7 2), at the tile pin edges on the spine, the tightest at tile T1's pins near
+  (290.7, 141.4) um, and the router again leaves no violation (run L10). The top's cells (about
+  8,000 um2) use about 13% of the spine and strip.
 * The 50 x 50 um keep-out would fall on T3, so the die carries a 54 um strip K on the east edge
   instead of moving tiles. The strip holds the merge unit's output stage and the result pins. The
   keep-out at its south end has a placement blockage and routing blockages on M1 to M7.
@@ -566,6 +573,29 @@ Top
   1.6 um straps at a 25 um pitch the top dropped 2.72% on VSS (run S9); with the mesh above it
   drops 1.35% on VSS and 0.97% on VDD (run S11), and the tile adds 0.40% (run S7).
 
+Decoupling
+~~~~~~~~~~
+
+Neither level carries decap cells, and every free site holds filler. We decided this on what
+decap would serve here, not on the spacing faults that decap cells put in after routing once
+caused (placed before detailed routing, they would route clean):
+
+* The drop limits are static, and the static drop does not depend on decap. Neither the
+  specification nor sign-off sets a dynamic drop target, so there is no figure to size an amount
+  against.
+* The kit's decap cells (``DECAPx1`` to ``DECAPx10``) are layout-only spacers with no timing or
+  power view, so neither their capacitance nor their leakage can be counted here. An amount put
+  in would be unjudged, and its leakage missing from the power figure.
+* The ECO rounds place their buffers and larger cells in the free sites. Decap in the whitespace
+  would take that room, and the rounds' filler removal takes decap cells with the fill.
+
+The chip must therefore decouple the block from its own supply network: on-die decap in the
+chip's fill around the block and under its bumps, and package capacitance, sized for the block's
+current of about 0.4 A on each rail at 0.7 V (278.9 mW at TT in run S14) and for the
+clock-edge peaks that its dynamic analysis finds from the block's netlist, parasitics and
+activity. Decap in the spine's whitespace, placed before detailed routing and kept out of the
+ECO's filler removal, is left open for a later revision.
+
 Cell counts
 ~~~~~~~~~~~
 
@@ -577,9 +607,96 @@ the planned 194,000. The top's own logic is 2.5 times its estimate of 18,000, mo
 crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry input stages that the
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
-After layout of the frozen RTL (run L2, commit e15f110) the tile holds 33,945 cells and the top
-93,964 of its own, 365,524 in all with eight tiles, without fill, decap and taps. Scan flops,
-clock trees, hold buffers and timing repair account for the growth from synthesis.
+The final layouts of the frozen RTL are the tile of run L2, signed off in run S7, and the top of
+run L7, signed off in run S12. Their instances by class, against the synthesized netlists
+(``make -f flow/signoff.mk cell-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile, synthesis
+     - Tile, L2
+     - Top, synthesis
+     - Top, L7
+   * - Logic
+     - 19,410
+     - 19,128
+     - 30,447
+     - 30,285
+   * - Flops (scan flops after layout)
+     - 7,510
+     - 7,510
+     - 16,828
+     - 16,828
+   * - Clock gates
+     - 56
+     - 56
+     - 197
+     - 197
+   * - Tie cells
+     - 1
+     - 17
+     - 2
+     - 56
+   * - Clock tree buffers and inverters
+     - 0
+     - 360
+     - 0
+     - 1,141
+   * - Port buffers
+     - 0
+     - 960
+     - 0
+     - 195
+   * - Design repair buffers (slew, capacitance, fanout, wire length)
+     - 0
+     - 4
+     - 0
+     - 23,659
+   * - Timing repair buffers (placement and setup repair)
+     - 0
+     - 1,948
+     - 0
+     - 15,122
+   * - Hold buffers
+     - 0
+     - 3,962
+     - 0
+     - 3,859
+   * - **Cells**
+     - **26,977**
+     - **33,945**
+     - **47,474**
+     - **91,342**
+   * - Taps
+     - 0
+     - 1,690
+     - 0
+     - 8,586
+   * - Fill and decap
+     - 0
+     - 98,840
+     - 0
+     - 1,389,916
+   * - Macros, tiles
+     - 6 macros
+     - 6 macros
+     - 8 tiles
+     - 8 tiles
+
+Logic includes the cones that timing repair rebuilt. With eight tiles the design holds 362,902
+cells, without taps, fill and decap.
+
+The top's largest class of growth is the design repair buffers. Of its 23,659, 21,629 come from
+the design repair that follows global routing, which put 24,592 buffers on 23,769 nets. Only 30
+of those nets broke a slew limit and 2,541 were long wires. The other 19,238 run into the tiles
+or over them, and the repair buffers such nets by default for an edge of about 71 ps against
+crosstalk from neighbouring wires, where the slew limits of the cells and the tile's pins are
+217 ps and more. No constraint asks for that edge, so the growth is the repair's own choice and
+not a constraint error. Most of the timing repair buffers (about 12,100) come from timing-driven
+global placement. In the tile the largest class is hold buffers, 3,017 of them put in after the
+clock tree.
 
 Throughput and latency
 ----------------------
@@ -638,13 +755,15 @@ qualified. It is reached by timing ECO rounds on the routed databases of the fro
 RTL, scripts and results stay as they are, so that ``make`` still rebuilds the 937.5 MHz
 revision.
 
-* The constraints and design files of the ECO are copies under ``build/eco`` to which
-  ``eco/period.patch`` sets the period. The setup uncertainty stays 32 ps, and every port budget
-  stays the same share of the new period.
+* The constraints and design files of the ECO are copies under ``build/eco``, patched by
+  ``eco/timing.patch``. The patch sets the period, and the setup uncertainty stays 32 ps. Every
+  port budget stays the same share of the new period, but for the tile's scan outputs (below).
 * A round is a script on a level's routed database (``flow/scripts/eco_round.tcl``, with the
   router's repair in the tools folder): fillers out, setup repair on extracted wires by sizing,
   threshold swaps, buffers and pin swaps only, hold repair only where hold misses, routing of the
-  changed nets, fillers back, then the flow's final report and GDS merge.
+  changed nets, fillers back, then the flow's final report and GDS merge. It reports WNS and TNS
+  on its own extraction before the repair and in the final report after it, and counts the cells
+  that it added, resized, moved or removed.
 * Floorplan, macros, pins and clock tree do not move, and the logic changes only by sizes and
   buffers. The sign-off check of the frozen table holds each level to that against its frozen
   DEF, and ``make -f flow/Makefile eco-equiv`` proves each ECO netlist equal to its frozen
@@ -654,36 +773,55 @@ revision.
 * The tile goes first. Its views are then written again from the ECO database, and the top's
   round times the tiles by them.
 
-Each round's figures, in the layout's own extraction before and after the round, and at
-sign-off:
+A round ends on flat timing across the hierarchy (``make -f flow/signoff.mk flat-timing`` on the
+ECO results), not on the level's own report and not on sign-off: setup at SS must be at least
+6 ps and hold at FF at least 0. The 6 ps are the spread between the layout's extraction and
+sign-off that the constraints do not already carry. Sign-off read the fill port's inputs 31 ps
+worse than the layout (runs L6 and S11), of which the layout's input margin now carries 25 ps,
+and every other path at most 2.3 ps worse (runs L7 and S12). ``make -f flow/Makefile eco``
+(flow/eco_rounds.sh) runs the rounds: tile, then top, then flat timing. Where flat timing is
+short, the next round repairs the top again, and the tile too where its own report ends below
+zero or the worst flat path starts or ends in a tile, up to three rounds.
+
+The first round at the top (run E2, before the patch held the scan outputs) ended at -1.4 ps in
+its own report and +0.8 ps in flat timing, at ``scan_out[14]``. That path starts at the last
+register of tile 7's chain, leaves the tile at its spine edge, and runs across the spine and the
+south tile to its pad with no register between. The tile timed its scan outputs like every other
+port, with 40% of the period outside, which is exactly the top's own output budget, so the top's
+wire (192 ps from a north tile) and the tile's later clock against the top's registers (35 ps)
+had no share, and the top's round could only size the buffers in the spine. The patch therefore
+gives the tile's scan outputs 230 ps more outside, and the tile's round shortens the chain's
+last stage.
+
+
+Each round's figures, WNS and TNS from the level's own extraction before the repair and from
+its final report after it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, round
+   * - Run, level, round
      - WNS before
      - TNS before
      - WNS after
      - TNS after
      - Changed cells
-     - Sign-off
-   * - tile, 1
+     - Flat timing after, setup at SS
+   * - E1, tile, 1
      - -20.8 ps
      - -211.7 ps
      - +6.0 ps
      - 0
      - 52 of 33,945 (0.15%): 51 resized, 1 moved
-     - SIGNOFF PASS, setup +13.9 ps, hold +12.1 ps (run S10)
-   * - top, 1
+     - (see E2)
+   * - E2, top, 1
      - -9.3 ps
      - -26.3 ps
      - -1.4 ps
      - -1.4 ps
      - 76 of 91,362 (0.08%): 20 added, 35 resized, 21 moved
-     - SIGNOFF PASS, setup +4.7 ps, hold +12.7 ps (run S14)
+     - +0.8 ps at ``scan_out[14]``, below the 6 ps criterion
 
-The top's round ends 1.4 ps short in the layout's own report, at the output ``scan_out[14]``,
-whose path runs from tile 7's scan output across the die. Sign-off reads that output path much
-better (+64.7 ps at the base period, run S12), and its worst ECO path is +4.7 ps. Flat timing
-across the hierarchy reads +0.8 ps of setup at SS and +12.5 ps of hold at FF on the ECO
-results.
+Rounds E1 and E2 ran on layouts L2 and L7 before the patch held the scan outputs and before a
+round stopped on flat timing. Sign-off passed both (runs S10 and S14, setup +13.9 ps and
++4.7 ps), but by the criterion above the top's round ends short.

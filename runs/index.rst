@@ -26,7 +26,7 @@ named in the last column.
      - n/a
      - n/a
      - n/a
-     - n/a
+     - not routed
      - n/a
      - 127 x 127 die
      - `tile edge <r01_tile_edge.rst>`_
@@ -37,7 +37,7 @@ named in the last column.
      - +48.7 (ideal)
      - 0
      - n/a
-     - n/a
+     - not routed
      - n/a
      - 137.376 x 137.376 die, 54.2% utilization
      - `first placement <r02_first_placement.rst>`_
@@ -48,7 +48,7 @@ named in the last column.
      - -49.2 (ideal)
      - -138.3
      - n/a
-     - n/a
+     - not routed
      - n/a
      - 638.496 x 359.1 die
      - `first placement <r02_first_placement.rst>`_
@@ -59,7 +59,7 @@ named in the last column.
      - -68.8
      - -4,079
      - +9.5
-     - n/a
+     - not routed
      - n/a
      - 638.496 x 359.1 die
      - `first placement <r02_first_placement.rst>`_
@@ -92,7 +92,7 @@ named in the last column.
      - +31.0
      - 0
      - +9.7
-     - none
+     - log not kept
      - 1 (M4)
      - 139.536 x 139.536 die, 57.4% utilization
      - `first sign-off <r04_first_signoff.rst>`_
@@ -103,7 +103,7 @@ named in the last column.
      - +25.6
      - 0
      - +10.5
-     - none
+     - log not kept
      - 82,212 (V6)
      - 647.136 x 383.4 die
      - `first sign-off <r04_first_signoff.rst>`_
@@ -114,8 +114,8 @@ named in the last column.
      - +13.6
      - 0
      - +12.5
-     - 85 (global route), no router violation
-     - n/a
+     - global route 51, router 0 violations
+     - 0 (router)
      - 139.536 x 139.536 die, 57.6% utilization, 33,945 cells
      - `second sign-off <r05_second_signoff.rst>`_
    * - L3
@@ -125,8 +125,8 @@ named in the last column.
      - -250.8
      - -31,698
      - +13.5
-     - n/a
-     - n/a
+     - global route 20,407, router 0 violations
+     - 0 (router)
      - scan enable timed into cfg_clk flops
      - `second sign-off <r05_second_signoff.rst>`_
    * - L4
@@ -136,8 +136,8 @@ named in the last column.
      - +5.2
      - 0
      - +13.1
-     - 20,802 (global route), no router violation
-     - n/a
+     - global route 20,802, router 0 violations
+     - 0 (router)
      - 647.136 x 383.4 die, 68.4%, 93,964 cells
      - `second sign-off <r05_second_signoff.rst>`_
    * - S3
@@ -169,7 +169,7 @@ named in the last column.
      - -4.6
      - -9.9
      - n/a
-     - n/a
+     - global route 20,802, router 0 violations
      - not run
      - gatesim, power, ir, mutants, slack fail
      - `second sign-off <r05_second_signoff.rst>`_
@@ -180,8 +180,8 @@ named in the last column.
      - +23.7
      - 0
      - +13.1
-     - n/a
-     - n/a
+     - global route 20,802, router 0 violations
+     - 0 (router)
      - 68.5%, 94,610 cells
      - `second sign-off <r05_second_signoff.rst>`_
    * - S6
@@ -235,8 +235,8 @@ named in the last column.
      - +18.0
      - 0
      - +13.0
-     - n/a
-     - n/a
+     - global route 19,869, router 0 violations
+     - 0 (router)
      - 68.4%, 94,028 cells
      - `drop and ECO <r06_drop_and_eco.rst>`_
    * - S11
@@ -257,8 +257,8 @@ named in the last column.
      - +19.1
      - 0
      - +13.2
-     - n/a
-     - n/a
+     - global route 20,687, router 0 violations
+     - 0 (router)
      - 68.3%, 91,342 cells
      - `drop and ECO <r06_drop_and_eco.rst>`_
    * - L8
@@ -268,8 +268,8 @@ named in the last column.
      - -0.0
      - -0.0
      - +13.0
-     - n/a
-     - n/a
+     - global route 21,666, router 0 violations
+     - 0 (router)
      - 68.5%, 97,097 cells; dropped for L7
      - `drop and ECO <r06_drop_and_eco.rst>`_
    * - E1
@@ -338,3 +338,47 @@ named in the last column.
      - 0 (judged rules)
      - SIGNOFF PASS, 30 checks; 76 cells changed (0.08%); drop 1.38%; 278.9 mW
      - `drop and ECO <r06_drop_and_eco.rst>`_
+   * - L9
+     - 25f1e58
+     - tdu
+     - routed (layout report), at most 4 x 4 cuts a mesh crossing
+     - +19.0
+     - 0
+     - +13.2
+     - log not kept, router 0 violations
+     - 0 (router)
+     - 91,342 cells, placement as L7
+     - `closure run <r07_closure_run.rst>`_
+   * - S15
+     - 25f1e58
+     - tdu
+     - full sign-off of L9, stopped by a machine restart
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no verdict; peak at least 22.5 GB when stopped
+     - `closure run <r07_closure_run.rst>`_
+   * - E3
+     - a07e89d
+     - both
+     - trial ECO round 1 on L9 at 1,032.3 ps, flat criterion
+     - tile -84.2 to +7.8, top to +24.7; flat +7.8
+     - tile -298.2 to 0
+     - flat +12.5
+     - n/a
+     - n/a
+     - 56 tile cells and 142 top cells changed
+     - `closure run <r07_closure_run.rst>`_
+   * - L10
+     - 8d80cc3
+     - tdu
+     - routed (layout report), global route with the top's own layer adjustment
+     - +11.4
+     - 0
+     - +13.1
+     - global route 1,524, router 0 violations
+     - 0 (router)
+     - 92,975 cells, SLVT 13.0%
+     - `closure run <r07_closure_run.rst>`_
