@@ -571,7 +571,10 @@ Top
 * The top's share of the static drop is 2% of the supply, the tile's 1%. The tiles draw most of
   the current (33.1 mW each of 274 mW in run S8), so the worst drop lies at a tile's supply pins. With
   1.6 um straps at a 25 um pitch the top dropped 2.72% on VSS (run S9); with the mesh above it
-  drops 1.35% on VSS and 0.97% on VDD (run S11), and the tile adds 0.40% (run S7).
+  drops 1.35% on VSS and 0.97% on VDD (run S11), and the tile adds 0.40% (run S7). The mesh's
+  crossings then held full via arrays, about 4.4 million cuts, which took the sign-off grid
+  check 39 minutes. With at most 4 x 4 cuts a crossing the top drops 1.46% on VSS and 1.04% on
+  VDD, and the grid check takes under 14 minutes (run R1).
 
 Decoupling
 ~~~~~~~~~~
@@ -607,8 +610,8 @@ the planned 194,000. The top's own logic is 2.5 times its estimate of 18,000, mo
 crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry input stages that the
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
-The final layouts of the frozen RTL are the tile of run L2, signed off in run S7, and the top of
-run L7, signed off in run S12. Their instances by class, against the synthesized netlists
+The final layouts of the frozen RTL are the tile of run L2 and the top of run L10, both built
+again and signed off in the release run R1. Their instances by class, against the synthesized netlists
 (``make -f flow/signoff.mk cell-classes``):
 
 .. list-table::
@@ -616,14 +619,14 @@ run L7, signed off in run S12. Their instances by class, against the synthesized
 
    * - Class
      - Tile, synthesis
-     - Tile, L2
+     - Tile, L2 (R1)
      - Top, synthesis
-     - Top, L7
+     - Top, L10 (R1)
    * - Logic
      - 19,410
      - 19,128
      - 30,447
-     - 30,285
+     - 30,302
    * - Flops (scan flops after layout)
      - 7,510
      - 7,510
@@ -643,32 +646,32 @@ run L7, signed off in run S12. Their instances by class, against the synthesized
      - 0
      - 360
      - 0
-     - 1,141
+     - 1,260
    * - Port buffers
      - 0
      - 960
      - 0
-     - 195
+     - 285
    * - Design repair buffers (slew, capacitance, fanout, wire length)
      - 0
      - 4
      - 0
-     - 23,659
+     - 24,418
    * - Timing repair buffers (placement and setup repair)
      - 0
      - 1,948
      - 0
-     - 15,122
+     - 15,633
    * - Hold buffers
      - 0
      - 3,962
      - 0
-     - 3,859
+     - 3,996
    * - **Cells**
      - **26,977**
      - **33,945**
      - **47,474**
-     - **91,342**
+     - **92,975**
    * - Taps
      - 0
      - 1,690
@@ -678,19 +681,20 @@ run L7, signed off in run S12. Their instances by class, against the synthesized
      - 0
      - 98,840
      - 0
-     - 1,389,916
+     - 1,375,212
    * - Macros, tiles
      - 6 macros
      - 6 macros
      - 8 tiles
      - 8 tiles
 
-Logic includes the cones that timing repair rebuilt. With eight tiles the design holds 362,902
+Logic includes the cones that timing repair rebuilt. With eight tiles the design holds 364,535
 cells, without taps, fill and decap.
 
-The top's largest class of growth is the design repair buffers. Of its 23,659, 21,629 come from
-the design repair that follows global routing, which put 24,592 buffers on 23,769 nets. Only 30
-of those nets broke a slew limit and 2,541 were long wires. The other 19,238 run into the tiles
+The top's largest class of growth is the design repair buffers (24,418 in R1). Their cause was
+traced in layout L7, where 21,629 of 23,659 came from the design repair that follows global
+routing, which put 24,592 buffers on 23,769 nets. Only 30 of those nets broke a slew limit and
+2,541 were long wires. The other 19,238 run into the tiles
 or over them, and the repair buffers such nets by default for an edge of about 71 ps against
 crosstalk from neighbouring wires, where the slew limits of the cells and the tile's pins are
 217 ps and more. No constraint asks for that edge, so the growth is the repair's own choice and
@@ -821,7 +825,24 @@ its final report after it:
      - -1.4 ps
      - 76 of 91,362 (0.08%): 20 added, 35 resized, 21 moved
      - +0.8 ps at ``scan_out[14]``, below the 6 ps criterion
+   * - R1, tile, 1
+     - -84.2 ps
+     - -298.2 ps
+     - +7.8 ps
+     - 0
+     - 56 of 35,641 (0.16%): 52 resized, 4 moved
+     - (see R1, top)
+   * - R1, top, 1
+     - -8.5 ps
+     - -30.9 ps
+     - +25.0 ps
+     - 0
+     - 165 of 101,569 (0.16%): 163 resized, 2 moved
+     - +7.8 ps in tile 5's parser, hold +12.5 ps at FF, so no second round
 
 Rounds E1 and E2 ran on layouts L2 and L7 before the patch held the scan outputs and before a
 round stopped on flat timing. Sign-off passed both (runs S10 and S14, setup +13.9 ps and
-+4.7 ps), but by the criterion above the top's round ends short.
++4.7 ps), but by the criterion above the top's round ends short. The rounds of the release run
+R1 ran on layouts L2 and L10 under the current patch. Counts include taps and macros. The
+tile's worst path before its round is a scan output (``scan_out[0]``), under the patch's new
+budget, and the round met it with 42 threshold swaps, 11 other resizes and 9 pin swaps.

@@ -34,3 +34,26 @@ share for the top's wire to the south pads (192 ps from a north tile) or the til
 (35 ps). The ECO patch gives the tile's scan outputs 230 ps more outside, and each round now
 stops on flat timing at SS with 6 ps to spare and hold at FF (specification, ECO revision). The
 trial round E3 on L9 read +7.8 ps flat at SS and +12.5 ps at FF.
+
+Steps side by side
+------------------
+
+``make signoff`` runs steps whose inputs are ready side by side (sign-off document, Running
+them). The top's two sign-off runs never overlap, because run S15 had reached 22.5 GB when it
+was stopped and the machine holds 47 GB. Every step's verdict, wall time and the peak resident
+memory of its process tree go into the summary.
+
+Release run R1
+--------------
+
+R1 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit 8d80cc3 with an
+empty build/, on the 15-core, 47 GB machine, started at 06:34. A restart of the machine at about
+09:40 stopped it in its last lane, during the top's ECO sign-off, so R1 is not the uninterrupted
+run the release needs; its figures below are those of the steps that ended. The clone stood
+outside the checkout's usual place, so the sign-off command found no locked limits to compare
+(``lock`` not applicable). The limits files are the locked ones unchanged, and
+``signoff run --only lock`` passes on both levels in the checkout.
+
+R1 rebuilt the tile as layout L2 (33,945 cells, setup +19.9 ps, hold +12.1 ps in sign-off) and
+the top as layout L10 (global route 1,524 over, 0 router violations, 92,975 cells). Its ECO
+rounds met their criterion in one round at each level (specification, ECO revision).
