@@ -52,14 +52,12 @@ wait
 # SIGN-OFF COMMAND
 # A whole run of the top needs most of the memory, so the top's two runs go
 # one after the other, each beside a lighter step.
-step signoff-tile-eco signoff run signoff/tdu_tile_eco.toml -j 4 "${record[@]}" &
-step signoff-top signoff run signoff/tdu.toml -j 11 "${record[@]}"
-wait
-
-step signoff-top-eco signoff run signoff/tdu_eco.toml -j 12 "${record[@]}" &
-
-# OWN CHECKS
+# Our own checks and the views need only the layouts, so they follow the
+# tile's ECO run on its cores while the top's run goes on.
 {
+    step signoff-tile-eco signoff run signoff/tdu_tile_eco.toml -j 4 "${record[@]}"
+
+    # OWN CHECKS
     step floorplan make -f flow/Makefile tile-check top-check
     step routed-layers make -f flow/signoff.mk routed-layers
     step scan-shift make -f flow/signoff.mk scan-shift
@@ -73,18 +71,23 @@ step signoff-top-eco signoff run signoff/tdu_eco.toml -j 12 "${record[@]}" &
     step flat-timing-eco make -f flow/signoff.mk flat-timing "${eco[@]}" FLAT_MIN_SLACK=${ECO_FLAT_MARGIN:-6}
     step vt-share-eco make -f flow/signoff.mk vt-share "${eco[@]}"
     step bad-inputs make -f flow/signoff.mk bad-inputs
+
+    # VIEWS
+    # Written from the routed results of both revisions, then read back.
+    step views make views
+    step views-check make views-check
 } &
+step signoff-top signoff run signoff/tdu.toml -j 11 "${record[@]}"
+
+# The top's ECO run reads the tile's ECO report for the tiles' power.
+while [ ! -e "$logs/steps/signoff-tile-eco" ]; do sleep 10; done
+step signoff-top-eco signoff run signoff/tdu_eco.toml -j 11 "${record[@]}"
 wait
 
 # The sign-off runs' own drop figures, against each level's share.
 step ir-budget make -k -f flow/signoff.mk ir-budget
 step ir-budget-eco make -k -f flow/signoff.mk ir-budget IR_TILE_REPORT=build/signoff/tdu_tile_eco/report.json \
     IR_TOP_REPORT=build/signoff/tdu_eco/report.json
-
-# VIEWS
-# Written from the routed results of both revisions, then read back.
-step views make views
-step views-check make views-check
 
 echo "=== summary"
 cat $(for name in tile-final signoff-tile top-final eco signoff-tile-eco signoff-top signoff-top-eco floorplan \
