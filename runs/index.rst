@@ -382,3 +382,48 @@ named in the last column.
      - 0 (router)
      - 92,975 cells, SLVT 13.0%
      - `closure run <r07_closure_run.rst>`_
+   * - R1
+     - 8d80cc3
+     - both
+     - ``make signoff`` from a fresh clone, stopped by a machine restart in the top's ECO sign-off
+     - tile +19.9, ECO +16.3, top +25.5
+     - 0
+     - tile +12.1, top +12.9
+     - global route 1,524 (L10), router 0 violations
+     - 0 (sign-off)
+     - tile 33,945 cells on 19,470 um2, top 92,975 cells
+     - `closure run <r07_closure_run.rst>`_
+   * - R2
+     - d01da1c
+     - both
+     - ``make signoff`` from a fresh clone, the figures of R1 again, stopped in the top's base
+       sign-off after 2 h 42 min at half of R1's pace
+     - tile +19.9, ECO +16.3
+     - 0
+     - tile +12.1
+     - as R1
+     - 0 (sign-off, tile)
+     - as R1
+     - `closure run <r07_closure_run.rst>`_
+   * - S16
+     - d01da1c
+     - tdu
+     - full sign-off of the top's ECO revision (L10 and round 1) in R2's clone
+     - n/a (not ended at this commit)
+     - n/a
+     - n/a
+     - as R1
+     - n/a
+     - n/a
+     - `closure run <r07_closure_run.rst>`_
+   * - V1
+     - d01da1c
+     - both
+     - hand-off views of R2's layouts written and read back (``make views``, ``make views-check``)
+     - top's models +75.1, ECO +62.6, against the mean clock arrival
+     - n/a
+     - top's models +35.9
+     - n/a
+     - n/a
+     - 12 files a level and revision
+     - `closure run <r07_closure_run.rst>`_

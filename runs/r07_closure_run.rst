@@ -43,8 +43,8 @@ them). The top's two sign-off runs never overlap, because run S15 had reached 22
 was stopped and the machine holds 47 GB. Every step's verdict, wall time and the peak resident
 memory of its process tree go into the summary.
 
-Release run R1
---------------
+Run R1
+------
 
 R1 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit 8d80cc3 with an
 empty build/, on the 15-core, 47 GB machine, started at 06:34. A restart of the machine at about
@@ -57,3 +57,98 @@ outside the checkout's usual place, so the sign-off command found no locked limi
 R1 rebuilt the tile as layout L2 (33,945 cells, setup +19.9 ps, hold +12.1 ps in sign-off) and
 the top as layout L10 (global route 1,524 over, 0 router violations, 92,975 cells). Its ECO
 rounds met their criterion in one round at each level (specification, ECO revision).
+
+Run R2
+------
+
+R2 is the same command in a fresh clone of commit d01da1c with an empty build/, placed beside
+the checkout so that the sign-off command compared the locked limits (``lock`` passes on every
+level). It started at 09:39:51 with ``THREADS=8``. Every step repeated R1's figures exactly, the
+layouts, the ECO rounds and the tile's sign-off reports included, but each took 1.8 to 2.2 times
+as long. The host lost about 16% of its processor time to other guests (the kernel's steal
+count over one minute), and layout steps ran at about half of R1's speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R1 verdict, time, peak
+     - R2 verdict, time, peak
+   * - ``tile-final``
+     - pass, 120 s, 1.0 GB
+     - pass, 277 s, 1.1 GB
+   * - ``top-final``
+     - pass, 588 s, 4.0 GB
+     - pass, 1,157 s, 4.0 GB
+   * - ``eco``
+     - pass, 151 s, 4.0 GB
+     - pass, 262 s, 4.2 GB
+   * - ``signoff-tile``
+     - pass, 1,697 s, 13.5 GB
+     - pass, 3,036 s, 10.9 GB
+   * - ``signoff-tile-eco``
+     - pass, 1,876 s, 11.2 GB
+     - pass, 4,112 s, 11.5 GB
+   * - ``signoff-top``
+     - pass, 6,234 s, 27.3 GB
+     - stopped at 6,300 s, 27.0 GB so far
+   * - ``signoff-top-eco``
+     - stopped by the restart
+     - not started
+   * - own checks of both revisions
+     - pass, 13 steps of 5 s to 95 s
+     - not started
+   * - ``ir-budget``, ``views``, ``views-check``
+     - not started
+     - not started
+
+At R2's pace the run would have taken about 7.5 hours, against the 5 hours that the run must
+keep to and the working session that holds it. The top's sign-off queued its grid check behind
+the DRC windows, and grid and drop are the longest chain of that run, so its grid started only
+after 5,600 s (in R1 it had ended at 821 s). Half-way through the top's base sign-off, R2 was
+stopped, since R1 had already signed off that layout and the top's ECO revision had never
+ended a sign-off. That run and the views were then started by hand in R2's clone.
+
+From R2's summary:
+
+.. code-block:: text
+
+   tile-final         pass    277 s    1087 MB
+   top-final          pass   1157 s    3978 MB
+   eco                pass    262 s    4195 MB
+   signoff-tile       pass   3036 s   10933 MB
+   signoff-tile-eco   pass   4112 s   11529 MB
+   round 1 flat: SS setup worst slack 7.8 ps at u_tile5/u_parser.u_atoms.bits[147]$_DFFE_PP_/D
+   round 1 flat: FF hold worst slack 12.5 ps at u_tile4/u_bank.fill_buffer[78]$_DFF_P_/SI
+   SIGNOFF PASS tdu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tdu_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rest by hand in R2's clone
+------------------------------
+
+After R2 was stopped, the steps that it had not reached ran in its clone on its layouts, with
+the same commands that ``make signoff`` gives them:
+
+* S16, ``signoff run signoff/tdu_eco.toml -j 13 --record``, the top's ECO revision, started at
+  12:21 and alone on the machine but for the steps below. It ran one step at a time for most of
+  its length, at a load of about 1, and by 14:30 (7,260 s) 20 checks had passed (lock, size,
+  structure, design, bench, coverage, equiv, frozen, gatesim, mutants, crossings, rtl,
+  placement, electrical, parasitics, slack, corners, grid, macros, power), with none failed.
+  It had not ended at this commit.
+* V1, ``make views`` (5.5 min, 1.6 GB) and then ``make views-check`` (15 min, 1.4 GB) with two
+  threads, from 12:22. Every view of both levels and revisions read back, and the top's models
+  met their port budgets against the mean clock arrival (base setup +75.1 ps at SS, ECO
+  +62.6 ps, hold +35.9 ps at FF).
+* Our own 13 checks (``SIGNOFF_STEPS`` with a log folder of their own), from 12:46, in 545 s.
+  All passed with R1's figures: flat timing +13.6 ps at SS (``scan_out[6]``) and +12.5 ps at FF
+  on the base, SLVT 7.6% in the tile and 13.0% at the top, every chain shifted out after
+  exactly its length, the ECO netlists proved equal to the frozen ones, and 16 bad inputs failed
+  as they must. The largest step was ``flat-timing`` at 1.5 GB.
+
+``ir-budget`` never ran on the base revision, because neither R1's nor R2's clone holds the top's
+base sign-off report any more (R1's build folder was lost at the restart, and R2's run was
+stopped before its report).
+
+What is still open is one uninterrupted ``make signoff`` that ends inside five hours. At R1's
+pace the steps come to about four hours, with the own checks and the views now beside the top's
+sign-off runs. The top's two sign-off runs, which cannot overlap, take about 3.5 hours of it.

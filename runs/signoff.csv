@@ -46,16 +46,16 @@ tdu_tile,timed_endpoints,32290
 tdu_tile,wire_length_um,321886
 tdu_tile_eco,bench_branches_per_kcycle,6406
 tdu_tile_eco,bench_remote_fetch_cycles,10
-tdu_tile_eco,cell_area_um2,5432.41
+tdu_tile_eco,cell_area_um2,5432.42
 tdu_tile_eco,core_area_um2,19140.2
 tdu_tile_eco,die_area_um2,19470.3
-tdu_tile_eco,eco_changed_pct,0.153189
+tdu_tile_eco,eco_changed_pct,0.167919
 tdu_tile_eco,excepted_endpoints,0
 tdu_tile_eco,exceptions,4
-tdu_tile_eco,hold_slack_ns,0.012123
+tdu_tile_eco,hold_slack_ns,0.012124
 tdu_tile_eco,period_ns,1.0323
-tdu_tile_eco,power_mw,33.7403
-tdu_tile_eco,setup_slack_ns,0.013855
+tdu_tile_eco,power_mw,33.7404
+tdu_tile_eco,setup_slack_ns,0.016292
 tdu_tile_eco,synth_cells,26977
 tdu_tile_eco,timed_endpoints,32290
-tdu_tile_eco,wire_length_um,321890
+tdu_tile_eco,wire_length_um,321921
