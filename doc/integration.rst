@@ -21,35 +21,42 @@ Both revisions have the same outline, pins, supply grid and clock tree.
      - Sign-off
    * - base
      - 937.5 MHz (1,066.7 ps)
-     - tile L2, top L7
-     - SIGNOFF PASS, tile S7, top S12
+     - tile L2, top L10
+     - SIGNOFF PASS, tile R1 and R2, top R1
    * - ECO
      - 968.75 MHz (1,032.3 ps)
-     - ECO round 1 on each, tile E1, top E2
-     - SIGNOFF PASS, tile S10, top S14
+     - ECO round 1 on each
+     - tile SIGNOFF PASS in R1 and R2, top S16 not ended at this commit
 
-The ECO revision differs from the base in the core period and in cell sizes and buffers only.
-Its rounds changed 52 of the tile's 33,945 cells (0.15%, run S10) and 76 of the top's 91,362
-(20 buffers added, 35 cells resized and 21 moved, 0.08%, run S14). Floorplan, macros, pins and
-clock tree are those of the base, which the sign-off check of the frozen table confirms, and
-each ECO netlist is proved equal to its frozen netlist register by register. ``cfg_clk`` and
-the shift mode stay at 100 MHz, and every top port budget keeps its share of the period.
+Runs R1 and R2 built these layouts from fresh clones with ``make signoff``, and R2 repeated R1's
+layouts and ECO rounds exactly. Neither run ended, so the verdicts come from separate runs
+(see Open items). L10 is the top's flow with at most 4 x 4 cuts at each M8 and M9 crossing and
+its own global-route layer adjustment. In its layout report it reads setup +11.4 ps and hold
++13.1 ps, with 92,975 cells and no detailed-router violation.
 
-The views that ``make views-check`` read back (see Views) were written from layout L9 and from
-the trial ECO round E3 on it. L9 is the L7 flow with at most 4 x 4 cuts at each M8 and M9
-crossing (setup +19.0 ps, hold +13.2 ps, 91,342 cells). E3 ran under the current ECO patch,
-changed 56 tile cells and 142 top cells, and reads +7.8 ps of setup at SS and +12.5 ps of hold
-at FF in flat timing. Neither has a sign-off verdict, because the full sign-off of L9 (run S15)
-stopped at a machine restart.
+The ECO revision differs from the base in the core period and in the cells that its rounds
+resized or moved. In run R1 round 1 changed 56 of the tile's 35,641 instances (52 resized,
+4 moved, 0.16%) and 165 of the top's 101,569 (163 resized, 2 moved, 0.16%). Sign-off counts
+0.168% of the tile's cells as changed (run R1) and the top's figure waits for run S16. After
+the rounds, flat timing across the hierarchy reads setup +7.8 ps at SS (a tile 5 parser
+register) against the 6 ps that a round must reach, and hold +12.5 ps at FF. Floorplan, macros,
+pins and clock tree are those of the base, which the sign-off check of the frozen table
+confirms, and each ECO netlist is proved equal to its frozen netlist register by register (own
+checks of R1). ``cfg_clk`` and the shift mode stay at 100 MHz, and every top port budget keeps
+its share of the period.
+
+The views described below were written and read back in run V1, by ``make views`` and
+``make views-check`` in R2's clone, from R2's layouts of both revisions.
 
 Views
 -----
 
 ``make views`` writes both revisions of both levels into build/views/<base|eco>/<tdu_tile|tdu>/
 from the routed results in build/. It runs no layout step and writes nothing outside
-build/views. ``make views-check`` then reads every view back as the chip would. Both are the
-last steps of ``make signoff``. The chip needs the top's set, and the tile's set serves a flat
-analysis of the block.
+build/views. ``make views-check`` then reads every view back as the chip would. Both are steps
+of ``make signoff`` and follow our own checks. The chip needs the top's set, and the tile's set
+serves a flat analysis of the block. In run V1 ``make views`` took 5.5 min at a peak of 1.6 GB
+and ``make views-check`` 15 min at 1.4 GB, on R2's host at about half of R1's pace.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +107,7 @@ M6 straps, where the top's M7 straps land. It obstructs M1 to M6 over the whole 
 The top's abstract is written from the routed top with every layer that the top uses obstructed
 over the whole die. The chip's bumps land on the top's M9 straps, but the top's supply
 terminals hold only the edge stubs that the grid leaves. We therefore add every M9 strap to its
-rail's pin in the session that writes the abstract. The abstract of L9 carries:
+rail's pin in the session that writes the abstract. The abstract of L10 carries (run V1):
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +124,7 @@ rail's pin in the session that writes the abstract. The abstract of L9 carries:
      - 104 on M9, 122 on M8, 793 each on M1 and M2
    * - signals
      - M4 on the west and east edges, M7 on the north and south edges
-     - 586 pins
+     - 586 pins, 278 on M4 and 308 on M7
 
 Some of the top's M7 supply straps end 27 nm past the die's north edge. The abstract's
 obstructions are cut back to the die so that abutting blocks do not overlap, but the GDS still
@@ -139,10 +146,10 @@ arrival at the level's own registers. A chip that times the block through its mo
 each port's budget by the mean arrival of its clock in <level>_clock_arrival.txt. An input then
 launches that much later and an output is captured that much later. Paths between the two
 clocks are bounded without clock latency and stay as they are. Timed from the clock pins
-without that shift, the models of L9 read -512.4 ps of setup (base, at ``scan_out[14]``) and
--282.8 ps of hold, which is the shift and not a miss. The means of the top are given under
-Clocks. The tile's registers see ``core_clk`` 243.0, 172.1 and 132.4 ps after its pin at SS, TT
-and FF (L9), and the ECO tile of E3 reads 0.1 ps later at TT and FF.
+without that shift, the base models of L10 read -516.9 ps of setup (at ``res_tdata[23]``) and
+-287.2 ps of hold (run V1), which is the shift and not a miss. The means of the top are given
+under Clocks. The tile's registers see ``core_clk`` 243.0, 172.1 and 132.4 ps after its pin at
+SS, TT and FF, and the ECO tile reads 0.1 ps later at TT and FF (run V1).
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +194,7 @@ a slack of the top's model is negative. It checks:
      - the timer, with the netlist, the SS Liberty and the parasitics
      - they read and constrain paths, with no helper of the flow defined
 
-Every view of L9 and E3 read back, and the top's models passed:
+In run V1 all 12 files of each level and revision read back, and the top's models passed:
 
 .. list-table::
    :header-rows: 1
@@ -195,29 +202,30 @@ Every view of L9 and E3 read back, and the top's models passed:
    * - Revision
      - Setup at SS
      - Hold at FF
-   * - base (L9)
-     - +83.4 ps at ``fill_rdata[127]``
-     - +52.0 ps at ``trc_data[3]``
-   * - ECO (E3)
-     - +83.9 ps at ``scan_in[14]``
-     - +52.0 ps at ``trc_data[3]``
+   * - base (L10)
+     - +75.1 ps at ``res_tdata[23]``
+     - +35.9 ps at ``cfg_addr[2]``
+   * - ECO (L10 and round 1)
+     - +62.6 ps at ``scan_in[14]``
+     - +35.9 ps at ``cfg_addr[2]``
 
 These slacks cover the top's port paths only, with the router's extraction, and are not
 sign-off figures. The read-back leaves out:
 
 * The GDS, DEF and database. They are checked to be present and not empty, and no tool opens
-  them. Sign-off judged the GDS and DEF of L7 and E2 (runs S12 and S14), not those of L9 and
-  E3.
+  them. Sign-off judged the same layouts in runs R1, R2 and S16. The top's base layout was
+  judged in R1's clone, and R2 rebuilt it with the same figures.
 * The tile's models and every TT model. Their pins and arcs are checked, and they are not
   timed.
 * The written constraints beyond setup at SS. Hold, TT and FF are not timed with them, and
   their slacks are not compared with sign-off.
 * The clock arrivals, the netlist and the SPEF against sign-off. Each is read, and none is
-  compared with sign-off's own figures or extraction.
+  compared with sign-off's own extraction. The arrivals are set beside sign-off's by hand
+  under Clocks.
 * The abstract against the GDS. No routing and no rule check is run against the abstract.
 * The shift mode in the models, which are written for the functional mode only.
 
-Each check has been seen to fail on a bad input:
+Each check has been seen to fail on a bad input, on the views of the earlier layout L9:
 
 .. list-table::
    :header-rows: 1
@@ -294,12 +302,12 @@ The keep-out for the chip's process monitor is 50 x 50 um at the southeast corne
 to 647.136 um, y = 0 to 50 um). The block has no rows in it, and a placement blockage and
 routing obstructions on M1 to M7 hold it clear of cells and wires. The routed-layers check
 holds each level's final DEF to that (no cell and no shape below M8 in the keep-out). It is a
-step of ``make signoff`` for both revisions and passed on both when it was added (commit
-8e7d4da). The block's M8 and M9 straps run over the keep-out, and the VDD pad at (625, 25) um
-and part of the VSS pad at (600, 50) um lie over it on M9. The chip reaches the monitor from the
-south or east edge below M8. Note that the abstract obstructs M1 to M7 over the keep-out too, so
-the chip must cut that obstruction, or place the monitor against the block's DEF, before its
-router can use the keep-out.
+step of ``make signoff`` for both revisions and passed on both in run R1. The block's M8 and
+M9 straps run over the keep-out, and the VDD pad at (625, 25) um and part of the VSS pad at
+(600, 50) um lie over it on M9. The chip reaches the monitor from the south or east edge below
+M8. Note that the abstract obstructs M1 to M7 over the keep-out too, so the chip must cut that
+obstruction, or place the monitor against the block's DEF, before its router can use the
+keep-out.
 
 A block that abuts the north edge must keep clear of the 27 nm of M7 that the GDS holds past
 the outline (see Abstracts).
@@ -337,18 +345,18 @@ The power is sign-off's figure at TT:
      - Current at 0.7 V
      - Run
    * - base
-     - 273.1 mW
+     - 273.2 mW
      - 390 mA
-     - S12
+     - R1
    * - ECO
-     - 278.9 mW
-     - 398 mA
-     - S14
+     - S16 not ended at this commit
+     - n/a
+     - S16
 
-The same current flows in each rail, so in the ECO revision a VDD bump carries about 3.8 mA and
-a VSS bump about 4.7 mA on average. Each tile draws 33.05 mW (run S7, 33.74 mW in run S10), so
-the tiles carry about 97% of the current, and the worst drop lies at a tile's supply pins
-(``u_tile0`` in runs S9 and S11). The SRAM power is an assumed figure (see SRAM views), so the
+The same current flows in each rail, so in the base revision a VDD bump carries about 3.8 mA and
+a VSS bump about 4.6 mA on average. Each tile draws 33.05 mW (33.74 mW in the ECO revision, both
+in run R1), so the tiles carry about 97% of the current, and the worst drop lies at a tile's
+supply pins (``u_tile0`` in run R1). The SRAM power is an assumed figure (see SRAM views), so the
 power, the current and the drop are estimates.
 
 The specification's static drop limit is 3% of the supply on each rail, from the bumps to the
@@ -361,31 +369,34 @@ tile's from its pins to its cells.
 
    * - Level
      - Revision
-     - Static drop
+     - VDD
+     - VSS
      - Run
-   * - tile, worst rail
+   * - tile
      - base
-     - 0.40%
-     - S7
-   * - top, VSS (its worst rail)
-     - base
-     - 1.35%
-     - S12
-   * - top, VDD
-     - base
-     - 0.97%
-     - S11, on layout L6 with the grid of L7
-   * - top, worst rail
+     - 0.401%
+     - 0.393%
+     - R1
+   * - tile
      - ECO
-     - 1.38%
-     - S14
+     - 0.412%
+     - 0.403%
+     - R1
+   * - top
+     - base
+     - 1.038%
+     - 1.465%
+     - R1
+   * - top
+     - ECO
+     - S16 not ended at this commit
+     - n/a
+     - S16
 
-The base block therefore drops at most 1.75% on its worst rail, which leaves at least 1.25% of
-the 3% unused. In the ECO revision the tile passed its 1% (run S10), but the runs record
-neither that figure nor the top's VDD figure of run S14. The drop ahead of the bumps (package,
-bumps and the chip's own network) lies outside these figures and is the chip's to budget. The
-figures were made on the full via arrays of L6, L7 and E2. Layout L9 has at most 4 x 4 cuts at
-each M8 and M9 crossing, and its drop has not been measured.
+The base block therefore drops at most 1.86% on VSS and 1.44% on VDD, which leaves at least
+1.14% of the 3% unused. The figures were made on the grid of L10, with at most 4 x 4 cuts at
+each M8 and M9 crossing. The drop ahead of the bumps (package, bumps and the chip's own network)
+lies outside these figures and is the chip's to budget.
 
 Decoupling
 ~~~~~~~~~~
@@ -420,20 +431,25 @@ ports against them, so that each side of a port keeps its share of the period.
    * - ``core_clk``
      - west, M4
      - 1,066.7 ps (base), 1,032.3 ps (ECO)
-     - 600.3 ps
-     - 431.6 ps
-     - 334.8 ps
+     - 592.0 ps
+     - 430.4 ps
+     - 337.4 ps
    * - ``cfg_clk``
      - south, M7
      - 10,000 ps, asynchronous to ``core_clk``
-     - 228.8 ps
-     - 162.7 ps
-     - 123.7 ps
+     - 212.0 ps
+     - 148.9 ps
+     - 112.8 ps
 
-The arrivals are those of the L9 and E3 views (<level>_clock_arrival.txt), with the router's
-extraction, and they are the figures to use with the models. In the shift mode both clocks run
-at 100 MHz. Sign-off checks that every register on a port path is clocked close to the mean at every
-corner, and runs S12 and S14 passed that check. The spread itself is not recorded in the runs.
+The arrivals are those of the views of both revisions in run V1 (<level>_clock_arrival.txt),
+with the router's extraction, and they are the figures to use with the models. Sign-off's own
+figures for the base top in run R1 are 4.0 to 7.1 ps later (``core_clk`` 598.7, 437.2 and
+343.8 ps, ``cfg_clk`` 216.0, 155.1 and 119.9 ps). In the shift mode both clocks run at 100 MHz.
+
+Sign-off checks that every register on a port path is clocked close to the mean at every
+corner. In run R1 that port skew read 18.8 ps at the top, against the specification's limit of
+53.3 ps, and 14.0 ps in the tile. The clock skew was 41.5 ps at the top and 25.3 ps in the tile,
+and the top's clock slew 41.1 ps at TT.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -552,9 +568,9 @@ Scan and test
 -------------
 
 The block has 19 chains, each on one clock. The scan shift check traced these lengths in the
-routed netlists when it was added (commit f4a560d), and a pattern came out of every chain after
-exactly its length there and in the own checks on layouts L2 and L5. The lengths add up to the
-7,510 flops of the tile and the 16,828 of the top (specification, Cell counts).
+routed netlists of both revisions in run R1, and a pattern came out of every chain after its
+length, within 8,603 shift cycles. The lengths add up to the 7,510 flops of the tile and the
+16,828 of the top (specification, Cell counts).
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +594,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (runs S12 and S14).
+or stopped. The shift mode is signed off with the functional mode (runs R1 and S16).
 
 SRAM views
 ----------
@@ -601,18 +617,14 @@ corner only and no layout.
 Open items
 ----------
 
-* Release: the figures here come from runs S7, S10, S12 and S14 on layouts L2, E1, L7 and E2,
-  and the views that were read back come from L9 and E3, which have no sign-off verdict (run
-  S15 stopped at a machine restart). The release run R1 will give the figures of the layouts
-  that it hands over, the drop of the 4 x 4 cut grid among them. R1 lays out the top with the
-  global route settings of layout L10 (flow/scripts/top_fastroute.tcl), which ended 1,524
-  tracks over against 20,687 on L7 with no detailed-router violation (setup +11.4 ps, hold
-  +13.1 ps, 92,975 cells). No sign-off run of those settings is recorded yet.
-* ECO criterion: each ECO round now ends on flat timing across the hierarchy, with setup at SS
-  at least 6 ps and hold at FF at least 0 (specification, ECO revision). The ECO revision signed
-  off in run S14 predates that criterion, and its flat setup reads +0.8 ps at ``scan_out[14]``
-  (E2). Round E3 on L9 under the current patch reads +7.8 ps. Run R1 makes the rounds under the
-  criterion and holds its ECO results to it in its own flat timing step.
+* Release: no uninterrupted ``make signoff`` has ended, so the block is not yet signed off and
+  release 1.0 is not named. Run R1 (commit 8d80cc3) stopped at a machine restart in the top's
+  ECO sign-off. Run R2 (commit d01da1c) repeated R1's figures, but its host ran at about half of
+  R1's pace, and it was stopped in the top's base sign-off after 2 h 42 min because it would
+  have needed about 7.5 h against the 5 h allowed. Each level of both revisions has read
+  SIGNOFF PASS on the layouts handed over, but across runs R1, R2 and S16 and not in one run.
+  The drop budget steps (``ir-budget``, ``ir-budget-eco``) have not run on these layouts, and
+  the views were made by hand in run V1.
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
 * Keep-out: the abstract obstructs M1 to M7 over it.
@@ -628,9 +640,10 @@ Open items
   because scan is put in during layout. The scan shift check covers the chains instead.
 * Surviving mutants: in the tile, four of 30 main mutants (three change no output, one changes
   only a timing that the specification leaves open) and two of 20 control mutants (one changes
-  no output, and no test yet catches the parser's second release) survive (run S7). At the top,
-  the coverage arbiter's grant order (timing only) and tile 2's count of lines crossed (no test
-  yet) survive (run S8).
+  no output, and no test yet catches the parser's second release) survive. At the top, the
+  coverage arbiter's grant order (timing only) and tile 2's count of lines crossed (no test
+  yet) survive. Run R1 gives the same counts as runs S7 and S8, in which the survivors were
+  traced.
 * Testbench gaps: the walk-time check runs in the replay runs only, no timed case covers a far
   branch at entry 15 of the next line, the model's far-branch cost can loosen a budget by a cycle
   after a far branch at entry 7, no run bounds a walk that contends for a coverage slice, the

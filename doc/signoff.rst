@@ -11,29 +11,33 @@ Running them
 
 ``make signoff`` (tests/signoff.sh) rebuilds both levels of both revisions from the RTL, runs
 the sign-off command on each, runs our own checks and writes the hand-off views. Steps whose
-inputs are ready run side by side where the memory allows, in four lanes:
+inputs are ready run side by side where the memory allows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Lane
+   * - Stage
      - Steps
    * - 1
      - ``tile-final``: the tile from synthesis to GDS and its views
    * - 2
-     - ``signoff-tile`` (5 threads), beside ``top-final`` and then ``eco``, the ECO rounds of
+     - ``signoff-tile`` (5 jobs), beside ``top-final`` and then ``eco``, the ECO rounds of
        both levels with their flat criterion (specification, ECO revision)
    * - 3
-     - ``signoff-tile-eco`` (4 threads), beside ``signoff-top`` (11 threads)
+     - ``signoff-top`` and then ``signoff-top-eco`` (11 jobs each), beside
+       ``signoff-tile-eco`` (4 jobs) and, on its cores once it ends, our own checks one after
+       another (``floorplan``, ``routed-layers``, ``scan-shift``, ``flat-timing``,
+       ``vt-share``, ``cell-classes``, ``cell-classes-eco``, ``eco-equiv``, the ECO revision's
+       routed layers, scan shift, flat timing at least 6 ps at SS and SLVT share, and
+       ``bad-inputs``), then ``views`` and ``views-check``
    * - 4
-     - ``signoff-top-eco`` (12 threads), beside our own checks one after another:
-       ``floorplan``, ``routed-layers``, ``scan-shift``, ``flat-timing``, ``vt-share``,
-       ``cell-classes``, ``cell-classes-eco``, ``eco-equiv``, then the ECO revision's routed
-       layers, scan shift, flat timing (at least 6 ps at SS) and SLVT share, and ``bad-inputs``
+     - ``ir-budget`` and ``ir-budget-eco``, which read the sign-off reports
 
-Last come ``ir-budget`` and ``ir-budget-eco``, which read the sign-off reports, then ``views``
-and ``views-check``. The two runs of the top never overlap, because each needs most of the
-machine's memory. Layout steps use ``THREADS`` (8 by default).
+The two runs of the top never overlap, because each needs most of the machine's memory, and
+the top's ECO run waits for the tile's, whose power it reads. Layout steps use ``THREADS`` (8
+by default). Our own checks and the views need only the layouts, so they no longer wait for the
+top's runs. In runs R1 and R2 (commits 8d80cc3 and d01da1c) the own checks ran beside the
+top's ECO run with 12 jobs, and the views came after it.
 
 Every step runs even when one before it fails. Each step's log goes to build/own/<step>.log,
 and build/own/steps holds its verdict, its wall time and the peak memory of its whole process
@@ -41,6 +45,53 @@ tree (tests/peak_memory.py, which sums the resident memory of the step's process
 N failed``, and it exits non-zero when any step failed. With ``SIGNOFF_RECORD=1`` the sign-off
 runs also write their figures to runs/signoff.csv. Setting ``SIGNOFF_STEPS`` to a list of step
 names runs only those steps, which is useful between layouts.
+
+Time and memory
+~~~~~~~~~~~~~~~
+
+The sign-off runs below are those of ``make signoff`` in runs R1 and R2 (commits 8d80cc3 and
+d01da1c, ``THREADS=8``), with the wall time and the peak resident memory of each run's process
+tree as the summary gives them. The layouts and figures of the two runs are the same. R2's host
+lost about 16% of its processor time to other guests and took 1.8 to 2.2 times R1's time for
+the same step, so wall times are the host's as much as the design's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Jobs
+     - R1 time
+     - R1 peak
+     - R2 time
+     - R2 peak
+   * - ``tdu_tile``
+     - 5
+     - 1,697 s
+     - 13.5 GB
+     - 3,036 s
+     - 10.9 GB
+   * - ``tdu_tile_eco``
+     - 4
+     - 1,876 s
+     - 11.2 GB
+     - 4,112 s
+     - 11.5 GB
+   * - ``tdu``
+     - 11
+     - 6,234 s
+     - 27.3 GB
+     - stopped at 6,300 s
+     - 27.0 GB until then
+   * - ``tdu_eco``
+     - 12
+     - not ended (machine restart)
+     - n/a
+     - not started when R2 was stopped (run S16 in R2's clone had not ended at this commit)
+     - n/a
+
+The top's run holds most of the machine's 47 GB, so the two runs of the top never overlap. The
+layout steps peak at 1.1 GB (``tile-final``), 4.0 GB (``top-final``) and 4.2 GB (``eco``) in R2.
+A step shorter than the 5 s sampling interval can read far too low (2 MB for ``vt-share`` in R1).
 
 Each script also has a target of its own:
 
