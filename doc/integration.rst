@@ -213,8 +213,9 @@ These slacks cover the top's port paths only, with the router's extraction, and 
 sign-off figures. The read-back leaves out:
 
 * The GDS, DEF and database. They are checked to be present and not empty, and no tool opens
-  them. Sign-off judged the same layouts in runs R1, R2 and S16. The top's base layout was
-  judged in R1's clone, and R2 rebuilt it with the same figures.
+  them. Sign-off passed the same layouts in runs R1 and R2, except the top's ECO revision, whose
+  run S16 had not ended at this commit. The top's base layout was passed in R1's clone, and R2
+  rebuilt it with the same figures.
 * The tile's models and every TT model. Their pins and arcs are checked, and they are not
   timed.
 * The written constraints beyond setup at SS. Hold, TT and FF are not timed with them, and
@@ -594,7 +595,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (runs R1 and S16).
+or stopped. The shift mode is signed off with the functional mode (runs R1 and R2).
 
 SRAM views
 ----------
@@ -621,8 +622,9 @@ Open items
   release 1.0 is not named. Run R1 (commit 8d80cc3) stopped at a machine restart in the top's
   ECO sign-off. Run R2 (commit d01da1c) repeated R1's figures, but its host ran at about half of
   R1's pace, and it was stopped in the top's base sign-off after 2 h 42 min because it would
-  have needed about 7.5 h against the 5 h allowed. Each level of both revisions has read
-  SIGNOFF PASS on the layouts handed over, but across runs R1, R2 and S16 and not in one run.
+  have needed about 7.5 h against the 5 h allowed. Three of the four levels and revisions have
+  read SIGNOFF PASS on the layouts handed over, in runs R1 and R2, and the top's ECO run S16 had
+  not ended at this commit.
   The drop budget steps (``ir-budget``, ``ir-budget-eco``) have not run on these layouts, and
   the views were made by hand in run V1.
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,

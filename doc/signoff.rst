@@ -39,12 +39,13 @@ by default). Our own checks and the views need only the layouts, so they no long
 top's runs. In runs R1 and R2 (commits 8d80cc3 and d01da1c) the own checks ran beside the
 top's ECO run with 12 jobs, and the views came after it.
 
-Every step runs even when one before it fails. Each step's log goes to build/own/<step>.log,
-and build/own/steps holds its verdict, its wall time and the peak memory of its whole process
-tree (tests/peak_memory.py, which sums the resident memory of the step's processes every 5 s). The run ends with a table of the steps with these three figures and a line ``N passed,
-N failed``, and it exits non-zero when any step failed. With ``SIGNOFF_RECORD=1`` the sign-off
-runs also write their figures to runs/signoff.csv. Setting ``SIGNOFF_STEPS`` to a list of step
-names runs only those steps, which is useful between layouts.
+Every step runs even when one before it fails. Each step's log goes to build/own/<step>.log, and
+build/own/steps holds its verdict, its wall time and the peak memory of its whole process tree
+(tests/peak_memory.py, which sums the resident memory of the step's processes every 5 s). The
+run ends with a table of the steps with these three figures and a line ``N passed, N failed``,
+and it exits non-zero when any step failed. With ``SIGNOFF_RECORD=1`` the sign-off runs also
+write their figures to runs/signoff.csv. Setting ``SIGNOFF_STEPS`` to a list of step names runs
+only those steps, which is useful between layouts.
 
 Time and memory
 ~~~~~~~~~~~~~~~
