@@ -26,7 +26,7 @@ Both revisions have the same outline, pins, supply grid and clock tree.
    * - ECO
      - 968.75 MHz (1,032.3 ps)
      - ECO round 1 on each
-     - tile SIGNOFF PASS in R1 and R2, top S16 not ended at this commit
+     - tile SIGNOFF PASS in R1 and R2, top S16
 
 Runs R1 and R2 built these layouts from fresh clones with ``make signoff``, and R2 repeated R1's
 layouts and ECO rounds exactly. Neither run ended, so the verdicts come from separate runs
@@ -37,7 +37,7 @@ its own global-route layer adjustment. In its layout report it reads setup +11.4
 The ECO revision differs from the base in the core period and in the cells that its rounds
 resized or moved. In run R1 round 1 changed 56 of the tile's 35,641 instances (52 resized,
 4 moved, 0.16%) and 165 of the top's 101,569 (163 resized, 2 moved, 0.16%). Sign-off counts
-0.168% of the tile's cells as changed (run R1) and the top's figure waits for run S16. After
+0.168% of the tile's cells as changed (run R1) and 0.185% of the top's (run S16). After
 the rounds, flat timing across the hierarchy reads setup +7.8 ps at SS (a tile 5 parser
 register) against the 6 ps that a round must reach, and hold +12.5 ps at FF. Floorplan, macros,
 pins and clock tree are those of the base, which the sign-off check of the frozen table
@@ -213,9 +213,8 @@ These slacks cover the top's port paths only, with the router's extraction, and 
 sign-off figures. The read-back leaves out:
 
 * The GDS, DEF and database. They are checked to be present and not empty, and no tool opens
-  them. Sign-off passed the same layouts in runs R1 and R2, except the top's ECO revision, whose
-  run S16 had not ended at this commit. The top's base layout was passed in R1's clone, and R2
-  rebuilt it with the same figures.
+  them. Sign-off passed the same layouts in runs R1, R2 and S16. The top's base layout was
+  passed in R1's clone, and R2 rebuilt it with the same figures.
 * The tile's models and every TT model. Their pins and arcs are checked, and they are not
   timed.
 * The written constraints beyond setup at SS. Hold, TT and FF are not timed with them, and
@@ -350,8 +349,8 @@ The power is sign-off's figure at TT:
      - 390 mA
      - R1
    * - ECO
-     - S16 not ended at this commit
-     - n/a
+     - 279.0 mW
+     - 399 mA
      - S16
 
 The same current flows in each rail, so in the base revision a VDD bump carries about 3.8 mA and
@@ -390,8 +389,8 @@ tile's from its pins to its cells.
      - R1
    * - top
      - ECO
-     - S16 not ended at this commit
-     - n/a
+     - 1.060%
+     - 1.495%
      - S16
 
 The base block therefore drops at most 1.86% on VSS and 1.44% on VDD, which leaves at least
@@ -450,7 +449,7 @@ figures for the base top in run R1 are 4.0 to 7.1 ps later (``core_clk`` 598.7, 
 Sign-off checks that every register on a port path is clocked close to the mean at every
 corner. In run R1 that port skew read 18.8 ps at the top, against the specification's limit of
 53.3 ps, and 14.0 ps in the tile. The clock skew was 41.5 ps at the top and 25.3 ps in the tile,
-and the top's clock slew 41.1 ps at TT.
+and the top's clock slew 41.1 ps at TT. The ECO top reads a port skew of 18.8 ps (run S16).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -595,7 +594,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (runs R1 and R2).
+or stopped. The shift mode is signed off with the functional mode (runs R1, R2 and S16).
 
 SRAM views
 ----------
@@ -622,11 +621,10 @@ Open items
   release 1.0 is not named. Run R1 (commit 8d80cc3) stopped at a machine restart in the top's
   ECO sign-off. Run R2 (commit d01da1c) repeated R1's figures, but its host ran at about half of
   R1's pace, and it was stopped in the top's base sign-off after 2 h 42 min because it would
-  have needed about 7.5 h against the 5 h allowed. Three of the four levels and revisions have
-  read SIGNOFF PASS on the layouts handed over, in runs R1 and R2, and the top's ECO run S16 had
-  not ended at this commit.
-  The drop budget steps (``ir-budget``, ``ir-budget-eco``) have not run on these layouts, and
-  the views were made by hand in run V1.
+  have needed about 7.5 h against the 5 h allowed. Each level of both revisions has read
+  SIGNOFF PASS on the layouts handed over, but across runs R1, R2 and S16 and not in one run.
+  The drop budget check passes on the ECO revision (``ir-budget-eco``, after S16) and has not
+  run on the base, and the views were made by hand in run V1.
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
 * Keep-out: the abstract obstructs M1 to M7 over it.

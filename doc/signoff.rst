@@ -87,8 +87,8 @@ the same step, so wall times are the host's as much as the design's.
      - 12
      - not ended (machine restart)
      - n/a
-     - not started when R2 was stopped (run S16 in R2's clone had not ended at this commit)
-     - n/a
+     - not started when R2 was stopped, then 13,247 s alone in its clone (run S16, 13 jobs)
+     - 30.3 GB
 
 The top's run holds most of the machine's 47 GB, so the two runs of the top never overlap. The
 layout steps peak at 1.1 GB (``tile-final``), 4.0 GB (``top-final``) and 4.2 GB (``eco``) in R2.

@@ -408,13 +408,13 @@ named in the last column.
    * - S16
      - d01da1c
      - tdu
-     - full sign-off of the top's ECO revision (L10 and round 1) in R2's clone
-     - n/a (not ended at this commit)
-     - n/a
-     - n/a
+     - SIGNOFF PASS of the top's ECO revision (L10 and round 1) in R2's clone, 30 checks
+     - +10.6
+     - 0
+     - +12.9
      - as R1
-     - n/a
-     - n/a
+     - 0 (sign-off)
+     - 0.185% changed in sign-off, 279.0 mW, drop 1.495%
      - `closure run <r07_closure_run.rst>`_
    * - V1
      - d01da1c

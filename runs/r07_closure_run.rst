@@ -123,6 +123,16 @@ From R2's summary:
    SIGNOFF PASS tdu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS tdu_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+From S16's report:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 11160 s
+   PASS  routing      6 of 6 items passed, 12820 s
+   PASS  drc          3 of 3 items passed, 13247 s
+           note: the deck ran on 507 of the die's 2535 windows; --seed draws others
+   SIGNOFF PASS tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 The rest by hand in R2's clone
 ------------------------------
 
@@ -130,11 +140,10 @@ After R2 was stopped, the steps that it had not reached ran in its clone on its 
 the same commands that ``make signoff`` gives them:
 
 * S16, ``signoff run signoff/tdu_eco.toml -j 13 --record``, the top's ECO revision, started at
-  12:21 and alone on the machine but for the steps below. It ran one step at a time for most of
-  its length, at a load of about 1, and by 14:30 (7,260 s) 20 checks had passed (lock, size,
-  structure, design, bench, coverage, equiv, frozen, gatesim, mutants, crossings, rtl,
-  placement, electrical, parasitics, slack, corners, grid, macros, power), with none failed.
-  It had not ended at this commit.
+  12:21 and alone on the machine but for the steps below, read SIGNOFF PASS after 13,247 s
+  (3 h 41 min) at a peak of 30.3 GB. Setup +10.6 ps at SS, hold +12.9 ps at FF, 0.185% of the
+  top's cells changed, power 279.0 mW, drop VDD 1.06% and VSS 1.495% at ``u_tile0``, no DRC
+  violation in its 507 windows.
 * V1, ``make views`` (5.5 min, 1.6 GB) and then ``make views-check`` (15 min, 1.4 GB) with two
   threads, from 12:22. Every view of both levels and revisions read back, and the top's models
   met their port budgets against the mean clock arrival (base setup +75.1 ps at SS, ECO
@@ -147,7 +156,8 @@ the same commands that ``make signoff`` gives them:
 
 ``ir-budget`` never ran on the base revision, because neither R1's nor R2's clone holds the top's
 base sign-off report any more (R1's build folder was lost at the restart, and R2's run was
-stopped before its report).
+stopped before its report). On the ECO revision it ran after S16 and passed, with the tile at
+0.403% and 0.412% against its 1% and the top at 1.495% against its 2%.
 
 What is still open is one uninterrupted ``make signoff`` that ends inside five hours. At R1's
 pace the steps come to about four hours, with the own checks and the views now beside the top's

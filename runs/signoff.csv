@@ -16,20 +16,20 @@ tdu,timed_endpoints,76936
 tdu,wire_length_um,2.02833e+06
 tdu_eco,bench_branches_per_kcycle,6406
 tdu_eco,bench_remote_fetch_cycles,10
-tdu_eco,cell_area_um2,13535.5
+tdu_eco,cell_area_um2,13516.1
 tdu_eco,core_area_um2,214914
 tdu_eco,die_area_um2,248112
-tdu_eco,eco_changed_pct,0.0831856
+tdu_eco,eco_changed_pct,0.184996
 tdu_eco,excepted_endpoints,568
 tdu_eco,exceptions,14
-tdu_eco,hold_slack_ns,0.012731
+tdu_eco,hold_slack_ns,0.012931
 tdu_eco,max_delays_ns,16.5646
 tdu_eco,period_ns,1.0323
-tdu_eco,power_mw,278.864
-tdu_eco,setup_slack_ns,0.004733
+tdu_eco,power_mw,278.984
+tdu_eco,setup_slack_ns,0.010615
 tdu_eco,synth_cells,47474
 tdu_eco,timed_endpoints,76936
-tdu_eco,wire_length_um,2.02845e+06
+tdu_eco,wire_length_um,1.90154e+06
 tdu_tile,bench_branches_per_kcycle,6406
 tdu_tile,bench_remote_fetch_cycles,10
 tdu_tile,cell_area_um2,5432.39
