@@ -472,3 +472,15 @@ named in the last column.
      - n/a
      - 12 of 12 pass, all 12 fail before the time-0 fix
      - `testbench <r08_testbench.rst>`_
+   * - R4
+     - 27a0d39
+     - both
+     - ``make signoff`` from a fresh clone, uninterrupted: 24 steps pass and every level of both
+       revisions reads SIGNOFF PASS, in 14,326 s (release 1.0)
+     - tile +19.9, ECO +16.3, top +25.5, ECO +10.6
+     - 0
+     - tile +12.1, top +12.9
+     - global route tile 51, top 1,524; router 0 at both levels
+     - 0 (sign-off)
+     - as R1, top 273.2 mW and drop 1.465%, ECO 279.0 mW and 1.495%
+     - `closure run <r07_closure_run.rst>`_

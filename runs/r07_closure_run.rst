@@ -228,3 +228,113 @@ win that time back, because each peaks at 28 to 30 GB on a 47 GB machine.
 
 At R1's host speed the same schedule comes to about four hours. The next attempt should first
 time ``tile-final`` (R1 120 s, R3 196 s) and start the run only on a host at R1's pace.
+
+Run R4
+------
+
+R4 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit 27a0d39 with an
+empty build/, beside the checkout so that ``lock`` compares, started at 22:13:46 on a newly
+started machine (15 cores, 47 GB). ``tile-final`` took 131 s against R1's 120 s, so the host
+ran at R1's pace, and the run went on. It ended after 14,326 s (3 h 59 min) with all 24 steps
+passed and every level of both revisions at SIGNOFF PASS. Every figure equals R1's, and those of
+S16 for the top's ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R1 time
+     - R4 verdict, time, peak
+   * - ``tile-final``
+     - 120 s
+     - pass, 131 s, 1.1 GB
+   * - ``top-final``
+     - 588 s
+     - pass, 533 s, 4.0 GB
+   * - ``eco``
+     - 151 s
+     - pass, 115 s, 4.2 GB
+   * - ``signoff-tile``
+     - 1,697 s
+     - pass, 1,422 s, 10.8 GB
+   * - ``signoff-tile-eco``
+     - 1,876 s
+     - pass, 1,806 s, 11.5 GB
+   * - ``signoff-top``
+     - 6,234 s
+     - pass, 6,713 s, 28.0 GB
+   * - ``signoff-top-eco``
+     - not ended (restart)
+     - pass, 6,050 s, 31.9 GB
+   * - 13 own checks
+     - 5 s to 95 s each
+     - pass, 5 s to 110 s each, at most 1.5 GB
+   * - ``views``, ``views-check``
+     - not started
+     - pass, 141 s and 412 s, 1.4 and 1.6 GB
+   * - ``ir-budget``, ``ir-budget-eco``
+     - not started
+     - pass, 5 s each
+
+The summary of the run:
+
+.. code-block:: text
+
+   tile-final         pass    131 s    1058 MB
+   signoff-tile       pass   1422 s   10813 MB
+   top-final          pass    533 s    3995 MB
+   eco                pass    115 s    4208 MB
+   signoff-tile-eco   pass   1806 s   11519 MB
+   signoff-top        pass   6713 s   28011 MB
+   signoff-top-eco    pass   6050 s   31915 MB
+   floorplan          pass     15 s     416 MB
+   routed-layers      pass     35 s      22 MB
+   scan-shift         pass     16 s    1449 MB
+   flat-timing        pass     20 s    1377 MB
+   vt-share           pass      5 s       2 MB
+   cell-classes       pass      5 s       2 MB
+   cell-classes-eco   pass      6 s       2 MB
+   eco-equiv          pass     10 s     702 MB
+   routed-layers-eco  pass     35 s      22 MB
+   scan-shift-eco     pass     15 s     729 MB
+   flat-timing-eco    pass     21 s    1453 MB
+   vt-share-eco       pass      5 s       2 MB
+   bad-inputs         pass    110 s    1322 MB
+   ir-budget          pass      5 s       2 MB
+   ir-budget-eco      pass      5 s       2 MB
+   views              pass    141 s    1441 MB
+   views-check        pass    412 s    1637 MB
+   24 passed, 0 failed, 14326 s in all
+   real 238m45.945s
+   user 1429m11.920s
+   sys 33m26.355s
+
+The sign-off runs end as follows:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tdu_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 6262 s
+   PASS  routing      6 of 6 items passed, 6701 s
+   SIGNOFF PASS tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  ir           2 of 2 items passed, 5774 s
+   PASS  routing      6 of 6 items passed, 6037 s
+   SIGNOFF PASS tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tile's sign-off reads setup +19.9 ps and hold +12.1 ps, its ECO revision +16.3 ps and +12.1 ps
+with 0.168% of its cells changed. The top reads +25.5 ps and +12.9 ps, 273.2 mW and a drop of 1.465%
+(VSS at ``u_tile0``), and its ECO revision +10.6 ps and +12.9 ps with 0.185% of its cells changed,
+279.0 mW and 1.495%. Flat timing across the hierarchy reads +13.6 ps at SS and +12.5 ps at FF on the
+base, and +7.8 ps and +12.5 ps after the ECO round (6 ps required). The views read back with V1's
+figures (the top's models at +75.1 ps setup and +35.9 ps hold against the mean arrival, ECO +62.6 ps
+and +35.9 ps). The figures that the run wrote to runs/signoff.csv in its clone equal those
+committed, so the sign-off command's ``record`` check compares R4's figures.
+
+The machine's memory in use peaked at 36.2 GB at 22:50, when the tile's ECO sign-off and the top's
+base sign-off started together, and the top's ECO sign-off reached 31.9 GB in its own processes. The
+host lost under 0.1% of its time to steal. The two top runs, one after the other, were again the
+longest chain: 6,713 s and 6,050 s of the run's 14,326 s (3 h 59 min).
+
+R4 is the release run: release 1.0 is commit 27a0d39, tagged ``v1.0``. The commits after it change
+only this record, the documents and signoff/pending.
