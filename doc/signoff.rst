@@ -50,59 +50,48 @@ only those steps, which is useful between layouts.
 Time and memory
 ~~~~~~~~~~~~~~~
 
-The sign-off runs below are those of ``make signoff`` in runs R1, R2 and R3 (commits 8d80cc3,
-d01da1c and b6c8cd0, ``THREADS=8``), with the wall time and the peak resident memory of each
-run's process tree as the summary gives them. The layouts and figures of the three runs are the
-same. R2's host lost about 16% of its processor time to other guests and took 1.8 to 2.2 times
-R1's time for the same step. R3's host lost under 1% and still took 1.6 to 2.2 times R1's time,
-so wall times are the host's as much as the design's.
+The sign-off runs below are those of ``make signoff`` with ``THREADS=8``, with the wall time and
+the peak resident memory of each run's process tree as the summary gives them. R4 (commit 27a0d39)
+is the one run that ended, uninterrupted, in 14,326 s. R1, R2 and R3 (commits 8d80cc3, d01da1c
+and b6c8cd0) built the same layouts with the same figures but were stopped, and S16 is the top's
+ECO run made by hand in R2's clone. R2's host lost about 16% of its processor time to other
+guests, and R3's lost under 1% but still took 1.6 to 2.2 times R1's time for the same step, so
+wall times are the host's as much as the design's.
 
 .. list-table::
    :header-rows: 1
 
    * - Sign-off run
      - Jobs
-     - R1 time
-     - R1 peak
-     - R2 time
-     - R2 peak
-     - R3 time
-     - R3 peak
+     - R4 time
+     - R4 peak
+     - Earlier runs, time and peak
    * - ``tdu_tile``
      - 5
-     - 1,697 s
-     - 13.5 GB
-     - 3,036 s
-     - 10.9 GB
-     - 2,729 s
-     - 13.3 GB
+     - 1,422 s
+     - 10.8 GB
+     - R1 1,697 s and 13.5 GB, R2 3,036 s and 10.9 GB, R3 2,729 s and 13.3 GB
    * - ``tdu_tile_eco``
      - 4
-     - 1,876 s
-     - 11.2 GB
-     - 4,112 s
+     - 1,806 s
      - 11.5 GB
-     - 4,159 s
-     - 12.2 GB
+     - R1 1,876 s and 11.2 GB, R2 4,112 s and 11.5 GB, R3 4,159 s and 12.2 GB
    * - ``tdu``
      - 11
-     - 6,234 s
-     - 27.3 GB
-     - stopped at 6,300 s
-     - 27.0 GB until then
-     - 12,202 s
-     - 28.4 GB
+     - 6,713 s
+     - 28.0 GB
+     - R1 6,234 s and 27.3 GB, R3 12,202 s and 28.4 GB (R2 stopped at 6,300 s, 27.0 GB)
    * - ``tdu_eco``
-     - 12
-     - not ended (machine restart)
-     - n/a
-     - not started when R2 was stopped, then 13,247 s alone in its clone (run S16, 13 jobs)
-     - 30.3 GB
-     - stopped at about 2,200 s with the session
-     - n/a
+     - 11
+     - 6,050 s
+     - 31.9 GB
+     - S16 13,247 s and 30.3 GB with 13 jobs (R1 and R3 stopped before it ended)
+
+In R4 the machine's memory in use peaked at 36.2 GB, when the tile's ECO run and the top's base
+run started together, against 31.1 GB in R3 (the kernel's count every 30 s).
 
 The top's run holds most of the machine's 47 GB, so the two runs of the top never overlap. The
-layout steps peak at 1.1 GB (``tile-final``), 4.0 GB (``top-final``) and 4.2 GB (``eco``) in R2.
+layout steps peak at 1.1 GB (``tile-final``), 4.0 GB (``top-final``) and 4.2 GB (``eco``) in R2 and R4.
 A step shorter than the 5 s sampling interval can read far too low (2 MB for ``vt-share`` in R1).
 
 Each script also has a target of its own:
