@@ -22,31 +22,32 @@ Both revisions have the same outline, pins, supply grid and clock tree.
    * - base
      - 937.5 MHz (1,066.7 ps)
      - tile L2, top L10
-     - SIGNOFF PASS, tile R1 to R3, top R1 and R3
+     - SIGNOFF PASS in R4 (release 1.0), also tile R1 to R3, top R1 and R3
    * - ECO
      - 968.75 MHz (1,032.3 ps)
      - ECO round 1 on each
-     - tile SIGNOFF PASS in R1 to R3, top S16
+     - SIGNOFF PASS in R4 (release 1.0), also tile R1 to R3, top S16
 
-Runs R1, R2 and R3 built these layouts from fresh clones with ``make signoff``, and R2 and R3
-repeated R1's layouts and ECO rounds exactly. None of them had ended when this was written, so
-the verdicts come from separate runs (see Open items). L10 is the top's flow with at most 4 x 4 cuts at each M8 and M9 crossing and
-its own global-route layer adjustment. In its layout report it reads setup +11.4 ps and hold
+Run R4 built these layouts from a fresh clone of commit 27a0d39 with ``make signoff``, which ended
+uninterrupted and read SIGNOFF PASS at every level of both revisions. That commit is release 1.0
+(tag ``v1.0``). Runs R1 to R3 built the same layouts and ECO rounds with the same figures but were
+stopped before they ended. L10 is the top's flow with at most 4 x 4 cuts at each M8 and M9 crossing
+and its own global-route layer adjustment. In its layout report it reads setup +11.4 ps and hold
 +13.1 ps, with 92,975 cells and no detailed-router violation.
 
-The ECO revision differs from the base in the core period and in the cells that its rounds
-resized or moved. In run R1 round 1 changed 56 of the tile's 35,641 instances (52 resized,
-4 moved, 0.16%) and 165 of the top's 101,569 (163 resized, 2 moved, 0.16%). Sign-off counts
-0.168% of the tile's cells as changed (run R1) and 0.185% of the top's (run S16). After
-the rounds, flat timing across the hierarchy reads setup +7.8 ps at SS (a tile 5 parser
-register) against the 6 ps that a round must reach, and hold +12.5 ps at FF. Floorplan, macros,
-pins and clock tree are those of the base, which the sign-off check of the frozen table
-confirms, and each ECO netlist is proved equal to its frozen netlist register by register (own
-checks of R1). ``cfg_clk`` and the shift mode stay at 100 MHz, and every top port budget keeps
-its share of the period.
+The ECO revision differs from the base in the core period and in the cells that its rounds resized
+or moved. In run R4 round 1 changed 56 of the tile's 35,641 instances (52 resized, 4 moved, 0.16%)
+and 165 of the top's 101,569 (163 resized, 2 moved, 0.16%). Sign-off counts 0.168% of the tile's
+cells as changed and 0.185% of the top's (run R4). After the rounds, flat timing across the
+hierarchy reads setup +7.8 ps at SS (a tile 5 parser register) against the 6 ps that a round must
+reach, and hold +12.5 ps at FF. Floorplan, macros, pins and clock tree are those of the base, which
+the sign-off check of the frozen table confirms, and each ECO netlist is proved equal to its frozen
+netlist register by register (own checks of R4). ``cfg_clk`` and the shift mode stay at 100 MHz,
+and every top port budget keeps its share of the period.
 
-The views described below were written and read back in run V1, by ``make views`` and
-``make views-check`` in R2's clone, from R2's layouts of both revisions.
+The views described below were written and read back in run R4, by the ``views`` and
+``views-check`` steps of ``make signoff``, from R4's layouts of both revisions. Run V1 had made
+them by hand from R2's layouts, with the same figures.
 
 Views
 -----
@@ -55,8 +56,8 @@ Views
 from the routed results in build/. It runs no layout step and writes nothing outside
 build/views. ``make views-check`` then reads every view back as the chip would. Both are steps
 of ``make signoff`` and follow our own checks. The chip needs the top's set, and the tile's set
-serves a flat analysis of the block. In run V1 ``make views`` took 5.5 min at a peak of 1.6 GB
-and ``make views-check`` 15 min at 1.4 GB, on R2's host at about half of R1's pace.
+serves a flat analysis of the block. In run R4 ``make views`` took 141 s at a peak of 1.4 GB
+and ``make views-check`` 412 s at 1.6 GB.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +108,7 @@ M6 straps, where the top's M7 straps land. It obstructs M1 to M6 over the whole 
 The top's abstract is written from the routed top with every layer that the top uses obstructed
 over the whole die. The chip's bumps land on the top's M9 straps, but the top's supply
 terminals hold only the edge stubs that the grid leaves. We therefore add every M9 strap to its
-rail's pin in the session that writes the abstract. The abstract of L10 carries (run V1):
+rail's pin in the session that writes the abstract. The abstract of L10 carries (run R4):
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +148,9 @@ each port's budget by the mean arrival of its clock in <level>_clock_arrival.txt
 launches that much later and an output is captured that much later. Paths between the two
 clocks are bounded without clock latency and stay as they are. Timed from the clock pins
 without that shift, the base models of L10 read -516.9 ps of setup (at ``res_tdata[23]``) and
--287.2 ps of hold (run V1), which is the shift and not a miss. The means of the top are given
+-287.2 ps of hold (run R4), which is the shift and not a miss. The means of the top are given
 under Clocks. The tile's registers see ``core_clk`` 243.0, 172.1 and 132.4 ps after its pin at
-SS, TT and FF, and the ECO tile reads 0.1 ps later at TT and FF (run V1).
+SS, TT and FF, and the ECO tile reads 0.1 ps later at TT and FF (run R4).
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +195,7 @@ a slack of the top's model is negative. It checks:
      - the timer, with the netlist, the SS Liberty and the parasitics
      - they read and constrain paths, with no helper of the flow defined
 
-In run V1 all 12 files of each level and revision read back, and the top's models passed:
+In run R4 all 12 files of each level and revision read back, and the top's models passed:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,7 @@ These slacks cover the top's port paths only, with the router's extraction, and 
 sign-off figures. The read-back leaves out:
 
 * The GDS, DEF and database. They are checked to be present and not empty, and no tool opens
-  them. Sign-off passed the same layouts in runs R1, R2 and S16. The top's base layout was
-  passed in R1's clone, and R2 rebuilt it with the same figures.
+  them. Sign-off passed the same layouts in run R4.
 * The tile's models and every TT model. Their pins and arcs are checked, and they are not
   timed.
 * The written constraints beyond setup at SS. Hold, TT and FF are not timed with them, and
@@ -302,7 +302,7 @@ The keep-out for the chip's process monitor is 50 x 50 um at the southeast corne
 to 647.136 um, y = 0 to 50 um). The block has no rows in it, and a placement blockage and
 routing obstructions on M1 to M7 hold it clear of cells and wires. The routed-layers check
 holds each level's final DEF to that (no cell and no shape below M8 in the keep-out). It is a
-step of ``make signoff`` for both revisions and passed on both in run R1. The block's M8 and
+step of ``make signoff`` for both revisions and passed on both in run R4. The block's M8 and
 M9 straps run over the keep-out, and the VDD pad at (625, 25) um and part of the VSS pad at
 (600, 50) um lie over it on M9. The chip reaches the monitor from the south or east edge below
 M8. Note that the abstract obstructs M1 to M7 over the keep-out too, so the chip must cut that
@@ -347,16 +347,16 @@ The power is sign-off's figure at TT:
    * - base
      - 273.2 mW
      - 390 mA
-     - R1
+     - R4
    * - ECO
      - 279.0 mW
      - 399 mA
-     - S16
+     - R4
 
 The same current flows in each rail, so in the base revision a VDD bump carries about 3.8 mA and
 a VSS bump about 4.6 mA on average. Each tile draws 33.05 mW (33.74 mW in the ECO revision, both
-in run R1), so the tiles carry about 97% of the current, and the worst drop lies at a tile's
-supply pins (``u_tile0`` in run R1). The SRAM power is an assumed figure (see SRAM views), so the
+in run R4), so the tiles carry about 97% of the current, and the worst drop lies at a tile's
+supply pins (``u_tile0`` in run R4). The SRAM power is an assumed figure (see SRAM views), so the
 power, the current and the drop are estimates.
 
 The specification's static drop limit is 3% of the supply on each rail, from the bumps to the
@@ -376,22 +376,22 @@ tile's from its pins to its cells.
      - base
      - 0.401%
      - 0.393%
-     - R1
+     - R4
    * - tile
      - ECO
      - 0.412%
      - 0.403%
-     - R1
+     - R4
    * - top
      - base
      - 1.038%
      - 1.465%
-     - R1
+     - R4
    * - top
      - ECO
      - 1.060%
      - 1.495%
-     - S16
+     - R4
 
 The base block therefore drops at most 1.86% on VSS and 1.44% on VDD, which leaves at least
 1.14% of the 3% unused. The figures were made on the grid of L10, with at most 4 x 4 cuts at
@@ -441,15 +441,15 @@ ports against them, so that each side of a port keeps its share of the period.
      - 148.9 ps
      - 112.8 ps
 
-The arrivals are those of the views of both revisions in run V1 (<level>_clock_arrival.txt),
+The arrivals are those of the views of both revisions in run R4 (<level>_clock_arrival.txt),
 with the router's extraction, and they are the figures to use with the models. Sign-off's own
-figures for the base top in run R1 are 4.0 to 7.1 ps later (``core_clk`` 598.7, 437.2 and
+figures for the base top in run R4 are 4.0 to 7.1 ps later (``core_clk`` 598.7, 437.2 and
 343.8 ps, ``cfg_clk`` 216.0, 155.1 and 119.9 ps). In the shift mode both clocks run at 100 MHz.
 
 Sign-off checks that every register on a port path is clocked close to the mean at every
-corner. In run R1 that port skew read 18.8 ps at the top, against the specification's limit of
+corner. In run R4 that port skew read 18.8 ps at the top, against the specification's limit of
 53.3 ps, and 14.0 ps in the tile. The clock skew was 41.5 ps at the top and 25.3 ps in the tile,
-and the top's clock slew 41.1 ps at TT. The ECO top reads a port skew of 18.8 ps (run S16).
+and the top's clock slew 41.1 ps at TT. The ECO top reads a port skew of 18.8 ps (run R4).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -568,7 +568,7 @@ Scan and test
 -------------
 
 The block has 19 chains, each on one clock. The scan shift check traced these lengths in the
-routed netlists of both revisions in run R1, and a pattern came out of every chain after its
+routed netlists of both revisions in run R4, and a pattern came out of every chain after its
 length, within 8,603 shift cycles. The lengths add up to the 7,510 flops of the tile and the
 16,828 of the top (specification, Cell counts).
 
@@ -594,7 +594,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (runs R1, R2 and S16).
+or stopped. The shift mode is signed off with the functional mode (run R4).
 
 SRAM views
 ----------
@@ -617,14 +617,6 @@ corner only and no layout.
 Open items
 ----------
 
-* Release: no uninterrupted ``make signoff`` has ended, so the block is not yet signed off and
-  release 1.0 is not named. Run R1 (commit 8d80cc3) stopped at a machine restart in the top's
-  ECO sign-off. Run R2 (commit d01da1c) repeated R1's figures, but its host ran at about half of
-  R1's pace, and it was stopped in the top's base sign-off after 2 h 42 min because it would
-  have needed about 7.5 h against the 5 h allowed. Each level of both revisions has read
-  SIGNOFF PASS on the layouts handed over, but across runs R1, R2 and S16 and not in one run.
-  The drop budget check passes on the ECO revision (``ir-budget-eco``, after S16) and has not
-  run on the base, and the views were made by hand in run V1.
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
 * Keep-out: the abstract obstructs M1 to M7 over it.
@@ -641,9 +633,9 @@ Open items
 * Surviving mutants: in the tile, four of 30 main mutants (three change no output, one changes
   only a timing that the specification leaves open) and one of 20 control mutants (no output
   changes) survive. At the top, only the coverage arbiter's grant order (timing only) survives.
-  These are the counts of runs S17 and S18, after the walker case gained the segments that
-  catch the parser's second release and tile 2's count of lines crossed. Runs R1 to R3 predate
-  them and read one more survivor in each control draw.
+  These are the counts of run R4, as in runs S17 and S18, after the walker case gained the
+  segments that catch the parser's second release and tile 2's count of lines crossed. Runs R1
+  to R3 predate them and read one more survivor in each control draw.
 * Testbench gaps: the walk-time check runs in the replay runs only, no timed case covers a far
   branch at entry 15 of the next line, the model's far-branch cost can loosen a budget by a cycle
   after a far branch at entry 7, no run bounds a walk that contends for a coverage slice, the

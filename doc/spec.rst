@@ -611,7 +611,7 @@ crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry inpu
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
 The final layouts of the frozen RTL are the tile of run L2 and the top of run L10, both built
-again and signed off in run R1. Their instances by class, against the synthesized netlists
+again and signed off in runs R1 and R4 (release 1.0). Their instances by class, against the synthesized netlists
 (``make -f flow/signoff.mk cell-classes``):
 
 .. list-table::
@@ -843,6 +843,6 @@ its final report after it:
 Rounds E1 and E2 ran on layouts L2 and L7 before the patch held the scan outputs and before a
 round stopped on flat timing. Sign-off passed both (runs S10 and S14, setup +13.9 ps and
 +4.7 ps), but by the criterion above the top's round ends short. The rounds of run R1 ran on
-layouts L2 and L10 under the current patch, and run R2 repeated them exactly. Counts include taps and macros. The
+layouts L2 and L10 under the current patch, and runs R2 and R4 repeated them exactly. Counts include taps and macros. The
 tile's worst path before its round is a scan output (``scan_out[0]``), under the patch's new
 budget, and the round met it with 42 threshold swaps, 11 other resizes and 9 pin swaps.
