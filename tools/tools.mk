@@ -7,7 +7,7 @@ TOOL_THREADS ?= 8
 
 # LAYOUT HOOKS
 # Steps that use the layout tool's own commands.
-PNR_HOOKS := POST_DETAIL_ROUTE_TCL=tools/post_route.tcl
+PNR_HOOKS := PRE_GLOBAL_PLACE_TCL=tools/pre_place.tcl POST_DETAIL_ROUTE_TCL=tools/post_route.tcl
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT,SDC,RTL,LIBERTY,LEF,BLACKBOXES)
