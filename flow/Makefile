@@ -77,7 +77,7 @@ $(BUILD)/tdu_tile/synth/tdu_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
 
 # A new netlist, setting or hook clears the layout results, because the flow is
 # told to take the netlist as given and tracks few of its settings.
-HOOKS := $(wildcard flow/scripts/*.tcl tools/post_route.tcl)
+HOOKS := $(wildcard flow/scripts/*.tcl tools/pre_place.tcl tools/post_route.tcl)
 $(call results,tdu_tile)/1_2_yosys.v: $(BUILD)/tdu_tile/synth/tdu_tile.v $(TILE_SDC) flow/tdu_tile/config.mk $(HOOKS) $(BUILD)/lef/fakeregfile_128x64.lef
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(BUILD)/tdu_tile/synth/tdu_tile.v $@

@@ -62,6 +62,17 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/post_place.tcl
 export SCAN_CHAINS = core_clk:16 core_clk:17 cfg_clk:18
 export SCAN_START_TILE = 1
 
+# DESIGN REPAIR
+# Slew and load limits are the libraries' and the views', as sign-off judges
+# them, with 10% kept in hand for the spread between the global route's
+# estimate and extraction. MAX_WIRE_LENGTH is the length of M4 at which the
+# far-end slew behind a BUFx4 at SS reaches 217 ps, the lowest pin limit of
+# either level (specification, Cell counts).
+export PRE_RESIZE_TCL = flow/scripts/pre_resize.tcl
+export MAX_WIRE_LENGTH = 200
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
