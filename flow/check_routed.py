@@ -124,6 +124,7 @@ class Check:
         self.signal_ceiling = self.index[self.rules["signal_ceiling"]] if "signal_ceiling" in self.rules else None
         self.floor = self.index[self.rules["keep_out_floor"]] if "keep_out_floor" in self.rules else None
         self.units = None
+        self.die = None
         self.zone = None
         self.vias = {}
         self.ndr_width = {}
@@ -144,6 +145,9 @@ class Check:
     # below the keep-out floor separately.
     def shape(self, net, power, layers, box, where, low=False):
         top = max(layers)
+        die = self.die
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            self.fault("outside the outline", f"{net}: {self.order[top]} {where} leaves the die")
         group = "power" if power else "signal"
         self.highest[group] = max(self.highest[group], top)
         if self.ceiling is not None and top > self.ceiling:
@@ -190,9 +194,14 @@ class Check:
         self.counts["wires"] += 1
         if start == end and extension == 0:
             return
-        grow = max(half, extension)
-        box = (min(start[0], end[0]) - grow, min(start[1], end[1]) - grow,
-               max(start[0], end[0]) + grow, max(start[1], end[1]) + grow)
+        # A wire is half its width wide on either side, and runs on past its
+        # ends by its extension.
+        grow_x = extension if start[1] == end[1] and start[0] != end[0] else half
+        grow_y = extension if start[0] == end[0] and start[1] != end[1] else half
+        if start == end:
+            grow_x = grow_y = max(half, extension)
+        box = (min(start[0], end[0]) - grow_x, min(start[1], end[1]) - grow_y,
+               max(start[0], end[0]) + grow_x, max(start[1], end[1]) + grow_y)
         self.shape(net, power, [layer], box, f"wire at {start[0] / self.units:.3f} {start[1] / self.units:.3f}")
 
     def rect(self, net, power, layer, box, kind="wires"):
@@ -212,6 +221,7 @@ class Check:
             values = [float(value) for value in words if value.lstrip("-").isdigit()]
             if len(values) != 4:
                 raise ParseError("DIEAREA is not a rectangle")
+            self.die = tuple(values)
             if self.keep_out is not None:
                 size = self.keep_out * self.units
                 self.zone = (values[2] - size, values[1], values[2], values[1] + size)
@@ -564,7 +574,8 @@ def main():
     highest = ", ".join(f"{group} up to {check.order[top]}" for group, top in check.highest.items() if top >= 0)
     for text in check.examples:
         print(f"FAIL {text}")
-    limits = []
+    die = [value / check.units for value in check.die]
+    limits = [f"{check.faults.get('outside the outline', 0)} shapes outside the die {die[2]:.3f} x {die[3]:.3f} um"]
     if check.ceiling is not None:
         limits.append(f"{check.faults.get(f'above {check.order[check.ceiling]}', 0)} shapes above {check.order[check.ceiling]}")
     if check.signal_ceiling is not None:
@@ -578,7 +589,7 @@ def main():
                       f"{check.faults.get(f'below {floor} in the keep-out', 0)} shapes below {floor}, "
                       f"{above_zone:,} from {floor} up")
     others = {kind: count for kind, count in check.faults.items()
-              if not kind.startswith(("above", "signal above", "below", "cells in the keep-out"))}
+              if not kind.startswith(("above", "signal above", "below", "cells in the keep-out", "outside the outline"))}
     limits += [f"{count} {kind}" for kind, count in others.items()]
     verdict = "FAIL" if check.faults else "PASS"
     print(f"{level} routed: {verdict}, {'; '.join(limits)} ({counts}; {highest})")

@@ -71,12 +71,20 @@ sed '/^END NETS/,$d' build/tdu_tile/final/tdu_tile.def | head -n -1000 > "$out/t
 must_fail routed-cut-def make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/tdu_tile_cut_nets.def"
 must_fail routed-no-def make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/missing.def"
 
+# The die's north edge lowered by 10 nm at each level, so that the pins and
+# wires that reach the edge lie past it.
+awk '/^DIEAREA/ && !done {$8 = $8 - 10; done = 1} {print}' build/tdu_tile/final/tdu_tile.def > "$out/tdu_tile_short_die.def"
+must_fail routed-tile-outline make -f flow/signoff.mk routed-layers-tile ROUTED_TILE_DEF="$out/tdu_tile_short_die.def"
+
 # Each copy of the top is about 270 MB, so it goes once its case has run.
 awk '/^NETS / {nets = 1}
      nets && !done && /^ +(\+ ROUTED|NEW) M[2-7] \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$/ {sub(/ M[2-7] /, " M8 "); done = 1}
      {print}' build/tdu/final/tdu.def > "$out/tdu_wire_m8.def"
 must_fail routed-top-wire-m8 make -f flow/signoff.mk routed-layers-top ROUTED_TOP_DEF="$out/tdu_wire_m8.def"
 rm -f "$out/tdu_wire_m8.def"
+awk '/^DIEAREA/ && !done {$8 = $8 - 10; done = 1} {print}' build/tdu/final/tdu.def > "$out/tdu_short_die.def"
+must_fail routed-top-outline make -f flow/signoff.mk routed-layers-top ROUTED_TOP_DEF="$out/tdu_short_die.def"
+rm -f "$out/tdu_short_die.def"
 keep_out=$(sed -nE 's/^export KEEP_OUT = //p' flow/tdu/config.mk)
 awk -v size="$keep_out" '/^UNITS DISTANCE MICRONS/ {units = $4}
      /^DIEAREA/ {x = $7 - size / 2 * units; y = $4 + size / 2 * units}

@@ -52,13 +52,15 @@ dict for {number inst} $tiles {
 
 # CELL AREA
 # Rows stay only in the spine and in the east strip above the keep-out, so
-# no cell or tap lands in a channel between tiles or in the keep-out.
+# no cell or tap lands in a channel between tiles or in the keep-out. The
+# strip's rows end the pin margin below the north edge: a row on the edge put
+# its rail, and the grid's via stack up to M7 on it, 27 nm past the die.
 set strip_x0 [expr {4 * $edge + 3 * $channel}]
 set keep_out $::env(KEEP_OUT)
 set keep_x0 [expr {$die_x1 - $keep_out}]
 set allowed [list \
     [list 0.0 $spine_y0 $strip_x0 $spine_y1] \
-    [list [expr {$strip_x0 + 1.08}] [expr {$keep_out + 1.08}] $die_x1 $die_y1]]
+    [list [expr {$strip_x0 + 1.08}] [expr {$keep_out + 1.08}] $die_x1 [expr {$die_y1 - $margin}]]]
 
 foreach row [$block getRows] {
     set box [$row getBBox]
