@@ -10,6 +10,8 @@ VIEW_REVISIONS := base eco
 VIEW_LEVELS := tdu_tile tdu
 VIEW_CORNERS := SS TT FF
 VIEW_SUPPLY_LAYER := M9
+VIEW_KEEP_OUT := $(shell sed -nE 's/^export KEEP_OUT = //p' flow/tdu/config.mk)
+VIEW_OPEN_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
 # The specification's constraints, without the layout's own margins.
 VIEW_ENV := env -u SCAN_EN_TIMED -u LAYOUT_INPUT_MARGIN -u TIMING_VIEWS
@@ -71,7 +73,8 @@ $(VIEW_TARGETS): views-%:
 # abstract
 	$(if $(filter tdu_tile,$(level)),cp $(view_tile_views)/tdu_tile.lef $(view_dir)/tdu_tile.lef)
 	@$(if $(filter tdu,$(level)),$(call view_run,views_abstract,$(view_logs)/abstract.log, \
-	  VIEW_DB=$(view_db) VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) VIEW_OUT=$(view_dir)/$(level).lef))
+	  VIEW_DB=$(view_db) VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) VIEW_KEEP_OUT=$(VIEW_KEEP_OUT) \
+	  VIEW_OPEN_LAYERS='$(VIEW_OPEN_LAYERS)' VIEW_OUT=$(view_dir)/$(level).lef))
 	@grep -h '^views: V' $(view_logs)/*.log || true
 	ls $(view_dir)
 
@@ -87,6 +90,7 @@ VIEW_FILES = $(addprefix $(view_dir)/$(level),.gds .lef .v .spef .def .odb _func
 check_logs = $(VIEWS)/check/$(revision)/$(level)
 view_check = $(if $(filter tdu,$(level)),$(if $(filter SS,$(1)),setup,$(if $(filter FF,$(1)),hold,none)),none)
 view_reference = $$(awk '$$2 == "$(1)" { print $$1 " " $$3 }' $(view_dir)/$(level)_clock_arrival.txt)
+keep_out_check = $(if $(filter tdu,$(level)),CHECK_KEEP_OUT=$(VIEW_KEEP_OUT) CHECK_OPEN_LAYERS='$(VIEW_OPEN_LAYERS)')
 port_driver = $(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(call cell_liberty,LVT,$(1)))
 
 views-check: $(VIEW_CHECK_TARGETS)
@@ -101,8 +105,18 @@ $(VIEW_CHECK_TARGETS): views-check-%:
 	@$(call view_run,views_read_lef,$(check_logs)/lef.log, \
 	  CHECK_TECH_LEF=$(TECH_LEF) CHECK_CELL_LEF='$(CELL_LEF)' CHECK_LEF=$(view_dir)/$(level).lef CHECK_MACRO=$(level) \
 	  CHECK_DEF=$(check_logs)/place.def CHECK_PINS=$(check_logs)/lef_pins.txt \
-	  CHECK_SUPPLY_LAYERS='$(if $(filter tdu,$(level)),$(VIEW_SUPPLY_LAYER))')
+	  CHECK_SUPPLY_LAYERS='$(if $(filter tdu,$(level)),$(VIEW_SUPPLY_LAYER))' $(keep_out_check))
 	@grep '^views:' $(check_logs)/lef.log
+
+# the same read-back fails on an abstract that obstructs M7 over the keep-out
+	$(if $(filter tdu,$(level)),awk -v size=$(VIEW_KEEP_OUT) '/^ *SIZE / {width = $$2} \
+	  /^ *OBS *$$/ {print; print "    LAYER M7 ;"; print "      RECT " width - size " 0 " width " " size " ;"; next} {print}' \
+	  $(view_dir)/$(level).lef > $(check_logs)/keep_out_closed.lef)
+	@$(if $(filter tdu,$(level)),! $(call view_run,views_read_lef,$(check_logs)/lef_keep_out_closed.log, \
+	  CHECK_TECH_LEF=$(TECH_LEF) CHECK_CELL_LEF='$(CELL_LEF)' CHECK_LEF=$(check_logs)/keep_out_closed.lef CHECK_MACRO=$(level) \
+	  CHECK_DEF=$(check_logs)/place_closed.def CHECK_PINS=$(check_logs)/lef_pins_closed.txt CHECK_SUPPLY_LAYERS= $(keep_out_check)) \
+	  && grep -q 'shapes below M8 in the keep-out' $(check_logs)/lef_keep_out_closed.log \
+	  && echo "views: an abstract closed over the keep-out fails as it must")
 
 # each Liberty in the timer
 	python3 flow/views_wrapper.py --top $(level) --out $(check_logs)/wrapper.v $(view_dir)/$(level).v
@@ -110,6 +124,12 @@ $(VIEW_CHECK_TARGETS): views-check-%:
 	  CHECK_LIBERTY='$(call port_driver,$(corner)) $(view_dir)/$(level)_$(corner).lib' CHECK_WRAPPER=$(check_logs)/wrapper.v \
 	  CHECK_MACRO=$(level) CHECK_PINS=$(check_logs)/lef_pins.txt CHECK_CORNER=$(corner) CHECK_SDC=$(view_func_sdc) \
 	  CHECK_TIMING=$(call view_check,$(corner)) CHECK_REFERENCE="$(call view_reference,$(corner))") &&) true
+
+# the functional constraints' reference pins against each corner's mean
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_sta,views_reference_distance,$(check_logs)/reference_$(corner).log, \
+	  CHECK_LIBERTY='$(call view_liberty,$(corner))' CHECK_NETLIST=$(view_dir)/$(level).v CHECK_MACRO=$(level) \
+	  CHECK_SPEF=$(view_dir)/$(level).spef CHECK_SDC=$(view_dir)/$(level)_func.sdc CHECK_CORNER=$(corner) \
+	  CHECK_REFERENCE="$(call view_reference,$(corner))") &&) true
 
 # constraints of each mode in the timer
 	@$(foreach mode,func shift,$(call view_sta,views_read_sdc,$(check_logs)/sdc_$(mode).log, \

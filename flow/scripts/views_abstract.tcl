@@ -27,28 +27,51 @@ foreach net {VDD VSS} {
 
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).tmp
 
-# OBSTRUCTIONS
-# Some M7 supply straps end 27 nm past the die's north edge, and the
-# obstruction would follow them out of the macro's size. It is cut back to the
-# die, so that abutting blocks do not overlap.
+# KEEP-OUT
+# The abstract obstructs each occupied layer over the whole block. The chip
+# places and wires its process monitor in the keep-out below M8, so the
+# obstructions of those layers leave its corner open.
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
-set height [expr {[$die yMax] / double($dbu)}]
+set keep_out $::env(VIEW_KEEP_OUT)
+set keep_x0 [expr {$width - $keep_out}]
+set open_layers $::env(VIEW_OPEN_LAYERS)
 set in [open $::env(VIEW_OUT).tmp]
 set out [open $::env(VIEW_OUT) w]
 set obstruction 0
+set layer {}
+set split 0
 while {[gets $in line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set obstruction 1
     }
-    if {$obstruction && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
-        set x1 [expr {min($x1, $width)}]
-        set y1 [expr {min($y1, $height)}]
-        set line "$head$x0 $y0 [format %g $x1] [format %g $y1]$tail"
+    if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        puts $out $line
+        continue
+    }
+    if {$obstruction && $layer in $open_layers
+            && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]
+            && $x1 > $keep_x0 && $y0 < $keep_out} {
+        set pieces {}
+        if {$x0 < $keep_x0} {
+            lappend pieces [list $x0 $y0 $keep_x0 $y1]
+        }
+        if {$y1 > $keep_out} {
+            lappend pieces [list [expr {max($x0, $keep_x0)}] $keep_out $x1 $y1]
+        }
+        foreach piece $pieces {
+            puts $out "$head[join [lmap value $piece {format %g $value}] { }]$tail"
+        }
+        incr split
+        continue
     }
     puts $out $line
 }
 close $in
 close $out
 file delete $::env(VIEW_OUT).tmp
+if {$split == 0} {
+    error "views: no obstruction below M8 reached the keep-out"
+}
+puts "views: $split obstructions opened over the $keep_out um keep-out on $open_layers"
 puts "views: $::env(VIEW_OUT)"

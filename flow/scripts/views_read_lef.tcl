@@ -95,3 +95,40 @@ if {![dict size $obstructions]} {
     error "views: no obstruction"
 }
 puts "views: obstructions by layer: $obstructions"
+
+# KEEP-OUT
+# No obstruction and no pin of the block below M8 may reach into the chip's
+# keep-out at the southeast corner.
+if {[info exists ::env(CHECK_KEEP_OUT)] && $::env(CHECK_KEEP_OUT) ne ""} {
+    set keep_out [expr {round($::env(CHECK_KEEP_OUT) * $dbu)}]
+    set keep_x0 [expr {$width - $keep_out}]
+    set shapes {}
+    foreach box [$master getObstructions] {
+        lappend shapes [list obstruction $box]
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list "pin [$mterm getName]" $box]
+            }
+        }
+    }
+    set inside 0
+    foreach shape $shapes {
+        lassign $shape kind box
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $::env(CHECK_OPEN_LAYERS)} continue
+        if {[$box xMax] > $keep_x0 && [$box yMin] < $keep_out} {
+            if {$inside < 5} {
+                puts [format "views: %s on %s reaches the keep-out (%.3f %.3f %.3f %.3f)" $kind [$layer getName] \
+                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+            incr inside
+        }
+    }
+    if {$inside} {
+        error "views: $inside shapes below M8 in the keep-out"
+    }
+    puts "views: keep-out $::env(CHECK_KEEP_OUT) x $::env(CHECK_KEEP_OUT) um open on $::env(CHECK_OPEN_LAYERS)"
+}
