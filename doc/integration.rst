@@ -29,8 +29,8 @@ Both revisions have the same outline, pins, supply grid and clock tree.
      - SIGNOFF PASS in R4 (release 1.0), also tile R1 to R3, top S16
 
 Run R4 built these layouts from a fresh clone of commit 27a0d39 with ``make signoff``, which ended
-uninterrupted and read SIGNOFF PASS at every level of both revisions. That commit is release 1.0
-(tag ``v1.0``). Runs R1 to R3 built the same layouts and ECO rounds with the same figures but were
+uninterrupted and read SIGNOFF PASS at every level of both revisions. That commit is release 1.0.
+Runs R1 to R3 built the same layouts and ECO rounds with the same figures but were
 stopped before they ended. L10 is the top's flow with at most 4 x 4 cuts at each M8 and M9 crossing
 and its own global-route layer adjustment. In its layout report it reads setup +11.4 ps and hold
 +13.1 ps, with 92,975 cells and no detailed-router violation.
@@ -127,9 +127,10 @@ rail's pin in the session that writes the abstract. The abstract of L10 carries 
      - M4 on the west and east edges, M7 on the north and south edges
      - 586 pins, 278 on M4 and 308 on M7
 
-Some of the top's M7 supply straps end 27 nm past the die's north edge. The abstract's
-obstructions are cut back to the die so that abutting blocks do not overlap, but the GDS still
-holds those 27 nm.
+In release 1.0 the east strip's top row ran to the die's north edge, and its rails and the
+grid's vias up to M7 ended 27 nm past it. From layout L11 on, the strip's rows end 2.16 um below
+the edge, every shape of both levels lies inside its outline, and the routed-layers check fails
+on one that does not.
 
 Timing models and clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,9 +162,11 @@ The written constraints are the specification's without the layout's own margins
 scan outputs have 230 ps more outside (specification, ECO revision). The constraints are
 written from the routed database and its parasitics in a session with the SS Liberty alone.
 Each port budget's reference is then resolved to one register clock pin, the one whose clock
-arrives nearest the SS mean, so the files read without this repository. Note that the same pin
-stands in for the mean at TT and FF, and its distance from the TT and FF means has not been
-measured. The port drivers carry no library name, so each corner takes its own cell.
+arrives nearest the SS mean, so the files read without this repository. The same pin stands in
+for the mean at TT and FF. The read-back measures it at each corner, as the midpoint of its early
+and late arrival: on the top's views of layout L11 the core clock's pin lies 0.0 ps from the SS
+mean, 1.3 ps from the TT mean and 2.1 ps from the FF mean, and the register clock's 0.0, 0.2 and
+0.3 ps. The port drivers carry no library name, so each corner takes its own cell.
 
 We hand over the router's extraction. Sign-off extracts again and is not handed over. It read
 the fill port's inputs up to 31 ps worse than the router (runs L6 and S11) and every other path
@@ -294,7 +297,7 @@ Some outputs are constant by design. ``fill_araddr[4:0]`` is 0, ``fill_arlen``, 
 The tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry the block's power
 mesh only, with straps of 1.8 um at a 6.25 um pitch on each rail, so the two rails take more
 than half of both layers over the whole die. The abstract obstructs M1 to M9 over the whole
-outline, and the chip must route no signal over the block on any layer. The chip's supply joins
+outline but the keep-out below M8, and the chip must route no signal over the block on any layer. The chip's supply joins
 the block at bumps on its M9 straps (see Supply). The strap and rail ends at the edges are
 supply pins as well, but the drop figures take the bumps as the only supplies.
 
@@ -305,12 +308,10 @@ holds each level's final DEF to that (no cell and no shape below M8 in the keep-
 step of ``make signoff`` for both revisions and passed on both in run R4. The block's M8 and
 M9 straps run over the keep-out, and the VDD pad at (625, 25) um and part of the VSS pad at
 (600, 50) um lie over it on M9. The chip reaches the monitor from the south or east edge below
-M8. Note that the abstract obstructs M1 to M7 over the keep-out too, so the chip must cut that
-obstruction, or place the monitor against the block's DEF, before its router can use the
-keep-out.
-
-A block that abuts the north edge must keep clear of the 27 nm of M7 that the GDS holds past
-the outline (see Abstracts).
+M8. From layout L11 on, the abstract leaves the keep-out open on M1 to M7, with no obstruction
+and no pin there, and keeps its M8 and M9 supply shapes. The read-back fails on any shape below
+M8 in the keep-out, and does so on a copy of the abstract that obstructs M7 there. Release 1.0's
+abstract obstructs M1 to M7 over the keep-out.
 
 Supply
 ------
@@ -619,10 +620,9 @@ Open items
 
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
-* Keep-out: the abstract obstructs M1 to M7 over it.
-* North edge: the GDS holds M7 supply straps 27 nm past the outline.
-* Constraints at TT and FF: the budgets' reference pin is chosen at SS, and its distance from
-  the TT and FF means has not been measured.
+* Layout L11 is not signed off: its top misses the slew limit at 5 pins, and no ``make
+  signoff`` has run on it. Release 1.0's abstract obstructs the keep-out, and its GDS holds
+  27 nm of supply shapes past the north edge.
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's
   whitespace, placed before detailed routing and kept out of the ECO's filler removal, is left
   open for a later revision.

@@ -610,9 +610,10 @@ the planned 194,000. The top's own logic is 2.5 times its estimate of 18,000, mo
 crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry input stages that the
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
-The final layouts of the frozen RTL are the tile of run L2 and the top of run L10, both built
-again and signed off in runs R1 and R4 (release 1.0). Their instances by class, against the synthesized netlists
-(``make -f flow/signoff.mk cell-classes``):
+Release 1.0's layouts are the tile of run L2 and the top of run L10, both built again and
+signed off in runs R1 and R4. Layout L11 is the current flow's and is not yet signed off. Their
+instances by class, against the synthesized netlists (``make -f flow/signoff.mk cell-classes``;
+the top synthesized against L11's tile views has 47,494 cells):
 
 .. list-table::
    :header-rows: 1
@@ -622,85 +623,125 @@ again and signed off in runs R1 and R4 (release 1.0). Their instances by class, 
      - Tile, L2 (R1)
      - Top, synthesis
      - Top, L10 (R1)
+     - Tile, L11
+     - Top, L11
    * - Logic
      - 19,410
      - 19,128
      - 30,447
      - 30,302
+     - 19,173
+     - 29,435
    * - Flops (scan flops after layout)
      - 7,510
      - 7,510
      - 16,828
+     - 16,828
+     - 7,510
      - 16,828
    * - Clock gates
      - 56
      - 56
      - 197
      - 197
+     - 56
+     - 197
    * - Tie cells
      - 1
      - 17
      - 2
+     - 56
+     - 17
      - 56
    * - Clock tree buffers and inverters
      - 0
      - 360
      - 0
      - 1,260
+     - 349
+     - 1,302
    * - Port buffers
      - 0
      - 960
      - 0
      - 285
+     - 960
+     - 355
    * - Design repair buffers (slew, capacitance, fanout, wire length)
      - 0
      - 4
      - 0
      - 24,418
+     - 8
+     - 841
    * - Timing repair buffers (placement and setup repair)
      - 0
      - 1,948
      - 0
      - 15,633
+     - 1,696
+     - 21,352
    * - Hold buffers
      - 0
      - 3,962
      - 0
      - 3,996
+     - 3,367
+     - 3,513
    * - **Cells**
      - **26,977**
      - **33,945**
      - **47,474**
      - **92,975**
+     - **33,136**
+     - **73,879**
    * - Taps
      - 0
      - 1,690
      - 0
      - 8,586
+     - 1,690
+     - 8,562
    * - Fill and decap
      - 0
      - 98,840
      - 0
      - 1,375,212
+     - 103,422
+     - 1,533,721
    * - Macros, tiles
      - 6 macros
      - 6 macros
      - 8 tiles
      - 8 tiles
+     - 6 macros
+     - 8 tiles
 
 Logic includes the cones that timing repair rebuilt. With eight tiles the design holds 364,535
 cells, without taps, fill and decap.
 
-The top's largest class of growth is the design repair buffers (24,418 in R1). Their cause was
-traced in layout L7, where 21,629 of 23,659 came from the design repair that follows global
-routing, which put 24,592 buffers on 23,769 nets. Only 30 of those nets broke a slew limit and
-2,541 were long wires. The other 19,238 run into the tiles
-or over them, and the repair buffers such nets by default for an edge of about 71 ps against
-crosstalk from neighbouring wires, where the slew limits of the cells and the tile's pins are
-217 ps and more. No constraint asks for that edge, so the growth is the repair's own choice and
-not a constraint error. Most of the timing repair buffers (about 12,100) come from timing-driven
-global placement. In the tile the largest class is hold buffers, 3,017 of them put in after the
-clock tree.
+In release 1.0 the top's largest class of growth was the design repair buffers (24,418 in R1).
+The repair buffered every net that runs into or over a tile, and every net that it took to be
+long, for an edge of about 71 ps against crosstalk from neighbouring wires, where the slew
+limits of the cells and the tile's pins are 217 ps and more. No constraint asks for that edge,
+and only 53 of the 21,390 nets that it buffered after global routing broke a limit. From layout
+L11 on, the repair buffers for the limits that sign-off judges alone:
+
+* Slew and capacitance: the cells' limits (320 ps at SS), the tile pins' (217 ps and more, from
+  its timing view) and the SRAM pins' (227 ps), with 10% of each kept in hand for the spread
+  between the global route's estimate and extraction.
+* Wire length, on the placement only: 200 um. Behind a BUFx4 at SS (about 1.6 kohm, from the
+  slope of its transition table) an unbuffered M4 wire (20.3 ohm/um, 0.189 fF/um) of 205 um has
+  a far-end slew of about 217 ps, taking the driver's edge and the wire's own (0.9 RC) together.
+  M5 to M7 reach it later (M7 at about 290 um).
+
+Timing-driven placement adds about 22,000 buffers at the top, a third of them on nets of 8 loads
+or more. Layouts that dropped them, or those on nets under 8 or 24 loads, needed as many again
+from setup repair, so they stay. The hold buffers sit at the SRAMs' inputs (whose hold time is
+about 50 ps), behind input ports with a minimum delay of 0 from the mean clock arrival, at the
+top's registers fed by tiles (clocked up to 144 ps after the tiles' own registers) and at scan
+inputs. A hold margin of 4 ps instead of 10 ps changed their count by under 2%. The trials and
+their figures are in the runs index, record Repair buffers and the top's outline (layout L11).
 
 Throughput and latency
 ----------------------

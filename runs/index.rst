@@ -484,3 +484,36 @@ named in the last column.
      - 0 (sign-off)
      - as R1, top 273.2 mW and drop 1.465%, ECO 279.0 mW and 1.495%
      - `closure run <r07_closure_run.rst>`_
+   * - L11
+     - e5b4dcf
+     - tdu_tile
+     - routed (layout report), ECO round 1
+     - +29.4
+     - 0
+     - +11.1
+     - global route 18, router 0 violations
+     - 0 (router)
+     - 33,136 cells (release 1.0: 33,945); ECO 5 cells changed
+     - `repair buffers <r09_repair_buffers.rst>`_
+   * - L11
+     - e5b4dcf
+     - tdu
+     - routed (layout report), ECO round 1, flat timing
+     - +22.0
+     - 0
+     - +13.1
+     - global route 1,966, router 0 violations
+     - 0 (router)
+     - 73,879 cells (release 1.0: 92,975); ECO 0.69% changed, flat +6.2 ps SS and +11.1 ps FF
+     - `repair buffers <r09_repair_buffers.rst>`_
+   * - S19
+     - e5b4dcf
+     - both
+     - sign-off, slack and electrical only
+     - tile +37.1, top +31.2
+     - 0
+     - tile +10.3, top +12.6
+     - n/a
+     - n/a
+     - top electrical FAIL: 5 pins over the 320 ps slew limit, worst 329.7 ps
+     - `repair buffers <r09_repair_buffers.rst>`_

@@ -336,5 +336,5 @@ base sign-off started together, and the top's ECO sign-off reached 31.9 GB in it
 host lost under 0.1% of its time to steal. The two top runs, one after the other, were again the
 longest chain: 6,713 s and 6,050 s of the run's 14,326 s (3 h 59 min).
 
-R4 is the release run: release 1.0 is commit 27a0d39, tagged ``v1.0``. The commits after it change
+R4 is the release run: release 1.0 is commit 27a0d39. The commits after it change
 only this record, the documents and signoff/pending.

@@ -1,0 +1,161 @@
+Repair buffers and the top's outline (layout L11)
+=================================================
+
+Release 1.0 (commit 27a0d39, run R4) grew the top from 47,474 cells at synthesis to 92,975 after
+layout. This record finds what the repair buffers of both levels fix, removes the ones that no
+limit asks for, and closes two faults of the top's outline. Layout L11 is the result, built from
+commit e5b4dcf with ``make -f flow/Makefile tile-final top-final eco`` on 8 threads. Its
+sign-off is open (below), so release 1.1 is not yet made.
+
+Trials at global route
+----------------------
+
+Each trial ran the top from the same floorplan to global route (``5_1_grt``), with the tile of
+release 1.0's settings. Cells exclude taps and fill. Slack is the layout's own at SS after the
+repair that follows global routing, and overflow is its last global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Design repair
+     - Timing repair
+     - Hold
+     - Overflow
+     - WNS (ps), failing ends
+   * - 1.0's settings
+     - 91,981
+     - 23,601
+     - 15,633
+     - 3,819
+     - 1,615
+     - -30.1, 2
+   * - A: crosstalk cures off
+     - 77,015
+     - 1,690
+     - 23,301
+     - 4,224
+     - 1,296
+     - -4.6, 1
+   * - B: A, placement keeps no buffers
+     - 69,678
+     - 6,733
+     - 10,723
+     - 3,406
+     - 9,536
+     - -71.2, 95
+   * - C: A, hold margin 4 ps
+     - 76,405
+     - 1,631
+     - 22,644
+     - 4,192
+     - 2,436
+     - -19.3, 2
+   * - D: A, placement buffers off nets under 8 loads and 180 um
+     - 78,494
+     - 2,244
+     - 23,323
+     - 4,630
+     - 1,523
+     - -11.9, 1
+   * - E: A, placement buffers off nets under 24 loads and 180 um
+     - 78,718
+     - 1,893
+     - 23,171
+     - 5,555
+     - 2,116
+     - +6.9, 0
+
+* Design repair. After global routing the repair put 22,297 buffers on 21,390 nets, 18,861 of
+  them for the router's crosstalk cures (RSZ-9972: nets into or over blocks, edges of 71 ps), and
+  2,308 as long wires of the same cures. Only 53 nets broke a slew limit. With the cures off
+  (trial A) it put 322 buffers on 320 nets. Setup repair then added about 7,700 buffers where the
+  sharp edges had given time, and the top still ended 14,966 cells smaller.
+* Timing-driven placement. Its buffers (about 22,150 in trial A) sit on 480 nets of 24 loads or
+  more, 1,586 of 8 to 23, 459 that span over 180 um and 5,155 small nets. Trial B kept none of
+  them and missed the clock by 136 ps after the tree, with 9,536 overflow. Trials D and E took
+  out the trees on nets under 8 or 24 loads and within 180 um (10,637 and 12,920 buffers):
+  setup repair after placement and after the tree put as many back, and hold repair 400 to
+  1,300 more. The placement's buffers are therefore those that the paths need, and they stay.
+* Hold. The tile's 3,017 hold buffers after the tree sit at the SRAMs' inputs (2,074, the
+  macros' hold time of about 50 ps), at registers behind input ports (745, whose budget is a
+  minimum delay of 0 from the mean clock arrival) and at scan inputs (208). The top's 4,224 in
+  trial A sit at registers fed by tile outputs (1,149), by its own logic (1,101), by input ports
+  (860) and at scan inputs (1,088). The top's tree spans 335 to 672 ps (337 ps of skew), because
+  the tree builder clocks the crossbar's registers up to 144 ps after the tiles' own. A hold
+  margin of 4 ps instead of 10 ps took 32 buffers off the top and added 55 to the tile (run
+  with the margin on the make command line), so the margin is not the cause and stays.
+
+Changes
+-------
+
+* ``tools/pre_place.tcl`` turns the crosstalk cures off before timing-driven placement
+  (trial A). The tile came out of global routing identical with it.
+* ``flow/scripts/pre_resize.tcl`` repairs the placement for slew, load and a wire length of 200 um,
+  with 10% of each limit in hand (specification, Cell counts).
+* The east strip's rows end 2.16 um below the north edge. The top row had run to the edge, so
+  its M1 and M2 rails lay across it and the grid's via stack up to M7 ended 27 nm past it. The
+  routed-layers check now fails on any shape outside the die, and does so on a DEF whose die is
+  10 nm short. The top's GDS now measures 647.136 x 383.400 um on every layer.
+* The abstract leaves the keep-out open on M1 to M7 (integration notes, Outline, pins and
+  layers).
+
+Layout L11
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R4)
+     - L11
+   * - Tile cells (design, timing, hold repair)
+     - 33,945 (4, 1,948, 3,962)
+     - 33,136 (8, 1,696, 3,367)
+   * - Top cells (design, timing, hold repair)
+     - 92,975 (24,418, 15,633, 3,996)
+     - 73,879 (841, 21,352, 3,513)
+   * - Tile setup SS, hold FF, layout report
+     - +13.6, +12.5 ps (L2)
+     - +29.4, +11.1 ps
+   * - Top setup SS, hold FF, layout report
+     - see R4
+     - +22.0, +13.1 ps
+   * - Global-route overflow, tile and top
+     - 51, 1,524
+     - 18, 1,966
+   * - Router violations
+     - 0, 0
+     - 0, 0
+   * - ECO round, tile and top changed
+     - 0.168%, 0.185%
+     - 0.01% (5 cells), 0.69% (569 cells)
+   * - Flat timing after the ECO, SS setup and FF hold
+     - +7.8, +12.5 ps
+     - +6.2, +11.1 ps
+   * - Top SLVT share, base and ECO
+     - see R4
+     - 6.8%, 7.1%
+
+The top's cells by class come from ``make -f flow/signoff.mk cell-classes`` on L11.
+
+Sign-off of L11, slack and electrical only
+------------------------------------------
+
+``signoff run --only slack,electrical`` on each level (3,168 s at the top on 6 threads):
+
+.. code-block:: text
+
+   tdu_tile  SIGNOFF PARTIAL  2 passed; setup_slack_ns=0.03712 hold_slack_ns=0.010321
+   tdu       FAIL  electrical   11 of 13 items passed
+             fail slew/func/SS: 5 pins over; worst rebuffer44002/A 0.3297 ns (at most 0.32),
+                  rebuffer25830/A 0.3295 ns (at most 0.32)
+             setup_slack_ns=0.03121 hold_slack_ns=0.012563
+
+The five pins are loads of one net of the register port's reset tree (``net685``, a BUFx2 with
+six loads and 38.6 fF of wire). The 10% slew margin of the repair after global routing did not
+cover what sign-off's extraction reads there, and the router's own repair after detailed
+routing left it. The miss is listed in signoff/pending. Not run on L11: the rest of sign-off,
+power (so the top's own power against 1.0's is not measured), drop, DRC, LVS and the own checks
+other than routed layers, the ECO round and the views of the top's base revision.
