@@ -3,4 +3,9 @@
 # unbuffered M4 wire behind a BUFx4 reaches the tiles' lowest pin slew limit at
 # SS. Routed nets are repaired for slew and load alone.
 estimate_parasitics -placement
+
+# test_mode is held at 0 in both modes, and repair leaves a constant net's
+# slew alone, but sign-off judges it: its tree is repaired as a timed net.
+unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
