@@ -611,9 +611,10 @@ crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry inpu
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
 Release 1.0's layouts are the tile of run L2 and the top of run L10, both built again and
-signed off in runs R1 and R4. Layout L11 is the current flow's and is not yet signed off. Their
-instances by class, against the synthesized netlists (``make -f flow/signoff.mk cell-classes``;
-the top synthesized against L11's tile views has 47,494 cells):
+signed off in runs R1 and R4. Layouts L11 and L12 are the current flow's (the tile is the
+same in both) and are not yet signed off. Their instances by class, against the synthesized
+netlists (``make -f flow/signoff.mk cell-classes``; the top synthesized against their tile's
+views has 47,494 cells):
 
 .. list-table::
    :header-rows: 1
@@ -623,15 +624,15 @@ the top synthesized against L11's tile views has 47,494 cells):
      - Tile, L2 (R1)
      - Top, synthesis
      - Top, L10 (R1)
-     - Tile, L11
-     - Top, L11
+     - Tile, L11 and L12
+     - Top, L12
    * - Logic
      - 19,410
      - 19,128
      - 30,447
      - 30,302
      - 19,173
-     - 29,435
+     - 29,348
    * - Flops (scan flops after layout)
      - 7,510
      - 7,510
@@ -659,42 +660,42 @@ the top synthesized against L11's tile views has 47,494 cells):
      - 0
      - 1,260
      - 349
-     - 1,302
+     - 1,196
    * - Port buffers
      - 0
      - 960
      - 0
      - 285
      - 960
-     - 355
+     - 354
    * - Design repair buffers (slew, capacitance, fanout, wire length)
      - 0
      - 4
      - 0
      - 24,418
      - 8
-     - 841
+     - 944
    * - Timing repair buffers (placement and setup repair)
      - 0
      - 1,948
      - 0
      - 15,633
      - 1,696
-     - 21,352
+     - 20,689
    * - Hold buffers
      - 0
      - 3,962
      - 0
      - 3,996
      - 3,367
-     - 3,513
+     - 3,763
    * - **Cells**
      - **26,977**
      - **33,945**
      - **47,474**
      - **92,975**
      - **33,136**
-     - **73,879**
+     - **73,375**
    * - Taps
      - 0
      - 1,690
@@ -708,7 +709,7 @@ the top synthesized against L11's tile views has 47,494 cells):
      - 0
      - 1,375,212
      - 103,422
-     - 1,533,721
+     - 1,521,636
    * - Macros, tiles
      - 6 macros
      - 6 macros
@@ -725,7 +726,8 @@ The repair buffered every net that runs into or over a tile, and every net that 
 long, for an edge of about 71 ps against crosstalk from neighbouring wires, where the slew
 limits of the cells and the tile's pins are 217 ps and more. No constraint asks for that edge,
 and only 53 of the 21,390 nets that it buffered after global routing broke a limit. From layout
-L11 on, the repair buffers for the limits that sign-off judges alone:
+L11 on, the repair buffers for the limits that sign-off judges alone, and from L12 on also the
+``test_mode`` tree, which both modes hold at 0 and which the repair would otherwise leave alone:
 
 * Slew and capacitance: the cells' limits (320 ps at SS), the tile pins' (217 ps and more, from
   its timing view) and the SRAM pins' (227 ps), with 10% of each kept in hand for the spread
@@ -741,7 +743,7 @@ from setup repair, so they stay. The hold buffers sit at the SRAMs' inputs (whos
 about 50 ps), behind input ports with a minimum delay of 0 from the mean clock arrival, at the
 top's registers fed by tiles (clocked up to 144 ps after the tiles' own registers) and at scan
 inputs. A hold margin of 4 ps instead of 10 ps changed their count by under 2%. The trials and
-their figures are in the runs index, record Repair buffers and the top's outline (layout L11).
+their figures are in the runs index, record Repair buffers and the top's outline.
 
 Throughput and latency
 ----------------------

@@ -517,3 +517,14 @@ named in the last column.
      - n/a
      - top electrical FAIL: 5 pins over the 320 ps slew limit, worst 329.7 ps
      - `repair buffers <r09_repair_buffers.rst>`_
+   * - L12
+     - 4517877
+     - tdu
+     - routed (layout report)
+     - +28.4
+     - 0
+     - +10.1
+     - global route 2,357, router 0 violations
+     - 0 (router)
+     - 73,375 cells; worst slew on the router's extraction 278.3 ps with test_mode timed
+     - `repair buffers <r09_repair_buffers.rst>`_

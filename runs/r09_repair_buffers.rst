@@ -3,9 +3,10 @@ Repair buffers and the top's outline (layout L11)
 
 Release 1.0 (commit 27a0d39, run R4) grew the top from 47,474 cells at synthesis to 92,975 after
 layout. This record finds what the repair buffers of both levels fix, removes the ones that no
-limit asks for, and closes two faults of the top's outline. Layout L11 is the result, built from
-commit e5b4dcf with ``make -f flow/Makefile tile-final top-final eco`` on 8 threads. Its
-sign-off is open (below), so release 1.1 is not yet made.
+limit asks for, and closes two faults of the top's outline. Layout L11 was built from commit
+e5b4dcf with ``make -f flow/Makefile tile-final top-final eco`` on 8 threads, and layout L12 the
+same way from commit 4517877, after a partial sign-off of L11 found the top's ``test_mode`` tree
+over the slew limit. Neither is signed off, so release 1.1 is not yet made.
 
 Trials at global route
 ----------------------
@@ -153,9 +154,42 @@ Sign-off of L11, slack and electrical only
                   rebuffer25830/A 0.3295 ns (at most 0.32)
              setup_slack_ns=0.03121 hold_slack_ns=0.012563
 
-The five pins are loads of one net of the register port's reset tree (``net685``, a BUFx2 with
-six loads and 38.6 fF of wire). The 10% slew margin of the repair after global routing did not
-cover what sign-off's extraction reads there, and the router's own repair after detailed
-routing left it. The miss is listed in signoff/pending. Not run on L11: the rest of sign-off,
-power (so the top's own power against 1.0's is not measured), drop, DRC, LVS and the own checks
-other than routed layers, the ECO round and the views of the top's base revision.
+The five pins are the loads of ``net685``, a BUFx2 with six loads and 38.6 fF of wire behind
+the ``test_mode`` port, which both modes hold at 0. The repair leaves a constant net alone, so
+the router's timer read no slew there at all (0 ps at the driver), where sign-off judges 330 ps.
+In release 1.0 the crosstalk cures had buffered it by chance. Not run on L11: the rest of
+sign-off, power (so the top's own power against 1.0's is not measured), drop, DRC, LVS and the
+own checks other than routed layers.
+
+Layout L12
+----------
+
+``flow/scripts/pre_resize.tcl`` now takes ``test_mode`` off case analysis for the placement's
+repair and puts it back after. The tile came out identical to L11 (33,136 cells, the same
+slacks). The top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L11
+     - L12
+   * - Top cells (design, timing, hold repair)
+     - 73,879 (841, 21,352, 3,513)
+     - 73,375 (944, 20,689, 3,763)
+   * - Top setup SS, hold FF, layout report
+     - +22.0, +13.1 ps
+     - +28.4, +10.1 ps
+   * - Global-route overflow, router violations
+     - 1,966, 0
+     - 2,357, 0
+   * - Worst slew at SS on the router's extraction, with test_mode and scan_en timed
+     - 352.7 ps (test_mode tree)
+     - 278.3 ps (limit 320)
+   * - Top SLVT share
+     - 6.8%
+     - 10.2%
+
+The slew row comes from the routed database read at SS with the router's SPEF and the case
+analysis on ``test_mode`` and ``scan_en`` taken off, so that the constant trees are timed as
+sign-off judges them. It is not sign-off's extraction, and no sign-off has run on L12.
