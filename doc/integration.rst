@@ -621,7 +621,8 @@ Open items
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
 * Layouts L11 and L12 are not signed off. L11's top missed the slew limit at 5 pins of its
-  ``test_mode`` tree, which L12 repairs, and no sign-off has run on L12. Release 1.0's abstract obstructs the keep-out, and its GDS holds
+  ``test_mode`` tree, which L12 repairs, and no sign-off has run on L12. Release 1.0's
+  abstract obstructs the keep-out, and its GDS holds
   27 nm of supply shapes past the north edge.
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's
   whitespace, placed before detailed routing and kept out of the ECO's filler removal, is left
