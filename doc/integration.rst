@@ -622,8 +622,8 @@ Open items
   drop, DRC and LVS must then be judged again with their views.
 * Layouts L11 and L12 are not signed off. L11's top missed the slew limit at 5 pins of its
   ``test_mode`` tree, which L12 repairs, and no sign-off has run on L12. Release 1.0's
-  abstract obstructs the keep-out, and its GDS holds
-  27 nm of supply shapes past the north edge.
+  abstract obstructs the keep-out, and its GDS holds 27 nm of supply shapes past the north
+  edge.
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's
   whitespace, placed before detailed routing and kept out of the ECO's filler removal, is left
   open for a later revision.
