@@ -526,5 +526,6 @@ named in the last column.
      - +10.1
      - global route 2,357, router 0 violations
      - 0 (router)
-     - 73,375 cells; worst slew on the router's extraction 278.3 ps with test_mode timed
+     - 73,375 cells; worst slew on the router's extraction 278.3 ps with test_mode timed; ECO
+       0.03% changed, flat +6.2 ps SS and +10.1 ps FF
      - `repair buffers <r09_repair_buffers.rst>`_

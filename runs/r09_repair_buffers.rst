@@ -189,6 +189,12 @@ slacks). The top:
    * - Top SLVT share
      - 6.8%
      - 10.2%
+   * - ECO round 1, tile and top changed
+     - 0.01%, 0.69%
+     - 0.01%, 0.03%
+   * - Flat timing after the ECO, SS setup and FF hold
+     - +6.2, +11.1 ps
+     - +6.2, +10.1 ps
 
 The slew row comes from the routed database read at SS with the router's SPEF and the case
 analysis on ``test_mode`` and ``scan_en`` taken off, so that the constant trees are timed as
