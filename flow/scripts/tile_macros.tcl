@@ -110,11 +110,15 @@ puts "tile macros: band [format %.2f $band_width] x [format %.2f $band_depth] um
 # some bars. The kit's bars start 0.048 um in, and M4 wants 0.072 um from a
 # wide shape even at a zero run length, so a wire end outside the edge on a
 # bar's track, or on the track that touches it, could come too close to the
-# real bar. These obstructions hold those tracks clear from 0.024 um outside
-# the edge to 0.048 um in, except where a signal pin stands.
+# real bar. The same holds for a track 0.024 um or 0.048 um beside the bar at
+# the corner (0.053 um and 0.067 um from the bar's end for a wire that stops at
+# the edge). These obstructions hold every track that lies closer to a bar than
+# 0.072 um clear from 0.024 um outside the edge to 0.048 um in, except where a
+# signal pin stands, so that a wire on it stops 0.096 um short of the bar.
 set m4 [[ord::get_db_tech] findLayer M4]
 set track [expr {round(0.048 * $dbu)}]
 set wire [expr {round(0.024 * $dbu)}]
+set reach [expr {round(0.072 * $dbu)}]
 set obstructions 0
 foreach inst $coverage {
     if {[$inst getOrient] ne "R0"} {
@@ -129,7 +133,7 @@ foreach inst $coverage {
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} continue
-                if {$type eq "SIGNAL" && [$box xMin] == 0} {
+                if {$type ne "POWER" && $type ne "GROUND" && [$box xMin] == 0} {
                     lappend pin_spans [list [$box yMin] [$box yMax]]
                 } elseif {$type eq "POWER" || $type eq "GROUND"} {
                     lappend bars [list [$box yMin] [$box yMax]]
@@ -142,12 +146,13 @@ foreach inst $coverage {
     }
     foreach bar $bars {
         lassign $bar b0 b1
-        # tracks [m * track, m * track + wire] that overlap or touch the bar
-        set first [expr {int(ceil(($b0 - $wire) / double($track)))}]
-        set last [expr {int(floor($b1 / double($track)))}]
+        # tracks [m * track, m * track + wire] less than 0.072 um from the bar
+        set first [expr {int(floor(($b0 - $reach - $wire) / double($track)))}]
+        set last [expr {int(ceil(($b1 + $reach) / double($track)))}]
         for {set m $first} {$m <= $last} {incr m} {
             set t0 [expr {$m * $track}]
             set t1 [expr {$t0 + $wire}]
+            if {max($b0 - $t1, $t0 - $b1) >= $reach} continue
             set pinned 0
             foreach span $pin_spans {
                 if {[lindex $span 0] < $t1 && [lindex $span 1] > $t0} { set pinned 1 }
