@@ -828,7 +828,12 @@ worse than the layout (runs L6 and S11), of which the layout's input margin now 
 and every other path at most 2.3 ps worse (runs L7 and S12). ``make -f flow/Makefile eco``
 (flow/eco_rounds.sh) runs the rounds: tile, then top, then flat timing. Where flat timing is
 short, the next round repairs the top again, and the tile too where its own report ends below
-zero or the worst flat path starts or ends in a tile, up to three rounds.
+zero or the worst flat path starts or ends in a tile, up to three rounds. The tile's first round
+repairs to a margin of 5 ps. Where the worst flat path lies in a tile, the tile's next round
+repairs to the flat margin plus the difference between the tile's own worst slack and the flat
+one, and to at least 1 ps more than before: in layout L13 the tile's first round ended at
++5.7 ps alone while a path inside it read -7.0 ps flat, so the second round repaired to 19 ps,
+and flat timing then read +16.7 ps.
 
 The first round at the top (run E2, before the patch held the scan outputs) ended at -1.4 ps in
 its own report and +0.8 ps in flat timing, at ``scan_out[14]``. That path starts at the last
