@@ -199,3 +199,129 @@ slacks). The top:
 The slew row comes from the routed database read at SS with the router's SPEF and the case
 analysis on ``test_mode`` and ``scan_en`` taken off, so that the constant trees are timed as
 sign-off judges them. It is not sign-off's extraction, and no sign-off has run on L12.
+
+Run R5
+------
+
+R5 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit 70ca7c8 (layout L12)
+with an empty build/, beside the checkout so that ``lock`` compares, started at 16:39:18 on a
+15-core, 47 GB machine whose kernel counted no steal time. It rebuilt L12 exactly: the tile with
+33,136 cells, the top with 73,375 cells at setup +28.4 ps and hold +10.1 ps in the layout
+report, the same ECO round (5 and 28 cells changed) and flat timing after it at +6.2 ps (SS) and
++10.1 ps (FF), and the same layout picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R4 (release 1.0)
+     - R5
+   * - ``tile-final``
+     - pass, 131 s
+     - pass, 206 s, 1.1 GB
+   * - ``top-final``
+     - pass, 533 s
+     - pass, 563 s, 3.2 GB
+   * - ``eco``
+     - pass, 115 s
+     - pass, 201 s, 3.9 GB
+   * - ``signoff-tile``
+     - pass, 1,422 s
+     - FAIL, 3,182 s, 12.8 GB
+   * - ``signoff-top``
+     - pass, 6,713 s
+     - stopped after 23 minutes, 9 checks passed and none failed
+   * - ``signoff-tile-eco``
+     - pass, 1,806 s
+     - stopped after 23 minutes, 14 checks passed (electrical and slack among them) and none
+       failed
+
+The tile's sign-off passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1394 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VSS and brsp_data[79] at 97.404 83.220 um
+   SIGNOFF FAIL tdu_tile (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures otherwise: setup +37.1 ps at SS, hold +10.3 ps at FF, 33.09 mW at TT (release 1.0:
+33.05 mW). The fault lies at the register file's edge. ``brsp_data[79]`` ends 0.001 um inside
+the macro on the M4 track 0.024 um below a VSS bar; the kit's abstract, which sign-off reads,
+starts that bar 0.048 um in, so the two shapes stand 0.053 um apart corner to corner, where a
+wide shape on M4 wants 0.072 um at any run length. The router reads a copy whose bars start
+0.12 um in, and the obstructions that keep wires off the real bars covered only the tracks that
+overlap or touch a bar. Release 1.0's tile (L2) had no wire there, and L11 and L12 were never
+judged by the routing check before R5. R5 was stopped at 17:58, since the tile could not sign
+off and the sign-off runs took 1.6 to 2.2 times R4's time on this machine, so the run would not
+have ended within five hours either.
+
+Layout L13
+----------
+
+Commit ee72c35 extends the tile's M4 obstructions in front of the register file's bars to
+every track that lies closer than 0.072 um to a bar (the tracks that overlap or touch it, the
+one 0.024 um below and the one 0.048 um above), and leaves the register file's clock pins open as
+well as its signal pins (a first try left an obstruction on ``rclk``'s track, and the router
+reported one short against it). The tile has 309 obstructions instead of L12's 186,
+and routed with 0 violations. ``signoff run signoff/tdu_tile.toml --only routing,drc`` passed
+on it (routing 395 s, drc 935 s). The top was then built against the new tile's views, and the
+ECO rounds with commit ff58dd8 (specification, ECO revision). Built with
+``make -f flow/Makefile tile-final top-final eco`` on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R4)
+     - L12
+     - L13
+   * - Tile cells (design, timing, hold repair)
+     - 33,945 (4, 1,948, 3,962)
+     - 33,136 (8, 1,696, 3,367)
+     - 33,777 (14, 1,941, 3,554)
+   * - Top cells (design, timing, hold repair)
+     - 92,975 (24,418, 15,633, 3,996)
+     - 73,375 (944, 20,689, 3,763)
+     - 75,395 (1,007, 22,680, 4,224)
+   * - Tile setup SS, hold FF, layout report
+     - +13.6, +12.5 ps (L2)
+     - +29.4, +11.1 ps
+     - +20.2, +13.0 ps
+   * - Top setup SS, hold FF, layout report
+     - see R4
+     - +28.4, +10.1 ps
+     - +20.5, +11.3 ps
+   * - Global-route overflow, tile and top
+     - 51, 1,524
+     - 18, 2,357
+     - 59, 2,895
+   * - Router violations, tile and top
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - SLVT share, tile and top (own check)
+     - 7.6%, 13.0%
+     - 10.3%, 10.2%
+     - 5.5%, 10.4%
+   * - Flat timing on the base, SS setup and FF hold
+     - +13.6, +12.5 ps
+     - not run
+     - +20.0, +11.3 ps
+   * - ECO rounds, cells changed
+     - tile 0.168%, top 0.185% (sign-off)
+     - tile 0.01%, top 0.03%
+     - tile 0.27% and 0.36% (rounds 1 and 2), top 0.42% and 0
+   * - Flat timing after the ECO rounds, SS setup and FF hold
+     - +7.8, +12.5 ps
+     - +6.2, +10.1 ps
+     - +16.7, +11.3 ps
+   * - ECO SLVT share, tile and top
+     - 7.7%, 13.0%
+     - not run
+     - 5.9%, 10.5%
+
+The top synthesized against L13's tile views has 47,072 cells. In the ECO, the tile's first
+round (97 cells) ended at +5.7 ps in its own report, but a path of tile 6, from
+``u_walker.u_records.count[1]`` to ``u_results.stored[8]``, read -7.0 ps in flat timing. The
+rounds had repaired the tile again to the same 5 ps and changed nothing, so the round now repairs
+the tile to the flat margin plus that difference (19 ps), which took 127 more cells.
