@@ -164,9 +164,10 @@ written from the routed database and its parasitics in a session with the SS Lib
 Each port budget's reference is then resolved to one register clock pin, the one whose clock
 arrives nearest the SS mean, so the files read without this repository. The same pin stands in
 for the mean at TT and FF. The read-back measures it at each corner, as the midpoint of its early
-and late arrival: on the top's views of layout L11 the core clock's pin lies 0.0 ps from the SS
-mean, 1.3 ps from the TT mean and 2.1 ps from the FF mean, and the register clock's 0.0, 0.2 and
-0.3 ps. The port drivers carry no library name, so each corner takes its own cell.
+and late arrival: on the top's views of layout L13 the core clock's pin lies 0.0 ps from the SS
+mean, 1.7 ps from the TT mean and 2.4 ps from the FF mean (both early), and the register clock's
+0.1, 0.3 and 0.3 ps (views-check of L13, run in this repository's checkout; on L11 the figures
+were 0.0, 1.3 and 2.1 ps and 0.0, 0.2 and 0.3 ps). The port drivers carry no library name, so each corner takes its own cell.
 
 We hand over the router's extraction. Sign-off extracts again and is not handed over. It read
 the fill port's inputs up to 31 ps worse than the router (runs L6 and S11) and every other path
@@ -620,8 +621,10 @@ Open items
 
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
-* Layouts L11 and L12 are not signed off. L11's top missed the slew limit at 5 pins of its
-  ``test_mode`` tree, which L12 repairs, and no sign-off has run on L12. Release 1.0's
+* Layouts L11 to L13 are not released. L11's top missed the slew limit at 5 pins of its
+  ``test_mode`` tree, which L12 repairs, and L12's tile failed sign-off's routing check with one
+  M4 spacing fault at the register file's edge (run R5), which L13 fixes. L13's sign-off
+  runs are listed in the runs record "Repair buffers and the top's outline". Release 1.0's
   abstract obstructs the keep-out, and its GDS holds 27 nm of supply shapes past the north
   edge.
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's

@@ -611,10 +611,10 @@ crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry inpu
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
 Release 1.0's layouts are the tile of run L2 and the top of run L10, both built again and
-signed off in runs R1 and R4. Layouts L11 and L12 are the current flow's (the tile is the
-same in both) and are not yet signed off. Their instances by class, against the synthesized
-netlists (``make -f flow/signoff.mk cell-classes``; the top synthesized against their tile's
-views has 47,494 cells):
+signed off in runs R1 and R4. Layout L13 is the current flow's and is not yet released (L11 and L12 came
+before it; runs, Repair buffers and the top's outline). Its instances by class, against the
+synthesized netlists (``make -f flow/signoff.mk cell-classes``; the top synthesized against
+L13's tile views has 47,072 cells):
 
 .. list-table::
    :header-rows: 1
@@ -624,15 +624,15 @@ views has 47,494 cells):
      - Tile, L2 (R1)
      - Top, synthesis
      - Top, L10 (R1)
-     - Tile, L11 and L12
-     - Top, L12
+     - Tile, L13
+     - Top, L13
    * - Logic
      - 19,410
      - 19,128
      - 30,447
      - 30,302
-     - 19,173
-     - 29,348
+     - 19,318
+     - 28,967
    * - Flops (scan flops after layout)
      - 7,510
      - 7,510
@@ -659,43 +659,43 @@ views has 47,494 cells):
      - 360
      - 0
      - 1,260
-     - 349
-     - 1,196
+     - 407
+     - 1,097
    * - Port buffers
      - 0
      - 960
      - 0
      - 285
      - 960
-     - 354
+     - 339
    * - Design repair buffers (slew, capacitance, fanout, wire length)
      - 0
      - 4
      - 0
      - 24,418
-     - 8
-     - 944
+     - 14
+     - 1,007
    * - Timing repair buffers (placement and setup repair)
      - 0
      - 1,948
      - 0
      - 15,633
-     - 1,696
-     - 20,689
+     - 1,941
+     - 22,680
    * - Hold buffers
      - 0
      - 3,962
      - 0
      - 3,996
-     - 3,367
-     - 3,763
+     - 3,554
+     - 4,224
    * - **Cells**
      - **26,977**
      - **33,945**
      - **47,474**
      - **92,975**
-     - **33,136**
-     - **73,375**
+     - **33,777**
+     - **75,395**
    * - Taps
      - 0
      - 1,690
@@ -708,8 +708,8 @@ views has 47,494 cells):
      - 98,840
      - 0
      - 1,375,212
-     - 103,422
-     - 1,521,636
+     - 98,561
+     - 1,529,162
    * - Macros, tiles
      - 6 macros
      - 6 macros

@@ -529,3 +529,48 @@ named in the last column.
      - 73,375 cells; worst slew on the router's extraction 278.3 ps with test_mode timed; ECO
        0.03% changed, flat +6.2 ps SS and +10.1 ps FF
      - `repair buffers <r09_repair_buffers.rst>`_
+   * - R5
+     - 70ca7c8
+     - both
+     - make signoff (release attempt), stopped
+     - tile +37.1
+     - 0
+     - tile +10.3
+     - as L12
+     - tile routing FAIL: 1 M4 spacing fault
+     - layouts equal to L12; stopped at 17:58 after the tile's sign-off failed
+     - `repair buffers <r09_repair_buffers.rst>`_
+   * - L13
+     - ff58dd8
+     - tdu_tile
+     - routed (layout report), ECO rounds 1 and 2
+     - +20.2
+     - 0
+     - +13.0
+     - global route 59, router 0 violations
+     - 0 (router)
+     - 33,777 cells; ECO 0.27% and 0.36% changed
+     - `repair buffers <r09_repair_buffers.rst>`_
+   * - L13
+     - ff58dd8
+     - tdu
+     - routed (layout report), ECO round 1, flat timing
+     - +20.5
+     - 0
+     - +11.3
+     - global route 2,895, router 0 violations
+     - 0 (router)
+     - 75,395 cells; ECO 0.42% changed, flat +16.7 ps SS and +11.3 ps FF
+     - `repair buffers <r09_repair_buffers.rst>`_
+   * - S20
+     - ff58dd8
+     - both
+     - sign-off of L13 (tile both revisions, top base, top ECO partly)
+     - tile +28.9, ECO +25.9
+     - 0
+     - tile +12.3, ECO +12.3
+     - n/a
+     - tile 0 (40 windows), top 0 (507 windows)
+     - tile PASS; tile ECO fails ``record`` only; top base passes every check run but the stale
+       pending row
+     - `repair buffers <r09_repair_buffers.rst>`_

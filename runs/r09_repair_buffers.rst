@@ -325,3 +325,44 @@ round (97 cells) ended at +5.7 ps in its own report, but a path of tile 6, from
 ``u_walker.u_records.count[1]`` to ``u_results.stored[8]``, read -7.0 ps in flat timing. The
 rounds had repaired the tile again to the same 5 ps and changed nothing, so the round now repairs
 the tile to the flat margin plus that difference (19 ps), which took 127 more cells.
+
+Sign-off of L13 (run S20)
+-------------------------
+
+Each run below is ``signoff run`` in this checkout on L13's build, started by hand while the
+others ran (so their times are not those of a ``make signoff``), without ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - Command, time
+     - Result
+   * - tile, base
+     - ``signoff/tdu_tile.toml -j 4``, 3,039 s
+     - SIGNOFF PASS, 29 passed. Setup +28.9 ps (SS), hold +12.3 ps (FF), 33.10 mW at TT, drop
+       0.401%, 0 DRC violations in 40 windows
+   * - tile, ECO
+     - ``signoff/tdu_tile_eco.toml -j 4``
+     - SIGNOFF FAIL on ``record`` alone, 29 passed: the changed share, 0.666%, is compared with
+       release 1.0's recorded 0.168% and differs by more than its tolerance. Setup +25.9 ps,
+       hold +12.3 ps, 33.79 mW, drop 0.412%
+   * - top, base
+     - ``signoff/tdu.toml -j 11``, from 18:21
+     - 26 check groups passed. ``electrical`` passed all 13 of its checks but failed the
+       pending item, because signoff/pending still listed the top's slew miss of L11
+       (``nothing fails under the pending row tdu:electrical: remove the row``). The row is now
+       removed. LVS, grid, drop, 507 DRC windows, slack, power and crossings passed
+   * - top, ECO
+     - ``signoff/tdu_eco.toml --only electrical,slack,frozen,power -j 6``, from 21:25
+     - ``frozen`` passed; the rest was still running when this record was written
+
+The ``record`` check compares a run's figures with runs/signoff.csv, which holds release 1.0's
+(R4). A ``make signoff SIGNOFF_RECORD=1`` writes the new figures there, so the release run does
+not meet this miss; the tile's base run passed ``record`` within its tolerances.
+
+What is still open for release 1.1: one uninterrupted ``make signoff THREADS=8 SIGNOFF_RECORD=1``
+from a fresh clone of a commit that builds L13, within five hours, with the top's ECO revision
+judged in full. R5's steps took 1.6 to 2.2 times R4's on this machine (the tile's sign-off 3,182 s
+against 1,422 s), and the top's base run above took over 3.5 hours alone, so on this machine the
+run would not end within five hours.
