@@ -566,11 +566,12 @@ named in the last column.
      - ff58dd8
      - both
      - sign-off of L13 (tile both revisions, top base, top ECO partly)
-     - tile +28.9, ECO +25.9
+     - tile +28.9, ECO +25.9, top +28.6
      - 0
-     - tile +12.3, ECO +12.3
+     - tile +12.3, ECO +12.3, top +10.9
      - n/a
      - tile 0 (40 windows), top 0 (507 windows)
-     - tile PASS; tile ECO fails ``record`` only; top base passes every check run but the stale
-       pending row
+     - tile PASS; tile ECO fails ``record`` only; top base +28.6 ps and +10.9 ps, fails the
+       stale pending row, ``levels`` (a partial tile report) and ``record``; top's own power
+       8.73 mW
      - `repair buffers <r09_repair_buffers.rst>`_

@@ -348,17 +348,24 @@ others ran (so their times are not those of a ``make signoff``), without ``--rec
        release 1.0's recorded 0.168% and differs by more than its tolerance. Setup +25.9 ps,
        hold +12.3 ps, 33.79 mW, drop 0.412%
    * - top, base
-     - ``signoff/tdu.toml -j 11``, from 18:21
-     - 26 check groups passed. ``electrical`` passed all 13 of its checks but failed the
-       pending item, because signoff/pending still listed the top's slew miss of L11
-       (``nothing fails under the pending row tdu:electrical: remove the row``). The row is now
-       removed. LVS, grid, drop, 507 DRC windows, slack, power and crossings passed
+     - ``signoff/tdu.toml -j 11``, from 18:21, 13,666 s
+     - SIGNOFF FAIL, 27 passed; failed electrical, levels and record. Setup +28.6 ps (SS), hold
+       +10.9 ps (FF); LVS, grid, drop, 507 DRC windows, slack, power and crossings passed.
+       ``electrical`` passed its 13 checks but failed the pending item, because signoff/pending
+       still listed the top's slew miss of L11 (``nothing fails under the pending row
+       tdu:electrical: remove the row``); the row is now removed. ``levels`` read the tile's
+       report from the partial routing run's folder (``build/signoff/fix-tile/report.json says
+       PARTIAL``), which a clean build does not hold, so the tiles' power was not added and
+       ``power_mw`` reads 8.73 mW, the top's own. ``record`` compared the cell area (11,882
+       against 13,516 um2) and that power with release 1.0's
    * - top, ECO
      - ``signoff/tdu_eco.toml --only electrical,slack,frozen,power -j 6``, from 21:25
      - ``frozen`` passed; the rest was still running when this record was written
 
-The ``record`` check compares a run's figures with runs/signoff.csv, which holds release 1.0's
-(R4). A ``make signoff SIGNOFF_RECORD=1`` writes the new figures there, so the release run does
+The top's own power at TT is therefore 8.73 mW on L13, against release 1.0's 8.81 mW (R4's
+273.23 mW less eight tiles at 33.05 mW); with eight L13 tiles at 33.10 mW the block would draw
+about 273.5 mW. The ``record`` check compares a run's figures with runs/signoff.csv, which holds
+release 1.0's (R4). A ``make signoff SIGNOFF_RECORD=1`` writes the new figures there, so the release run does
 not meet this miss; the tile's base run passed ``record`` within its tolerances.
 
 What is still open for release 1.1: one uninterrupted ``make signoff THREADS=8 SIGNOFF_RECORD=1``
