@@ -44,8 +44,9 @@ module tdu #(
 );
 
     // RESETS
-    // The fill port's slice is cleared only while both resets are asserted, so
-    // cfg_rst_n is also synchronized to core_clk.
+    // cfg_rst_n is also synchronized to core_clk, for the core's copy of the
+    // configuration and for the fill port's slice, which is cleared only while
+    // both resets are asserted.
     wire core_rst_sync_n;
     wire cfg_rst_sync_n;
     wire cfg_rst_core_n;
@@ -148,7 +149,8 @@ module tdu #(
     wire        ord_ready;
     wire        ord_lost;
     wire [2:0]  ord_tile;
-    wire [15:0] ord_lost_count;
+    wire [23:0] ord_lost_count;
+    wire        ord_gap;
     wire [31:0] stat_segments;
     wire [31:0] stat_lost;
     wire [31:0] stat_cut;
@@ -192,6 +194,7 @@ module tdu #(
         .ord_lost        (ord_lost),
         .ord_tile        (ord_tile),
         .ord_lost_count  (ord_lost_count),
+        .ord_gap         (ord_gap),
         .stat_segments   (stat_segments),
         .stat_lost       (stat_lost),
         .stat_cut        (stat_cut),
@@ -279,6 +282,7 @@ module tdu #(
         .ord_lost       (ord_lost),
         .ord_tile       (ord_tile),
         .ord_lost_count (ord_lost_count),
+        .ord_gap        (ord_gap),
         .res_tvalid     (res_tvalid),
         .res_tready     (res_tready),
         .res_tdata      (res_tdata),
@@ -295,6 +299,7 @@ module tdu #(
         .cfg_rst_n        (cfg_rst_sync_n),
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_sync_n),
+        .cfg_rst_core_n   (cfg_rst_core_n),
         .scan_en          (scan_en),
         .cfg_req          (cfg_req),
         .cfg_we           (cfg_we),

@@ -24,7 +24,8 @@ module tdu_dispatch (
     input  wire            ord_ready,
     output wire            ord_lost,
     output wire [2:0]      ord_tile,
-    output wire [15:0]     ord_lost_count,
+    output wire [23:0]     ord_lost_count,
+    output wire            ord_gap,
 
     // counters and status
     output reg  [31:0]     stat_segments,
@@ -81,10 +82,10 @@ module tdu_dispatch (
         end
     endfunction
 
-    function [15:0] counted;
-        input [15:0] run;
+    function [23:0] counted;
+        input [23:0] run;
         begin
-            counted = (run == 16'hFFFF) ? run : run + 16'd1;
+            counted = (run == 24'hFFFFFF) ? run : run + 24'd1;
         end
     endfunction
 
@@ -235,7 +236,8 @@ module tdu_dispatch (
     reg       done_carry;
     reg       done_first;
     reg       done_second;
-    reg       done_write;
+    reg       done_write_first;
+    reg       done_write_second;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -290,10 +292,12 @@ module tdu_dispatch (
     wire       first_done;
     wire       first_take;
     wire       first_lose;
+    wire       first_drop;
     wire       second_ready;
     wire       second_done;
     wire       second_take;
     wire       second_lose;
+    wire       second_drop;
     wire [7:0] second_pick;
     wire [2:0] first_tile;
     wire [2:0] second_tile;
@@ -309,6 +313,7 @@ module tdu_dispatch (
     assign first_done = done_first | first_ready;
     assign first_take = first_ready & has & enable_q & (|free) & (free_entries != 5'd0);
     assign first_lose = first_ready & has & enable_q & ~first_take;
+    assign first_drop = first_ready & has & ~enable_q;
 
     assign second_ready = active & ~done_second & ~lag0 & first_done;
     assign second_done = done_second | second_ready;
@@ -316,6 +321,7 @@ module tdu_dispatch (
     assign second_take = second_ready & two & enable_q & (mode != MODE_WRITE) & (|second_pick) &
                          (free_entries > {4'd0, first_take});
     assign second_lose = second_ready & two & enable_q & ~second_take;
+    assign second_drop = second_ready & two & ~enable_q;
 
     assign first_tile = tile_index(pick_first);
     assign second_tile = tile_index(second_pick);
@@ -373,7 +379,8 @@ module tdu_dispatch (
     wire       second_last;
     wire [4:0] second_len;
     wire       second_known;
-    wire       write_now;
+    wire       write_first_now;
+    wire       write_second_now;
     wire       write_done;
     wire       first_write;
     wire       second_write;
@@ -387,11 +394,13 @@ module tdu_dispatch (
     assign second_len = 5'd16 + {1'b0, next_first} - {1'b0, second_at};
     assign second_known = second_last | lag2 | (lag1 & (second_at <= 4'd8));
 
-    assign write_now = active & ~done_write & second_done &
-                       (~first_taken | first_known) & (~(two & second_taken) | second_known);
-    assign write_done = done_write | write_now;
-    assign first_write = write_now & first_taken;
-    assign second_write = write_now & two & second_taken;
+    // The two first words are written on their own, so a 15-byte segment at byte 0 never waits
+    // for the word after it, which only the segment that starts at byte 15 needs.
+    assign write_first_now = active & ~done_write_first & second_done & (~first_taken | first_known);
+    assign write_second_now = active & ~done_write_second & second_done & (~(two & second_taken) | second_known);
+    assign write_done = (done_write_first | write_first_now) & (done_write_second | write_second_now);
+    assign first_write = write_first_now & first_taken;
+    assign second_write = write_second_now & two & second_taken;
 
     assign advance = active & carry_done & first_done & second_done & write_done;
 
@@ -400,61 +409,78 @@ module tdu_dispatch (
             done_carry <= 1'b0;
             done_first <= 1'b0;
             done_second <= 1'b0;
-            done_write <= 1'b0;
+            done_write_first <= 1'b0;
+            done_write_second <= 1'b0;
         end else if (advance) begin
             done_carry <= 1'b0;
             done_first <= 1'b0;
             done_second <= 1'b0;
-            done_write <= 1'b0;
+            done_write_first <= 1'b0;
+            done_write_second <= 1'b0;
         end else begin
             done_carry <= done_carry | carry_now;
             done_first <= first_done;
             done_second <= second_done;
-            done_write <= write_done;
+            done_write_first <= done_write_first | write_first_now;
+            done_write_second <= done_write_second | write_second_now;
         end
     end
 
     // ORDER ENTRIES
     // A run of lost segments is counted here and goes into the queue with the
-    // next hand-out, so the merge unit sees the whole run as one loss.
-    reg  [15:0] lost_run;
-    reg  [15:0] run_next;
+    // next hand-out, so the merge unit sees the whole run as one loss. A
+    // dropped segment goes with it as a flag, because the merge unit has not
+    // seen its calls and returns either.
+    reg  [23:0] lost_run;
+    reg  [23:0] run_next;
+    reg         dropped_run;
+    reg         dropped_next;
     reg  [1:0]  push_count;
-    reg  [18:0] push_first;
-    reg  [18:0] push_second;
+    reg  [27:0] push_first;
+    reg  [27:0] push_second;
 
     always @(*) begin
         run_next = lost_run;
+        dropped_next = dropped_run;
         push_count = 2'd0;
-        push_first = 19'd0;
-        push_second = 19'd0;
+        push_first = 28'd0;
+        push_second = 28'd0;
 
         if (first_take) begin
             push_count = 2'd1;
-            push_first = {run_next, first_tile};
-            run_next = 16'd0;
+            push_first = {dropped_next, run_next, first_tile};
+            run_next = 24'd0;
+            dropped_next = 1'b0;
         end else if (first_lose) begin
             run_next = counted(run_next);
+        end else if (first_drop) begin
+            dropped_next = 1'b1;
         end
 
         if (second_take & first_take) begin
             push_count = 2'd2;
-            push_second = {run_next, second_tile};
-            run_next = 16'd0;
+            push_second = {dropped_next, run_next, second_tile};
+            run_next = 24'd0;
+            dropped_next = 1'b0;
         end else if (second_take) begin
             push_count = 2'd1;
-            push_first = {run_next, second_tile};
-            run_next = 16'd0;
+            push_first = {dropped_next, run_next, second_tile};
+            run_next = 24'd0;
+            dropped_next = 1'b0;
         end else if (second_lose) begin
             run_next = counted(run_next);
+        end else if (second_drop) begin
+            dropped_next = 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lost_run <= 16'd0;
+            lost_run <= 24'd0;
+            dropped_run <= 1'b0;
         end else begin
             lost_run <= run_next;
+            dropped_run <= dropped_next;
         end
     end
 
@@ -469,7 +495,8 @@ module tdu_dispatch (
         .ord_ready      (ord_ready),
         .ord_lost       (ord_lost),
         .ord_tile       (ord_tile),
-        .ord_lost_count (ord_lost_count)
+        .ord_lost_count (ord_lost_count),
+        .ord_gap        (ord_gap)
     );
 
     // STATE UPDATE WHEN THE WORD IS FINISHED

@@ -3,20 +3,22 @@ module tdu_dispatch_order (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [1:0]  push_count,
-    input  wire [18:0] push_first,      // {segments lost before it, tile}
-    input  wire [18:0] push_second,
+    input  wire [27:0] push_first,      // {dropped before it, segments lost before it, tile}
+    input  wire [27:0] push_second,
     output wire [4:0]  free_entries,
     output reg         ord_valid,
     input  wire        ord_ready,
     output reg         ord_lost,
     output reg  [2:0]  ord_tile,
-    output reg  [15:0] ord_lost_count
+    output reg  [23:0] ord_lost_count,
+    output reg         ord_gap
 );
 
     reg  [3:0]  head;
     reg  [3:0]  tail;
     reg  [4:0]  count;
-    reg  [15:0] entry_lost [0:15];
+    reg  [23:0] entry_lost [0:15];
+    reg         entry_gap [0:15];
     reg  [2:0]  entry_tile [0:15];
     wire [3:0]  after;
     wire        move;
@@ -29,11 +31,13 @@ module tdu_dispatch_order (
     // ENTRIES
     always @(posedge clk) begin
         if (push_count != 2'd0) begin
-            entry_lost[tail] <= push_first[18:3];
+            entry_gap[tail] <= push_first[27];
+            entry_lost[tail] <= push_first[26:3];
             entry_tile[tail] <= push_first[2:0];
         end
         if (push_count == 2'd2) begin
-            entry_lost[after] <= push_second[18:3];
+            entry_gap[after] <= push_second[27];
+            entry_lost[after] <= push_second[26:3];
             entry_tile[after] <= push_second[2:0];
         end
     end
@@ -67,8 +71,8 @@ module tdu_dispatch_order (
             tile_next <= 1'b0;
         end else if (move) begin
             ord_valid <= 1'b1;
-            ord_lost <= (entry_lost[head] != 16'd0);
-            tile_next <= (entry_lost[head] != 16'd0);
+            ord_lost <= (entry_lost[head] != 24'd0);
+            tile_next <= (entry_lost[head] != 24'd0);
         end else if (taken & tile_next) begin
             ord_lost <= 1'b0;
             tile_next <= 1'b0;
@@ -81,6 +85,7 @@ module tdu_dispatch_order (
         if (move) begin
             ord_tile <= entry_tile[head];
             ord_lost_count <= entry_lost[head];
+            ord_gap <= entry_gap[head];
         end
     end
 

@@ -10,7 +10,8 @@ module tdu_merge (
     output wire            ord_ready,
     input  wire            ord_lost,
     input  wire [2:0]      ord_tile,
-    input  wire [15:0]     ord_lost_count,
+    input  wire [23:0]     ord_lost_count,
+    input  wire            ord_gap,
     output wire            res_tvalid,
     input  wire            res_tready,
     output wire [127:0]    res_tdata,
@@ -56,24 +57,27 @@ module tdu_merge (
     reg        current_valid;
     reg        current_lost;
     reg [2:0]  current_tile;
-    reg [15:0] current_count;
+    reg [23:0] current_count;
+    reg        current_gap;          // segments were dropped before it
     reg        next_valid;
     reg        next_lost;
     reg [2:0]  next_tile;
-    reg [15:0] next_count;
+    reg [23:0] next_count;
+    reg        next_gap;
 
     assign ord_ready = !next_valid;
 
     // SELECT STAGE
     reg         stage_valid;
     reg  [63:0] stage_record;
+    reg         stage_gap;
     wire        stage_go;
     wire        stage_free = !stage_valid || stage_go;
 
     wire [63:0] current_head = queue_head[64*current_tile +: 64];
     wire        current_ready = current_lost || queue_nonempty[current_tile];
     wire        take = current_valid && current_ready && stage_free;
-    wire [63:0] loss_record = {TYPE_LOSS, 4'd0, 8'd0, current_count, 32'd0};
+    wire [63:0] loss_record = {TYPE_LOSS, 4'd0, current_count, 32'd0};
     wire [63:0] take_record = current_lost ? loss_record : current_head;
     wire        current_done = take && (current_lost || (current_head[63:60] == TYPE_END));
     wire        current_open = !current_valid || current_done;
@@ -101,11 +105,13 @@ module tdu_merge (
             current_lost <= next_lost;
             current_tile <= next_tile;
             current_count <= next_count;
+            current_gap <= next_gap;
         end
         if (ord_ready) begin
             next_lost <= ord_lost;
             next_tile <= ord_tile;
             next_count <= ord_lost_count;
+            next_gap <= ord_gap;
         end
     end
 
@@ -120,6 +126,7 @@ module tdu_merge (
 
     always @(posedge stage_clk) begin
         stage_record <= take_record;
+        stage_gap <= current_gap;
     end
 
     always @(posedge clk) begin
@@ -153,9 +160,11 @@ module tdu_merge (
 
     wire push = stage_go && is_call;
     wire pop = stage_go && is_ret && (used != 5'd0);
-    wire depth_mismatch = is_start && depth_valid && (depth != sync_depth);
+    // A START after dropped segments takes its depth unchecked, as after a loss.
+    wire gap_start = is_start && stage_gap;
+    wire depth_mismatch = is_start && depth_valid && !stage_gap && (depth != sync_depth);
     wire closes_unknown = is_loss || (is_end && (end_flags != 2'b00));
-    wire forget = stage_go && (depth_mismatch || closes_unknown);
+    wire forget = stage_go && (depth_mismatch || closes_unknown || gap_start);
 
     genvar s;
     generate

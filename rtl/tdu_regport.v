@@ -4,6 +4,7 @@ module tdu_regport (
     input  wire            cfg_rst_n,
     input  wire            core_clk,
     input  wire            core_rst_n,
+    input  wire            cfg_rst_core_n,
     input  wire            scan_en,
     input  wire            cfg_req,
     input  wire            cfg_we,
@@ -101,6 +102,7 @@ module tdu_regport (
     tdu_regport_core u_core (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .cfg_rst_n        (cfg_rst_core_n),
         .scan_en          (scan_en),
         .link_req_sync    (link_req_sync),
         .link_ack         (link_ack),

@@ -2,6 +2,7 @@
 module tdu_regport_core (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            cfg_rst_n,                 // cfg_rst_n on core_clk
     input  wire            scan_en,
     input  wire            link_req_sync,
     output reg             link_ack,
@@ -66,8 +67,16 @@ module tdu_regport_core (
 
     assign cfg_ready = !missing;
 
+    // CONFIGURATION COPY
+    // A cfg_clk reset takes the copy back to its defaults at once, because the defaults reach the
+    // core by a copy only after the reset ends, and the old DECODE_EN would hand out segments until then.
     always @(posedge clk) begin
         if (!rst_n) begin
+            missing <= 1'b1;
+            cfg_decode_en <= 1'b0;
+            cfg_cov_en <= 1'b0;
+            cfg_cov_base <= 16'd0;
+        end else if (!cfg_rst_n) begin
             missing <= 1'b1;
             cfg_decode_en <= 1'b0;
             cfg_cov_en <= 1'b0;

@@ -90,7 +90,7 @@ module tdu_walker (
     reg  [26:0]  cur_line_next;
     reg  [17:0]  cur_high_up;
     reg  [17:0]  cur_high_down;
-    reg  [SLOTS-1:0] cur_slot;        // one-hot; its slot is never reallocated while current
+    reg  [SLOTS-1:0] cur_slot;        // one-hot; its slot is never reallocated while current or loading
     reg  [15:0]  scan_from;           // entries at or after the scan position
 
     // LINE BUFFER SLOTS
@@ -776,7 +776,9 @@ module tdu_walker (
     wire       early = resolve && !far_taken && !(|loop_match);
     // A request is never issued in the cycle after another. The response port takes a line every
     // two cycles, and two requests a cycle apart would collide there and delay the second.
-    wire       issue = lreq_ready && !lreq_valid && pending_count < 3'd3 && |victim &&
+    // A victim that the walk makes current in this cycle is kept, and the request waits a cycle.
+    wire       victim_loading = |(victim & load_sel);
+    wire       issue = lreq_ready && !lreq_valid && pending_count < 3'd3 && |victim && !victim_loading &&
                        (early || demand || want_next || want_after);
 
     assign request_line = early ? next_pc[30:4] : demand ? redirect_line : want_after ? waited_next : cur_line_next;

@@ -4,8 +4,9 @@
 # SS. Routed nets are repaired for slew and load alone.
 estimate_parasitics -placement
 
-# test_mode is held at 0 in both modes, and repair leaves a constant net's
-# slew alone, but sign-off judges it: its tree is repaired as a timed net.
+# The functional constraints hold test_mode at 0 and the shift constraints at
+# 1. Repair leaves a constant net's slew alone, but sign-off judges it, so its
+# tree is repaired as a timed net.
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
