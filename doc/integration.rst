@@ -528,7 +528,8 @@ Constraints to carry
    * - ``set_max_delay -ignore_clock_latency`` from ``cfg_rst_n`` to ``core_clk``, with
        ``set_false_path -hold`` (functional mode)
      - 45% of ``cfg_clk`` plus one core period (5,566.7 ps, 5,532.3 ps)
-     - ``cfg_rst_n`` also feeds a synchronizer on ``core_clk`` that clears the fill port's slice.
+     - ``cfg_rst_n`` also feeds a synchronizer on ``core_clk``, which resets the core's copy of the
+       configuration and, with the core reset, clears the fill port's slice.
        The input is asynchronous there and gets one core period past its ``cfg_clk`` budget.
    * - the same bounds between the clocks in the shift mode
      - 10,000 ps
@@ -554,17 +555,19 @@ for ``cfg_clk``). Either can be asserted alone, in any order (specification, Clo
 
 * ``core_rst_n`` alone clears the tiles and the top's core units. The ``cfg_clk`` registers keep
   their values.
-* ``cfg_rst_n`` alone returns the ``cfg_clk`` registers to their defaults. Segments already
-  handed to tiles finish.
+* ``cfg_rst_n`` alone returns the ``cfg_clk`` registers and the core's copy of the configuration
+  to their defaults. Segments already handed to tiles finish.
 * After either ends, the register port copies the whole configuration into the core by one
   handshake. Until the copy completes, trace is dropped (counted in ``DROP_BYTES``) and
   core-side register accesses are not acknowledged. The host polls ``CFG_STATUS`` bit 0.
 
 The fill port's slice is cleared only while both resets are asserted, so at power-on the chip
-must assert both together, with both clocks running, for at least four ``cfg_clk`` cycles. The
-host changes the program image only while ``core_rst_n`` is asserted, because the cache is not
-coherent with memory. With ``test_mode`` at 1 the synchronizers are bypassed and the tester
-drives the resets directly.
+must assert both together, with both clocks running, for at least four ``cfg_clk`` cycles. Both
+resets together are the fill port's AXI reset. The read slave must be reset with them or have no
+burst outstanding, because the cleared slice would take a stale beat for the line of a later
+miss. The host changes the program image only while ``core_rst_n`` is asserted, because the
+cache is not coherent with memory. With ``test_mode`` at 1 the synchronizers are bypassed and
+the tester drives the resets directly.
 
 Scan and test
 -------------

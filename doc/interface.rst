@@ -2,8 +2,7 @@ silverweed-tdu interfaces
 =========================
 
 This document gives every port of both levels and every register, fully enough to verify the
-design from its pins. Formats (trace, image entries, records) are those of the specification
-(doc/spec.rst).
+design from its pins. Formats (trace, image entries, records) are those of the specification.
 
 Top ports (``tdu``)
 -------------------
@@ -222,7 +221,7 @@ are cleared by the core reset.
      - RO
      - core
      - 0
-     - segments dropped for want of a free tile or write path
+     - segments dropped for want of a free tile or order-queue entry
    * - 0x10C
      - ``CUT_COUNT``
      - RO
@@ -241,7 +240,7 @@ are cleared by the core reset.
      - RO
      - core
      - 0
-     - failed fill bursts
+     - failed fill bursts, not counting a burst discarded after a core reset
    * - 0x118
      - ``BRANCHES``
      - RO
@@ -255,13 +254,14 @@ are cleared by the core reset.
      - 0
      - bits 5:0: the longest line fetch seen by any walker, in cycles from the cycle in which
        the walker decides the request to the cycle in which beat 1 is in its input register (10
-       without contention); a write clears it
+       without contention), saturating at 63. A write clears it.
    * - 0x120
      - ``COV_CLEAR``
      - WO
      - core
      -
-     - writing 1 to bit 0 clears every coverage slice in 128 cycles
+     - writing 1 to bit 0 clears every coverage slice in 128 cycles, and a write while a clear
+       runs restarts it
    * - 0x124
      - ``COV_ADDR``
      - RW
@@ -290,6 +290,8 @@ Bits that the table does not name read 0, and ``COV_CLEAR`` reads 0.
 
 A write to ``CTRL`` or ``COV_BASE`` starts a configuration copy. ``CFG_STATUS`` bit 0 reads 0 from
 the write until the copy has completed, and the host polls it before relying on the new value.
+After ``core_rst_n`` falls, bit 0 reads 0 within three ``cfg_clk`` cycles (in every read
+acknowledged from the fourth ``cfg_clk`` edge on) until the copy after the reset completes.
 Counters follow the events that they count within a few cycles. ``DROP_BYTES`` counts a word
 once the dispatcher has decided it, so while ``trc_valid`` is low it can trail by the last word
 received.
@@ -332,7 +334,8 @@ transfers, which covers the registers on the way.
    * - ``cfg_cov_en``, ``cfg_cov_base``
      - in
      - 1, 16
-     - configuration copied from the register port; changes only while the tile is idle
+     - configuration copied from the register port, changed only while the tile is idle except
+       by a ``cfg_clk`` reset (specification, Register port)
    * - ``seg_valid``
      - in
      - 1

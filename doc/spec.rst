@@ -10,8 +10,8 @@ coverage bits and queue result records. A merge unit drains the records in segme
 times (``u_tile0`` to ``u_tile7``), and the top ``tdu``, which holds the crossbar, the dispatcher,
 the fill engine, the merge unit and the register port.
 
-The port tables and the register map are in the interface document (doc/interface.rst). This
-document defines the formats, the units and their rules, and derives the main sizes.
+The port tables and the register map are in the interface document. This document defines the
+formats, the units and their rules, and derives the main sizes.
 
 Clocks and resets
 -----------------
@@ -37,15 +37,31 @@ reset synchronizer that asserts and releases synchronously. A reset must be held
 four cycles of its clock with that clock running. Every flop behind a synchronizer has a
 synchronous reset or none, so every flop is a scan flop.
 
+A synchronizer has two stages, and the flops behind it are reset at the third edge of their
+clock after the pin falls and leave reset at the third edge after it rises:
+
+* From the third ``core_clk`` edge after ``core_rst_n`` falls, ``res_tvalid`` and ``fill_rready``
+  are low, no new AR is raised (an AR already raised is held until ``fill_arready``) and the core
+  starts no register access.
+* From the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, ``cfg_ack`` is low.
+* After ``core_rst_n`` rises, the first trace word taken is the one sampled at the third
+  ``core_clk`` edge.
+
+These counts hold for a pin that meets its input budget. A pin that changes within the setup
+window of the first stage can add one edge.
+
 What each reset does alone:
 
 * ``core_rst_n`` alone clears the tiles, the dispatcher, the crossbar, the merge unit and the
   core side of the register port. The ``cfg_clk`` registers keep their values. The fill port's
   slice is not cleared (see `Fill engine`_). A core-side "configuration missing" flag is set.
 * ``cfg_rst_n`` alone returns the ``cfg_clk`` registers to their defaults and sets the
-  configuration-missing condition on the ``cfg_clk`` side. Segments already handed to tiles
-  finish normally. Segments whose sync arrives before the new configuration is in the core are
-  dropped.
+  configuration-missing condition. It also reaches the core through a synchronizer of its own on
+  ``core_clk``. From the third ``core_clk`` edge after the pin falls, the core's copy of the
+  configuration is at its defaults (``DECODE_EN`` and ``COV_EN`` 0, ``COV_BASE`` 0) and the
+  condition is set in the core as well, until the copy after the reset completes. Segments already
+  handed to tiles finish normally. Segments whose sync arrives in that time are dropped and counted
+  in ``DROP_BYTES``.
 * After either reset ends, the register port copies the whole configuration into the core by
   one handshake. Until that copy completes, the dispatcher drops trace (counted in
   ``DROP_BYTES``) and core-side register accesses are not acknowledged. The two copies of the
@@ -55,6 +71,9 @@ The core learns of a ``cfg_clk`` reset, and the ``cfg_clk`` side of a core reset
 by pulses: the core's configuration-missing flag is set by the core reset and cleared only by a
 completed copy, and it reaches ``cfg_clk`` through a two-flop synchronizer. A core reset of four
 cycles (4.3 ns), shorter than one ``cfg_clk`` period, is therefore never missed.
+
+``cfg_clk`` may stop while the core decodes. The core keeps decoding with the configuration that
+it holds, and a configuration copy waits until ``cfg_clk`` runs again.
 
 Trace format
 ------------
@@ -82,7 +101,8 @@ the first of those seven zeros and runs to the byte before the next sync. Within
      - sequence number, little-endian
    * - 10
      - 1
-     - call depth at the sync (calls open since the program started, saturating at 255)
+     - call depth at the sync, counted up at each call and down at each return since the
+       program started, within 0 and 255
    * - 11 to 14
      - 4
      - full address of the next instruction, little-endian; bit 0 is 0
@@ -101,8 +121,8 @@ Each packet starts with a header byte:
      - padding, one byte, skipped
    * - 0x01 to 0x04
      - indirect target: N = header payload bytes follow, which replace bits 8N-1:0 of the
-       previous target (first payload byte = bits 7:0). The previous target is the sync address
-       at the start of the segment.
+       previous target (first payload byte = bits 7:0). The previous target is the full address
+       of the previous target packet, or the sync address before the first.
    * - 0x05 to 0x7F, 0x80, 0x81
      - reserved: the segment ends with a format error
    * - 0x82 to 0xFF
@@ -171,13 +191,14 @@ entries, entry 0 at the lowest address. The line address is byte address bits 31
      - ``HALT``
      - reserved; the walker stops with a format error if its path reaches it
 
-Bits 12:0 of a ``PLAIN`` entry and bits 11:0 of ``JMPI``, ``CALLI`` and ``RET`` entries carry no
-meaning. Every branch uses one atom. A taken branch goes to its target, a not-taken one to its fall-through
-(entry address + size). A taken call pushes its fall-through onto the walker's return stack. Near
-targets, and the full target of the first far branch in each half line, are precomputed when a
-line enters the line buffer. Any other far branch (one at entry 7 or 15, whose second half lies
-in the next half line, or a second one in the same half) costs one extra cycle, because its
-target is added in the walker's second stage.
+Bits 12:0 of a ``PLAIN`` entry, bits 11:0 of ``JMPI``, ``CALLI`` and ``RET`` entries and bit 11 of a
+``FAR`` entry carry no meaning. Every branch uses one atom. A taken branch goes to its target, a
+not-taken one to its fall-through (entry address + size). Address arithmetic (targets,
+fall-throughs, the next line) wraps modulo 2^32. A taken call pushes its fall-through onto the
+walker's return stack. Near targets, and the full target of the first far branch in each half line,
+are precomputed when a line enters the line buffer. Any other far branch (one at entry 7 or 15,
+whose second half lies in the next half line, or a second one in the same half) costs one extra
+cycle, because its target is added in the walker's second stage.
 
 The host changes the program image only while ``core_rst_n`` is asserted, because the cache is
 not coherent with memory.
@@ -245,9 +266,10 @@ call), and ``RET`` on every taken return. The merge unit adds ``LOSS`` records a
 ``ERR`` records, and sets the ``RET`` resolution bits.
 
 Output beats carry two records: bits 63:0 the earlier, bits 127:64 the later. A beat holds
-records of one segment only. ``res_tlast`` marks the beat that holds a segment's ``END`` record,
-or a ``LOSS`` record, which stands alone. A beat with one record has ``res_tkeep`` = 0x00FF and
-zeros in bits 127:64; otherwise ``res_tkeep`` = 0xFFFF.
+records of one segment only, and it holds one record only when that record is an ``END`` or a
+``LOSS``. A ``LOSS`` record always stands alone. ``res_tlast`` marks the beat that holds a
+segment's ``END`` record or a ``LOSS`` record. A beat with one record has ``res_tkeep`` = 0x00FF
+and zeros in bits 127:64, and any other beat has ``res_tkeep`` = 0xFFFF.
 
 Walker tile
 -----------
@@ -295,7 +317,8 @@ three outstanding line requests.
   error) only when the decoded path enters that line. An error in a slot that is replaced before
   it is entered is discarded.
 * A block is searched through the PC's line and at most 63 further lines. If none holds a branch
-  at or after the PC, the walk stops with ``ERR`` code 2 at the first address of the next line.
+  at or after the PC, the walk stops with ``ERR`` code 2 at the first address of the line after
+  the 64 searched (the PC's line + 64).
 * The walker looks ahead only while an atom remains. When the segment has no atom left, the walk
   ends at the PC, even if the PC lies in a failing line, before a ``HALT`` or in a region without
   branches. The ``END`` record carries that PC, the start of the block whose branch would have
@@ -306,16 +329,18 @@ three outstanding line requests.
   error, ``END`` carries the ``ERR`` record's address.
 * A reserved header ends the packets. The walker decodes every atom before it, then stops with
   ``ERR`` code 3. A taken indirect branch, indirect call or cross return whose target packet is
-  missing stops the walk at the start of its block, and the branch is not counted. In a cut
-  segment this is a normal end, otherwise a format error. A packet cut short by the end of a
-  segment is dropped in a cut segment and is a format error in any other.
+  missing stops the walk at the start of its block, and the branch is not counted. This is a
+  normal end in a cut segment that holds no reserved header, and a format error in any other. A
+  packet cut short by the end of a segment is dropped in a cut segment and is a format error in
+  any other.
 
 Coverage: the walker sets two bits for each branch it resolves, one for taken and one for not
 taken, for branches within the 64 KB window that starts at ``COV_BASE``. Offset = PC - base;
 slice = offset bits 8:6, word = offset bits 15:9, entry e = offset bits 5:1; bit 2e is taken and
 bit 2e+1 not taken. A branch's bits are those of its own entry (the first entry of a ``FAR``).
 The walker merges successive updates to one word and sends a word's mask when
-the word changes or when it has been idle for eight cycles.
+the word changes or when it has been idle for eight cycles. Neither reset clears the bitmap, and
+after power-on the host writes ``COV_CLEAR`` before the first run.
 
 Cache bank
 ~~~~~~~~~~
@@ -415,15 +440,13 @@ alternate, so a path is never busy when a segment starts. A start is known once 
 arrived, and the segment is handed out or lost then. A trace that ends with a sync's seven payload
 bytes therefore finishes every earlier segment and hands out the one that the sync opens.
 
-A segment is dropped, counted in ``LOST_COUNT`` and reported in its place when no tile is free,
-or the order queue (16 entries) is full, at its start. Consecutive losses give one ``LOSS``
-record, which the merge unit receives ahead of the next segment handed out. Losses at the end
-of a trace are counted in ``LOST_COUNT`` at once, but their ``LOSS`` record waits for the next
-hand-out. A lost segment is
-never cut and its bytes are not counted in ``DROP_BYTES``. ``DECODE_EN`` and the configuration
-copy are sampled at each segment's start. A segment that starts while either is missing is
-dropped whole and its bytes are counted in ``DROP_BYTES``; a segment that has started is written
-to its end.
+A segment is dropped, counted in ``LOST_COUNT`` and reported in its place when no tile is free, or
+the order queue (16 entries) is full, at its start. The ``LOSS`` record of a run of losses reaches
+the merge unit ahead of the next segment handed out. Losses at the end of a trace are counted in
+``LOST_COUNT`` at once, but their ``LOSS`` record waits for the next hand-out. A lost segment is
+never cut and its bytes are not counted in ``DROP_BYTES``. ``DECODE_EN`` and the configuration copy
+are sampled at each segment's start. A segment that starts while either is missing is dropped whole
+and its bytes are counted in ``DROP_BYTES``; a segment that has started is written to its end.
 
 Crossbar
 ~~~~~~~~
@@ -458,7 +481,9 @@ The fill port's slice (the AR register, the eight outstanding-burst flags and th
 cleared only when both resets are asserted. During a core reset alone it finishes an AR
 handshake already started and holds ``fill_rready`` low; after the reset it accepts and discards
 the beats of bursts issued before it, and issues no new read for a bank until that bank's old
-burst has ended.
+burst has ended. Both resets together are therefore the fill port's AXI reset. The read slave
+must be reset with them or have no burst outstanding, because the cleared slice would take a
+stale beat for the line of a later miss.
 
 Merge unit
 ~~~~~~~~~~
@@ -466,8 +491,12 @@ Merge unit
 The merge unit drains the result buffers in segment order, which the dispatcher gives it through
 an order queue (a tile number, or a count of lost segments). Each tile's records land in a
 six-entry queue in the merge unit. ``rec_ready`` stays high while at least five entries are free,
-so records that a tile sends after its ``END`` wait there for its next turn. ``BRANCHES`` adds an ``END``'s count in the cycle after its beat is accepted. The output register has a one-beat skid register, and with ``res_tready`` held high a beat leaves every cycle. It keeps a 16-entry stack of return
-addresses and a call depth across segments:
+so records that a tile sends after its ``END`` wait there for its next turn. The merge unit takes
+one record a cycle, so with ``res_tready`` held high a two-record beat leaves every other cycle.
+The output register has a one-beat skid register. ``BRANCHES`` adds an ``END``'s count in the
+cycle after its beat is accepted.
+
+The merge unit keeps a 16-entry stack of return addresses and a call depth across segments:
 
 * ``CALL`` pushes its return address; a full stack drops its oldest entry. The depth counts up at
   each ``CALL`` and down at each ``RET``, within 0 and 255.
@@ -477,10 +506,13 @@ addresses and a call depth across segments:
 * ``START`` checks the sync's depth against the merge unit's own. A difference emits ``ERR``
   (depth mismatch) right after the ``START`` and marks every entry unknown. The sync's depth is
   then taken. The first ``START`` after reset is taken without a check.
-* After a lost or cut segment, or one closed by an error, every existing entry is marked
-  unknown and the next sync's depth is taken without a check. Returns that reach those entries
-  are reported as unresolved. Consecutive lost segments give one ``LOSS`` record that carries
-  their count.
+* After a lost, cut or dropped segment, or one closed by an error, every return-stack entry is
+  marked unknown and the next sync's depth is taken without a check. Returns that reach those
+  entries are reported as unresolved. A segment is dropped with ``DECODE_EN`` = 0 or when its
+  sync arrives before the configuration is in the core, and it gives no record of its own.
+* Consecutive lost segments give one ``LOSS`` record that carries their count, or 16,777,215 for
+  a longer run (``LOST_COUNT`` counts every one). Losses separated only by dropped segments are
+  consecutive.
 
 Register port
 ~~~~~~~~~~~~~
@@ -491,11 +523,18 @@ configuration registers live on ``cfg_clk``; core-side registers and coverage re
 through a handshake crossing whose data is held stable while the request is open. Every
 crossing transfer also carries the configuration, and the core loads it before it serves the
 access. The core's acknowledge falls only after the request falls, also through a core reset.
-The host changes ``COV_EN`` and ``COV_BASE`` only while ``CORE_STATUS`` shows no tile busy; the
-busy bits include tiles that have been handed a segment and not yet started it. The only
-crossings are that handshake (request and acknowledge through two-flop synchronizers), the two
-resets, the configuration-missing flag, and the configuration values that the handshake
+The only crossings are that handshake (request and acknowledge through two-flop synchronizers),
+the two resets, the configuration-missing flag, and the configuration values that the handshake
 qualifies.
+
+The host changes ``COV_EN`` and ``COV_BASE`` only while ``CORE_STATUS`` shows no tile busy. The
+busy bits include tiles that have been handed a segment and not yet started it, and the segment
+that a trace's final sync opens keeps its tile busy. After a trace has stopped, the host reaches
+an idle block by clearing ``DECODE_EN`` and having one more sync sent, which closes that segment
+and is itself dropped, or by resetting the core. A ``cfg_clk`` reset returns ``COV_EN`` and
+``COV_BASE`` to 0 in the core while tiles may be busy, and the walker reads the setting as it
+goes. The coverage bits that segments in flight set across a ``cfg_clk`` reset are therefore not
+defined.
 
 Floorplan
 ---------
@@ -727,7 +766,8 @@ long, for an edge of about 71 ps against crosstalk from neighbouring wires, wher
 limits of the cells and the tile's pins are 217 ps and more. No constraint asks for that edge,
 and only 53 of the 21,390 nets that it buffered after global routing broke a limit. From layout
 L11 on, the repair buffers for the limits that sign-off judges alone, and from L12 on also the
-``test_mode`` tree, which both modes hold at 0 and which the repair would otherwise leave alone:
+``test_mode`` tree, which the functional mode holds at 0 and which the repair would otherwise
+leave alone:
 
 * Slew and capacitance: the cells' limits (320 ps at SS), the tile pins' (217 ps and more, from
   its timing view) and the SRAM pins' (227 ps), with 10% of each kept in hand for the spread
