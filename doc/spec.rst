@@ -565,10 +565,12 @@ across 6.48 um pin channels, in a band along the tile's outer edge: segment buff
 buffer, the two data macros, then the tag and the coverage slice. The band is 105.20 um wide and
 84 um deep, and the logic lies between it and the pin edge. The macros take 5,547.7 um2.
 
-The tile is square and sized from its own netlist at 54% starting utilization (cells after the
-scan swap, taps and macros over the core). With 10,336 um2 of cells and macros (the frozen RTL's
-synthesis, commit 6adf4cf) and a 0.54 um margin on each side, rounded up to the 0.432 um site and
-M5 track, the tile edge T is 139.536 um. The plan's 127 um assumed about 3,160 um2 of logic, and
+The tile is square and was sized from its own netlist at 54% starting utilization (cells after
+the scan swap, taps and macros over the core). With 10,336 um2 of cells and macros (the synthesis
+of commit 6adf4cf) and a 0.54 um margin on each side, rounded up to the 0.432 um site and M5
+track, the tile edge T is 139.536 um. The edge is fixed there, because the outline is part of the
+hand-off, and the floorplan stops if a netlist would start above 55%. The current RTL's
+synthesis gives 10,355 um2, 54.0% at the start. The plan's 127 um assumed about 3,160 um2 of logic, and
 the tile's logic measures about 4,790 um2. Every tile pin is on M5 along the spine edge, grouped by
 interface: segment write, results, walker requests and responses, control and scan, ``core_clk``
 in the middle, then the bank, fill and coverage ports. Signals route on M1 to M6. The grid has M1
@@ -820,7 +822,9 @@ never closes and is not counted.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6adf4cf. The last changes before the freeze, each with its cause:
+The RTL is frozen at commit 3d94976. The changes since the first freeze at commit 6adf4cf mend
+five decode faults, each shown by a testbench run (Top-level testbench, section Runs). The last
+changes before the first freeze, each with its cause:
 
 * The segment dispatcher's second write path, the source's eight-entry return stack, the
   core-side configuration-missing flag, the precomputed first branch of each buffered line, the

@@ -25,7 +25,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The tile sizes itself for 54% utilization at the start (tile_size.tcl).
+# The tile's edge is fixed at the frozen netlist's size for 54% utilization at
+# the start (tile_size.tcl).
+export TILE_EDGE = 139.536
 export PRE_FLOORPLAN_TCL = flow/scripts/tile_size.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/tile_macros.tcl
 export PDN_TCL = flow/scripts/tile_pdn.tcl
