@@ -12,6 +12,7 @@ TILES = 8
 RETURN_STACK_ENTRIES = 8
 MERGE_STACK_ENTRIES = 16
 BRANCH_FREE_LINES = 64
+LOSS_COUNT_LIMIT = 0xFFFFFF            # the LOSS record's 24-bit count saturates
 LINE_BUFFER_LINES = 4
 WINDOW_BYTES = 1 << 16
 COVER_LINES = 1024
@@ -388,7 +389,12 @@ class MergeUnit:
             entry[1] = False
 
     def lost(self, count):
-        self.output.append(make_record(LOSS_RECORD, 0, count, 0))
+        self.output.append(make_record(LOSS_RECORD, 0, min(count, LOSS_COUNT_LIMIT), 0))
+        self.gap()
+
+    # A segment dropped for want of DECODE_EN or a configuration copy gives no record, but the merge
+    # unit loses track of the program there as it does after a loss.
+    def gap(self):
         self.forget()
         self.check = False
 
@@ -429,13 +435,17 @@ class MergeUnit:
                 self.output.append(value)
 
 
-def merge_stream(walks, lost=()):
+def merge_stream(walks, lost=(), dropped=()):
     merge = MergeUnit()
     starts = []
     pending_loss = 0
     for index, walk in enumerate(walks):
         if index in lost:
             pending_loss += 1
+            continue
+        # Losses on either side of a dropped segment still share one LOSS record.
+        if index in dropped:
+            merge.gap()
             continue
         if pending_loss:
             merge.lost(pending_loss)

@@ -359,6 +359,37 @@ class MergeTest(unittest.TestCase):
         self.assertEqual(lossy[-2], ret(address(3), flags=1 | (model.UNRESOLVED << 1)))
         self.assertEqual(model.merge_stream(walks, {0, 1})[0][0], make_record(model.LOSS_RECORD, 0, 2, 0))
 
+    def walks(self, segments):
+        return [model.walk_segment(model.parse_segment(data), self.memory, False, model.Coverage(False, 0))
+                for data in segments]
+
+    def test_dropped_segment_marks_entries_unknown(self):
+        walks = self.walks([sync(BASE, 0, 0) + atoms(True), sync(address(4), 1, 1) + atoms(False),
+                            sync(address(21), 2, 3) + atoms(True) + target(address(3), 1)])
+        records = model.merge_stream(walks, dropped={1})[0]
+        self.assertEqual(records[3:], [
+            start(address(21), 2, 3),
+            ret(address(3), flags=1 | (model.UNRESOLVED << 1)),
+            end(1, address(3)),
+        ])
+        self.assertNotIn(err(model.DEPTH_MISMATCH, 0), model.merge_stream(walks, dropped={1})[0])
+        self.assertIn(err(model.DEPTH_MISMATCH, 0), model.merge_stream(walks)[0])
+
+    def test_losses_around_a_dropped_segment_share_one_record(self):
+        walks = self.walks([sync(BASE, 0, 0) + atoms(True), sync(address(4), 1, 1) + atoms(False),
+                            sync(address(4), 2, 1), sync(address(4), 3, 1), sync(address(4), 4, 1)])
+        records = model.merge_stream(walks, lost={1, 3}, dropped={2})[0]
+        losses = [record for record in records if record >> 60 == model.LOSS_RECORD]
+        self.assertEqual(losses, [make_record(model.LOSS_RECORD, 0, 2, 0)])
+        self.assertEqual(records[3], losses[0])
+
+    def test_loss_count_takes_24_bits_and_saturates(self):
+        merge = model.MergeUnit()
+        merge.lost(65601)
+        merge.lost(1 << 24)
+        self.assertEqual(merge.output, [make_record(model.LOSS_RECORD, 0, 65601, 0),
+                                        make_record(model.LOSS_RECORD, 0, 0xFFFFFF, 0)])
+
     def test_stack_keeps_sixteen(self):
         memory = image({1: call(-1, size=4), 3: indirect(model.RET)}, lines=2)
         data = sync(BASE) + atoms(*[True] * 6) * 3 + sync(address(3), 1, 18)
