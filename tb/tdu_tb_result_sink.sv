@@ -12,7 +12,7 @@ module tdu_tb_result_sink (
     localparam logic [3:0] END = 4'd5;
     localparam logic [3:0] LOSS = 4'd7;
 
-    // Back-pressure pattern: 0 always ready, 1 random, 2 random bursts of stall
+    // Back-pressure pattern: 0 always ready, 1 random, 2 random bursts of stall, 3 never ready
     bit           armed;
     int           mode;
     int           ready_percent;
@@ -77,6 +77,7 @@ module tdu_tb_result_sink (
                 stall_left = $urandom_range(400 - 4 * ready_percent, 10);
                 return 1'b1;
             end
+            3: return 1'b0;
             default: return 1'b1;
         endcase
     endfunction

@@ -25,6 +25,7 @@ module tdu_tb_scoreboard #(
     localparam int LOST = 3;
     localparam int SKIPPED = 4;
     localparam int WRONG = 5;
+    localparam int DROPPED = 6;                     // dropped by the run's own choice, gives no record
 
     // CASE RECORDS
     logic [63:0] expected [0:MAX_RECORDS-1];
@@ -37,6 +38,7 @@ module tdu_tb_scoreboard #(
     int          item_segment [0:MAX_ITEMS-1];       // -1 for a made-up segment
     int          item_pass [0:MAX_ITEMS-1];
     int          item_status [0:MAX_ITEMS-1];
+    int          item_span [0:MAX_ITEMS-1];          // segments that the item stands for
     longint      item_start_cycle [0:MAX_ITEMS-1];   // cycle of its START beat
     longint      item_end_cycle [0:MAX_ITEMS-1];     // cycle of its END beat
     logic [63:0] extra_start [0:MAX_ITEMS-1];
@@ -184,12 +186,32 @@ module tdu_tb_scoreboard #(
     endfunction
 
     function automatic void add_pass(input int pass);
-        for (int s = 0; s < segment_count && item_count < MAX_ITEMS; s++) begin
-            item_segment[item_count] = s;
-            item_pass[item_count] = pass;
-            item_status[item_count] = PENDING;
-            item_count++;
-        end
+        for (int s = 0; s < segment_count; s++)
+            add_segment(s, pass);
+    endfunction
+
+    function automatic void add_segment(input int segment, input int pass);
+        if (item_count >= MAX_ITEMS)
+            return;
+        item_segment[item_count] = segment;
+        item_pass[item_count] = pass;
+        item_status[item_count] = PENDING;
+        item_span[item_count] = 1;
+        item_count++;
+    endfunction
+
+    // Segments that the bench plays itself and that must all be lost, in one LOSS record
+    function automatic void add_lost_run(input int count, input int pass);
+        item_segment[item_count] = -1;
+        item_pass[item_count] = pass;
+        item_status[item_count] = PENDING;
+        item_span[item_count] = count;
+        item_count++;
+    endfunction
+
+    // A segment that the run drops with DECODE_EN = 0 or before a configuration copy
+    function automatic void drop_item(input int index);
+        item_status[index] = DROPPED;
     endfunction
 
     // A segment of one sync and padding: START, then END with no branches at the sync address.
@@ -201,11 +223,16 @@ module tdu_tb_scoreboard #(
         item_status[item_count] = PENDING;
         extra_start[item_count] = {START, 4'd0, sequence_number, sync_depth, address};
         extra_end[item_count] = {END, 4'd0, 24'd0, address};
+        item_span[item_count] = 1;
         item_count++;
     endfunction
 
     function automatic bit finished();
-        return item >= item_count && position < 0 && !discarding;
+        int next;
+        next = item;
+        while (next < item_count && item_status[next] == DROPPED)
+            next++;
+        return next >= item_count && position < 0 && !discarding;
     endfunction
 
     // Segment that the next START opens, for the bench's own waits
@@ -328,6 +355,15 @@ module tdu_tb_scoreboard #(
         depth_checked = 1'b0;
     endfunction
 
+    // Dropped segments leave the merge unit as a loss does, but give no record.
+    function automatic void skip_dropped();
+        while (item < item_count && item_status[item] == DROPPED) begin
+            item++;
+            exact = 1'b0;
+            merge_loss();
+        end
+    endfunction
+
     // Records of one item as the merge unit gives them, from the model or verbatim from the case.
     // expect.hex starts from an empty merge unit, so only the first pass can be taken verbatim.
     function automatic void build_item(input int index);
@@ -370,6 +406,8 @@ module tdu_tb_scoreboard #(
     endfunction
 
     function automatic string describe(input int index);
+        if (item_span[index] > 1)
+            return $sformatf("%0d bench segments to be lost together (item %0d)", item_span[index], index);
         if (item_segment[index] < 0)
             return $sformatf("bench segment (item %0d)", index);
         return $sformatf("segment %0d of pass %0d", item_segment[index], item_pass[index]);
@@ -405,8 +443,10 @@ module tdu_tb_scoreboard #(
         end
 
         if (position < 0) begin
+            skip_dropped();
             if (record[63:60] == LOSS) begin
                 int count;
+                int remaining;
                 count = int'(record[55:32]);
                 loss_records++;
                 if (!loss_allowed)
@@ -417,15 +457,23 @@ module tdu_tb_scoreboard #(
                 if (after_loss)
                     fail($sformatf("LOSS 0x%016h follows another LOSS; consecutive losses take one record", record));
                 after_loss = 1'b1;
-                if (item + count > item_count)
-                    fail($sformatf("LOSS 0x%016h counts past the last segment", record));
                 if (item < item_count)
                     pass_loss_records[item_pass[item]]++;
-                for (int k = 0; k < count && item < item_count; k++) begin
+                remaining = count;
+                while (remaining > 0) begin
+                    skip_dropped();
+                    if (item >= item_count) begin
+                        fail($sformatf("LOSS 0x%016h counts past the last segment", record));
+                        break;
+                    end
                     if (item_pass[item] >= lossless_pass)
                         fail($sformatf("LOSS 0x%016h counts %s, which must not be lost", record, describe(item)));
+                    if (item_span[item] > remaining)
+                        fail($sformatf("LOSS 0x%016h counts %0d segments, %0d too few for %s", record, count,
+                                       item_span[item] - remaining, describe(item)));
+                    remaining -= item_span[item];
                     item_status[item] = LOST;
-                    pass_lost[item_pass[item]]++;
+                    pass_lost[item_pass[item]] += item_span[item];
                     item++;
                 end
                 lost_segments += count;
@@ -460,6 +508,8 @@ module tdu_tb_scoreboard #(
                 landed_from = item;
                 for (int i = item; i < found; i++)
                     item_status[i] = SKIPPED;
+                if (found > landed_from)
+                    merge_loss();
                 item = found;
                 landed.push_back(found);
                 resync = gap_open;

@@ -164,6 +164,32 @@ module tdu_tb_trace_source #(
         drive(1'b1, data);
     endtask
 
+    // Syncs with no packets, 15 bytes each, back to back at line rate. None of them is decoded, so
+    // the payload carries only a count. The last word is padded with zeros.
+    task automatic send_bare_syncs(input int count);
+        logic [127:0] data;
+        int           fill;
+        data = '0;
+        fill = 0;
+        for (int i = 0; i < count; i++) begin
+            logic [119:0] sync;
+            sync = '0;
+            sync[7*8 +: 8] = 8'h80;
+            sync[8*8 +: 16] = 16'(i);
+            for (int b = 0; b < 15; b++) begin
+                data[8*fill +: 8] = sync[8*b +: 8];
+                fill++;
+                if (fill == 16) begin
+                    drive(1'b1, data);
+                    data = '0;
+                    fill = 0;
+                end
+            end
+        end
+        if (fill != 0)
+            drive(1'b1, data);
+    endtask
+
     task automatic stop();
         @(posedge core_clk);
         #DRIVE_SKEW;
