@@ -87,7 +87,12 @@
       "+test=merge",
       "+test=reset_core +case=workload +segments=16",
       "+test=reset_cfg +case=workload +segments=16",
-      "+test=registers +case=smoke"
+      "+test=registers +case=smoke",
+      "+test=line_buffer",
+      "+test=dispatch_tail",
+      "+test=reset_cfg_sync",
+      "+test=loss_count",
+      "+test=decode_gap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1168,6 +1168,138 @@ def case_merge(rng):
     return finish("merge", asm, trace, source, executor)
 
 
+def case_line_buffer(rng):
+    base = 0x000C0000
+    asm = Assembler(base, rng)
+
+    # six lines in a ring, one call per turn
+    # Lines 1 to 4 hold no branch, so the walk steps through them and takes the first branch of
+    # line 5 from line 4. The call in line 5 then goes back to line 0, the slot used longest ago,
+    # in the first cycle that line 5 is current. Line 6 is missing, so the walker wants it in that
+    # same cycle, and the only replaceable slot that is oldest is line 0's.
+    asm.label("main")
+    asm.branch(BR, "ring_1", "never", size=2)
+    asm.plain(15, size=2)
+    for number in range(1, 5):
+        asm.label("ring_%d" % number)
+        asm.plain(16, size=2)
+    asm.branch(BR, "ring_1", "never", size=2)
+    asm.branch(CALL, "main", size=2)
+    asm.plain(14, size=2)
+
+    # line 6, all HALT, which a walk that reads it in place of line 0 stops at
+    build(asm, base + 7 * 32)
+    executor = executor_for(asm, rng)
+    source = Source(rng, atom_weights=(0, 0, 0, 0, 0, 1))
+    trace = Trace()
+    for _ in range(8):
+        jump(executor, base, executor.stack)
+        trace.add(source.segment(executor, branches=1200)[0])
+    return finish("line_buffer", asm, trace, source, executor)
+
+
+def case_dispatch_tail(rng):
+    # a 15-byte segment from byte 0 of a word, and the final sync from its byte 15
+    asm = Assembler(0x000D0000, rng)
+    asm.label("main")
+    asm.plain(1)
+    asm.branch(BR, "main")
+    build(asm)
+    executor = executor_for(asm, rng)
+    source = Source(rng)
+    trace = Trace()
+    trace.add(source.segment(executor, branches=0)[0])
+    return finish("dispatch_tail", asm, trace, source, executor)
+
+
+def case_reset_cfg_sync(rng):
+    # seven segments of one word, each a sync at 0x00F00040 and one atom
+    base = 0x00F00000
+    asm = Assembler(base, rng)
+    asm.org(base + 0x40)
+    asm.label("main")
+    asm.branch(BR, "main", size=2)
+    build(asm, base + 0x80)
+    executor = executor_for(asm, rng)
+    source = Source(rng, atom_weights=(1, 0, 0, 0, 0, 0))
+    trace = Trace()
+    for _ in range(7):
+        trace.add(source.segment(executor, branches=1)[0])
+    return finish("reset_cfg_sync", asm, trace, source, executor, cov_base=base)
+
+
+def case_loss_count(rng):
+    asm = Assembler(0x000E0000, rng)
+    asm.label("main")
+    asm.branch(CALL, "main", size=2)
+    build(asm, 0x000E0040)
+    executor = executor_for(asm, rng)
+    source = Source(rng, atom_weights=(0, 0, 0, 0, 0, 1))
+    trace = Trace()
+
+    # eight walks of 1,000 calls, one for each tile
+    for _ in range(8):
+        trace.add(source.segment(executor, branches=1000)[0])
+
+    # The bench plays its bare syncs at the start of the pause.
+    trace.align()
+    trace.idle(4000)
+    trace.add(source.segment(executor, branches=20)[0])
+    return finish("loss_count", asm, trace, source, executor, ctrl=1)
+
+
+def case_decode_gap(rng):
+    base = 0x000F0000
+    asm = Assembler(base, rng)
+
+    # a call to itself, and the return that the dropped trace takes elsewhere
+    asm.label("self")
+    asm.branch(CALL, "self", ("script", [True, False]), size=2)
+    asm.ret(("retto", "site"), size=2)
+
+    # two more calls for the second gap
+    asm.align(32)
+    asm.label("site")
+    asm.branch(CALL, "leave", size=2)
+    asm.branch(CALL, "inner", size=2)
+    asm.align(32)
+    asm.label("leave")
+    asm.ret(size=2)
+    asm.label("inner")
+    asm.branch(CALL, "deeper", size=2)
+    asm.align(32)
+    asm.label("deeper")
+    asm.ret(size=2)
+
+    # walks that hold the tiles
+    asm.align(32)
+    asm.label("hold")
+    asm.branch(CALL, "hold", size=2)
+    build(asm)
+    executor = executor_for(asm, rng, "self", [base + 0x100, base + 0x104])
+    source = Source(rng)
+    trace = Trace()
+
+    # Segments 1 and 3 are dropped with DECODE_EN = 0. Segment 2 is a cross return to the call in
+    # segment 1, and segment 4 starts two calls deeper than the merge unit has counted.
+    for branches in (1, 3, 1, 2, 1):
+        trace.add(source.segment(executor, branches=branches)[0])
+        trace.align()
+
+    # eight walks of 1,000 calls, then segments 13 and 15 lost around segment 14, which is dropped
+    # The pause lets every tile go at the fastest timing, so the walks hold them only while the bench
+    # holds res_tready low.
+    jump(executor, asm.where("hold"), executor.stack)
+    for _ in range(8):
+        trace.add(source.segment(executor, branches=1000)[0])
+    trace.align()
+    trace.idle(600)
+    for branches in (0, 0, 0, 3):
+        trace.add(source.segment(executor, branches=branches)[0])
+        trace.align()
+    return finish("decode_gap", asm, trace, source, executor, ctrl=1)
+
+
 # CASE LIST README
 
 README_HEAD = """Test cases
@@ -1272,7 +1404,8 @@ entries from before the loss read unresolved and the next sync's depth is not ch
 the loss case so that its segments are lost even at the fastest timing the specification
 allows, and so that every other segment is surely handed to a tile. ``params[10]`` gives that
 count and ``expect_loss.hex`` the stream to expect. Each segment of ``expect.hex`` can be
-checked alone through ``segs.hex``.
+checked alone through ``segs.hex``. A segment that a run drops with ``DECODE_EN`` = 0 gives no
+record, but it changes the records after it in the same way as a loss.
 
 We time a segment by the walker's costs in the silverweed-tdu specification (sections Program
 image and Walker). A branch costs one cycle, and so does a block across two buffered lines. A far
@@ -1432,6 +1565,22 @@ SCENARIOS = """.. list-table:: Scenarios
      - ``merge``
    * - A sync whose depth differs from the merge unit's count, after a jump out of three frames
      - ``merge``
+   * - A call back to the line buffer's oldest slot in the cycle that the walker wants a missing
+       line, with the result buffer then full, so that the walk waits in that slot
+     - ``line_buffer``
+   * - A segment of 15 bytes from byte 0 of a word, closed by the final sync from byte 15, with no
+       trace after it
+     - ``dispatch_tail``
+   * - Syncs during a ``cfg_clk`` reset, between its release and the copy of the defaults, and
+       with ``DECODE_EN`` = 0
+     - ``reset_cfg_sync``
+   * - More than 65,535 segments lost in a row, which the bench plays as bare syncs
+     - ``loss_count``
+   * - A cross return and a sync two calls deeper than the merge unit's count, each after a
+       segment dropped with ``DECODE_EN`` = 0
+     - ``decode_gap``
+   * - Two losses on either side of a dropped segment
+     - ``decode_gap``
 """
 
 
@@ -1445,6 +1594,11 @@ CASE_NOTES = {
     "dispatch": "bytes before the first sync, segments of 4,081 bytes back to back, 4,096 bytes from byte 15 of a word, a cut, a sync alone",
     "walker": "a timed walk around five buffered lines, blocks across lines and a 16 KB boundary, a far branch at entry 15, recursion 12 and 9 deep, a cold line beside a warm one, format errors, 80 lines without a branch (the second time on tile 2), a hand-out to a tile whose walk still runs",
     "merge": "returns into frames from before the trace, a record-heavy segment, 18 calls deep, cross returns that resolve and mismatch, a depth mismatch",
+    "line_buffer": "eight walks around six lines, one call a turn, whose result buffers fill while ``res_tready`` is low",
+    "dispatch_tail": "a sync alone from byte 0 of a word, and the final sync from its byte 15",
+    "reset_cfg_sync": "seven segments of one word, five of them dropped across a ``cfg_clk`` reset and before the configuration",
+    "loss_count": "eight walks of 1,000 calls that hold every tile, a pause for the bench's 65,600 bare syncs, and one more segment",
+    "decode_gap": "a cross return and a deeper sync after segments dropped with ``DECODE_EN`` = 0, then two losses around a dropped segment",
 }
 
 
@@ -1458,6 +1612,11 @@ CASES = {
     "dispatch": (case_dispatch, 0x5307),
     "walker": (case_walker, 0x5308),
     "merge": (case_merge, 0x5309),
+    "line_buffer": (case_line_buffer, 0x530A),
+    "dispatch_tail": (case_dispatch_tail, 0x530B),
+    "reset_cfg_sync": (case_reset_cfg_sync, 0x530C),
+    "loss_count": (case_loss_count, 0x530D),
+    "decode_gap": (case_decode_gap, 0x530E),
 }
 
 

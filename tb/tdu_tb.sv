@@ -28,6 +28,16 @@ module tdu_tb;
     // END beats. The cost counts branches only, not the cycle that finds no atom left or the END.
     localparam int WALK_ALLOWANCE = 8;
 
+    // Cycles from the last trace word to the END beat of the segment that the final sync closes
+    localparam int TAIL_BOUND = 200;
+
+    // Bare syncs lost in a row by the loss_count run, more than a 16-bit count holds
+    localparam int BARE_SYNCS = 65600;
+
+    // Cycles for which the line_buffer run holds res_tready low, long enough for every walk to fill
+    // its result buffer and stall
+    localparam int LINE_BUFFER_HOLD = 8000;
+
     // CLOCKS AND RESETS
     real         period_ns;
     real         core_high_ns;
@@ -460,6 +470,28 @@ module tdu_tb;
         sequence_number = {payload[1], payload[0]};
         depth = payload[2];
         address = {payload[6], payload[5], payload[4], payload[3]};
+    endtask
+
+    // Plays the trace lines of segments first to last and lowers trc_valid. The first segment and
+    // the sync after the last must start a word, so that no other segment's bytes go with them.
+    task automatic play_segments(input int first, input int last);
+        int final_line;
+        if (u_trace.sync_byte[first] % 16 != 0)
+            fail($sformatf("case %s: segment %0d does not start a trace word", case_name, first));
+        if (last + 1 < u_trace.sync_count && u_trace.sync_byte[last + 1] % 16 != 0)
+            fail($sformatf("case %s: segment %0d does not start a trace word", case_name, last + 1));
+        final_line = last + 1 < u_trace.sync_count ? u_trace.sync_line[last + 1] - 1 : lines_used - 1;
+        u_trace.play(u_trace.sync_line[first], final_line);
+        u_trace.stop();
+    endtask
+
+    function automatic longint segment_bytes(input int segment);
+        return u_trace.sync_byte[segment + 1] - u_trace.sync_byte[segment];
+    endfunction
+
+    task automatic set_decode(input bit enable);
+        reg_write(CTRL, enable ? params[5] : params[5] & ~32'h1);
+        wait_configured(enable ? "copy with DECODE_EN = 1" : "copy with DECODE_EN = 0");
     endtask
 
     // Segments lost at the end of the trace keep their LOSS record in the dispatcher, so the stream
@@ -1159,6 +1191,177 @@ module tdu_tb;
         end
     endtask
 
+    // With res_tready held low, each walk fills its result buffer with the call that goes back to the
+    // ring's first line, and then waits in that line for as long as the hold lasts.
+    task automatic run_line_buffer();
+        bring_up(case_name);
+        apply_knobs(4, 12, 100, 1, 0, 0, 100);
+        check_case_totals();
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 3 + LINE_BUFFER_HOLD + 60000);
+        u_sink.set_pattern(3, 0);
+        play_pass(1'b0);
+        repeat (LINE_BUFFER_HOLD) @(posedge core_clk);
+        u_sink.set_pattern(0, 100);
+        wait_drained("line buffer");
+        check_counters_clean(pass_drop_bytes());
+        check_fill_errors();
+        check_idle_status();
+        check_coverage(64, 1'b0);
+    endtask
+
+    // The final sync must hand over the segment ahead of it with no more trace behind it.
+    task automatic run_dispatch_tail();
+        longint last_word;
+        bring_up(case_name);
+        apply_knobs(4, 4, 100, 0, 0, 0, 100);
+        check_case_totals();
+        u_score.add_pass(0);
+        extend_deadline(longint'(lines_used) * 3 + 60000);
+        play_pass(1'b0);
+        last_word = u_score.cycle;
+        while (!u_score.finished() && u_score.cycle - last_word < TAIL_BOUND)
+            @(posedge core_clk);
+        if (u_score.finished())
+            $display("bench: the segment that the final sync closes ended %0d cycles after the last trace word",
+                     u_score.item_end_cycle[0] - last_word);
+        else
+            fail($sformatf("the segment that the final sync closes is not out %0d cycles after the last trace word",
+                           TAIL_BOUND));
+        wait_drained("dispatch tail");
+        check_counters_clean(pass_drop_bytes());
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
+    // Syncs during a cfg_clk reset and before the copy after it, each in a segment of one word
+    task automatic run_reset_cfg_sync();
+        int          next;
+        bring_up(case_name);
+        apply_knobs(4, 4, 100, 0, 0, 0, 100);
+        check_case_totals();
+        u_score.add_pass(0);
+        for (int s = 1; s <= 5; s++)
+            u_score.drop_item(s);
+        extend_deadline(200000);
+
+        // Segment 0 starts before the reset, and the sync of segment 1 closes it.
+        play_segments(0, 0);
+        repeat (50) @(posedge core_clk);
+
+        // Ten cfg_clk cycles of reset, with syncs 1, 6 and 9 cycles into it
+        @(posedge cfg_clk);
+        #2.3 cfg_rst_n = 1'b0;
+        $display("bench: cfg_clk reset at %0t", $time);
+        next = 1;
+        for (int k = 1; k <= 10; k++) begin
+            @(posedge cfg_clk);
+            if (k == 1 || k == 6 || k == 9) begin
+                play_segments(next, next);
+                $display("bench: sync of segment %0d at %0t, %0d cfg_clk cycles into the reset", next, $time, k);
+                next++;
+            end
+        end
+        #1.7 cfg_rst_n = 1'b1;
+
+        // A sync two cycles after the release, and one once the defaults are in the core
+        repeat (2) @(posedge cfg_clk);
+        play_segments(4, 4);
+        wait_configured("copy of the defaults after a cfg_clk reset");
+        reg_expect(CTRL, 32'h0, "CTRL after a cfg_clk reset", 32'h3);
+        play_segments(5, 5);
+        configure(params[5], params[6]);
+        play_segments(6, 7);
+
+        wait_drained("syncs across a cfg_clk reset");
+        check_counters_clean(u_trace.sync_byte[6] - u_trace.sync_byte[1]);
+        check_fill_errors();
+        check_idle_status();
+        check_coverage(64, 1'b0);
+    endtask
+
+    // Every tile held with res_tready low while BARE_SYNCS segments of 15 bytes arrive at line rate
+    task automatic run_loss_count();
+        int burst_line;
+        bring_up(case_name);
+        apply_knobs(4, 8, 100, 1, 0, 0, 100);
+        u_score.loss_allowed = 1'b1;
+        for (int s = 0; s < 8; s++)
+            u_score.add_segment(s, 0);
+        u_score.add_lost_run(BARE_SYNCS, 0);
+        u_score.add_segment(8, 0);
+        extend_deadline(longint'(lines_used) * 3 + BARE_SYNCS + 100000);
+
+        // The bare syncs go in at the pause ahead of the last segment, once the tiles drain.
+        burst_line = u_trace.line_of_byte(u_trace.sync_byte[8] - 1) + 1;
+        u_sink.set_pattern(3, 0);
+        u_trace.play(0, burst_line - 1);
+        u_trace.send_bare_syncs(BARE_SYNCS);
+        u_sink.set_pattern(0, 100);
+        u_trace.play(burst_line, lines_used - 1);
+        u_trace.stop();
+        wait_drained("loss count");
+
+        $display("bench: %0d segments lost in %0d LOSS records, %0d played", u_score.lost_segments,
+                 u_score.loss_records, BARE_SYNCS);
+        for (int i = 0; i < u_score.item_count; i++)
+            if (u_score.item_status[i] != (i == 8 ? 3 : 1))
+                fail($sformatf("%s ends with status %0d", u_score.describe(i), u_score.item_status[i]));
+        check_segment_counters(u_score.complete_segments, BARE_SYNCS);
+        check_counter(CUT_COUNT, "CUT_COUNT", 0);
+        check_counter(BRANCHES, "BRANCHES", u_score.branches);
+        check_counter(DROP_BYTES, "DROP_BYTES", params[12]);
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
+    // Segments dropped with DECODE_EN = 0 between a call and its cross return, and ahead of a sync
+    // deeper than the merge unit has counted; then two losses on either side of a dropped segment
+    task automatic run_decode_gap();
+        bring_up(case_name);
+        apply_knobs(4, 8, 100, 1, 0, 0, 100);
+        u_score.loss_allowed = 1'b1;
+        u_score.add_pass(0);
+        u_score.drop_item(1);
+        u_score.drop_item(3);
+        u_score.drop_item(14);
+        extend_deadline(longint'(lines_used) * 3 + 200000);
+
+        play_segments(0, 0);
+        set_decode(1'b0);
+        play_segments(1, 1);
+        set_decode(1'b1);
+        play_segments(2, 2);
+        set_decode(1'b0);
+        play_segments(3, 3);
+        set_decode(1'b1);
+        play_segments(4, 4);
+        for (int i = 0; i < 20000 && u_score.next_item() < 5; i++)
+            @(posedge core_clk);
+
+        // Every tile held by a walk of 1,000 calls
+        u_sink.set_pattern(3, 0);
+        play_segments(5, 13);
+        set_decode(1'b0);
+        play_segments(14, 14);
+        set_decode(1'b1);
+        play_segments(15, 15);
+        u_sink.set_pattern(0, 100);
+        repeat (4000) @(posedge core_clk);
+        play_segments(16, 17);
+        wait_drained("decode gaps");
+
+        $display("bench: %0d segments lost in %0d LOSS records", u_score.lost_segments, u_score.loss_records);
+        for (int i = 0; i < u_score.item_count; i++)
+            if (u_score.item_status[i] != (i == 13 || i == 15 ? 3 : i == 1 || i == 3 || i == 14 ? 6 : 1))
+                fail($sformatf("%s ends with status %0d", u_score.describe(i), u_score.item_status[i]));
+        if (u_score.loss_records != 1)
+            fail($sformatf("%0d LOSS records for two losses on either side of a dropped segment", u_score.loss_records));
+        check_counters_clean(segment_bytes(1) + segment_bytes(3) + segment_bytes(14));
+        check_fill_errors();
+        check_idle_status();
+    endtask
+
     // MAIN
     initial begin
         int seed;
@@ -1182,6 +1385,11 @@ module tdu_tb;
             "reset_cfg": run_reset_cfg();
             "registers": run_registers();
             "coverage": run_coverage();
+            "line_buffer": run_line_buffer();
+            "dispatch_tail": run_dispatch_tail();
+            "reset_cfg_sync": run_reset_cfg_sync();
+            "loss_count": run_loss_count();
+            "decode_gap": run_decode_gap();
             default: run_replay(1'b0);
         endcase
         finish_run();
