@@ -652,10 +652,10 @@ crossbar (about 27,600 cells, of which about 7,600 flops are the four-entry inpu
 ready rule needs on its 24 inputs) and in the merge unit's per-tile record queues.
 
 Release 1.0's layouts are the tile of run L2 and the top of run L10, both built again and
-signed off in runs R1 and R4. Layout L13 is the current flow's and is not yet released (L11 and L12 came
-before it; runs, Repair buffers and the top's outline). Its instances by class, against the
-synthesized netlists (``make -f flow/signoff.mk cell-classes``; the top synthesized against
-L13's tile views has 47,072 cells):
+signed off in runs R1 and R4, from the RTL of the first freeze. Layout L14 is built from the
+current RTL and flow (runs, Decode faults and release 1.1). Its instances by class, against the
+synthesized netlists of the same RTL (``make -f flow/signoff.mk cell-classes``; the current
+tile synthesizes to 27,234 cells, and the top against L14's tile views to 47,419):
 
 .. list-table::
    :header-rows: 1
@@ -665,22 +665,22 @@ L13's tile views has 47,072 cells):
      - Tile, L2 (R1)
      - Top, synthesis
      - Top, L10 (R1)
-     - Tile, L13
-     - Top, L13
+     - Tile, L14
+     - Top, L14
    * - Logic
      - 19,410
      - 19,128
      - 30,447
      - 30,302
-     - 19,318
-     - 28,967
+     - 19,254
+     - 29,205
    * - Flops (scan flops after layout)
      - 7,510
      - 7,510
      - 16,828
      - 16,828
      - 7,510
-     - 16,828
+     - 17,010
    * - Clock gates
      - 56
      - 56
@@ -700,43 +700,43 @@ L13's tile views has 47,072 cells):
      - 360
      - 0
      - 1,260
-     - 407
-     - 1,097
+     - 368
+     - 1,268
    * - Port buffers
      - 0
      - 960
      - 0
      - 285
      - 960
-     - 339
+     - 317
    * - Design repair buffers (slew, capacitance, fanout, wire length)
      - 0
      - 4
      - 0
      - 24,418
-     - 14
-     - 1,007
+     - 5
+     - 425
    * - Timing repair buffers (placement and setup repair)
      - 0
      - 1,948
      - 0
      - 15,633
-     - 1,941
-     - 22,680
+     - 1,726
+     - 25,201
    * - Hold buffers
      - 0
      - 3,962
      - 0
      - 3,996
-     - 3,554
-     - 4,224
+     - 3,878
+     - 3,682
    * - **Cells**
      - **26,977**
      - **33,945**
      - **47,474**
      - **92,975**
-     - **33,777**
-     - **75,395**
+     - **33,774**
+     - **77,361**
    * - Taps
      - 0
      - 1,690
@@ -749,8 +749,8 @@ L13's tile views has 47,072 cells):
      - 98,840
      - 0
      - 1,375,212
-     - 98,561
-     - 1,529,162
+     - 100,059
+     - 1,467,313
    * - Macros, tiles
      - 6 macros
      - 6 macros
@@ -759,8 +759,8 @@ L13's tile views has 47,072 cells):
      - 6 macros
      - 8 tiles
 
-Logic includes the cones that timing repair rebuilt. With eight tiles the design holds 364,535
-cells, without taps, fill and decap.
+Logic includes the cones that timing repair rebuilt. With eight tiles, without taps, fill and
+decap, release 1.0 holds 364,535 cells and L14 holds 347,553.
 
 In release 1.0 the top's largest class of growth was the design repair buffers (24,418 in R1).
 The repair buffered every net that runs into or over a tile, and every net that it took to be
@@ -875,9 +875,9 @@ short, the next round repairs the top again, and the tile too where its own repo
 zero or the worst flat path starts or ends in a tile, up to three rounds. The tile's first round
 repairs to a margin of 5 ps. Where the worst flat path lies in a tile, the tile's next round
 repairs to the flat margin plus the difference between the tile's own worst slack and the flat
-one, and to at least 1 ps more than before: in layout L13 the tile's first round ended at
-+5.7 ps alone while a path inside it read -7.0 ps flat, so the second round repaired to 19 ps,
-and flat timing then read +16.7 ps.
+one, and to at least 1 ps more than before: in layout L14 the tile's first round ended at
++5.9 ps alone while a path inside it read +1.2 ps flat, so the second round repaired to 11 ps,
+and flat timing then read +8.5 ps.
 
 The first round at the top (run E2, before the patch held the scan outputs) ended at -1.4 ps in
 its own report and +0.8 ps in flat timing, at ``scan_out[14]``. That path starts at the last
