@@ -84,15 +84,10 @@
       "+test=fill_error",
       "+test=dispatch",
       "+test=walker",
-      "+test=merge",
+      "+test=merge +then=line_buffer+dispatch_tail+reset_cfg_sync+loss_count+decode_gap",
       "+test=reset_core +case=workload +segments=16",
       "+test=reset_cfg +case=workload +segments=16",
-      "+test=registers +case=smoke",
-      "+test=line_buffer",
-      "+test=dispatch_tail",
-      "+test=reset_cfg_sync",
-      "+test=loss_count",
-      "+test=decode_gap"
+      "+test=registers +case=smoke"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,9 @@ module tdu_tb;
     // its result buffer and stall
     localparam int LINE_BUFFER_HOLD = 8000;
 
+    // Random seed at the start of each test that +then adds
+    localparam int THEN_SEED = 1;
+
     // CLOCKS AND RESETS
     real         period_ns;
     real         core_high_ns;
@@ -1363,20 +1366,7 @@ module tdu_tb;
     endtask
 
     // MAIN
-    initial begin
-        int seed;
-        // Let the units' own initial blocks clear their state before the case is
-        // loaded into them. The standard leaves the order of initial blocks open.
-        #0;
-        $timeformat(-9, 1, " ns", 0);
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "smoke";
-        if (!$value$plusargs("case=%s", case_name))
-            case_name = test_name;
-        if ($value$plusargs("seed=%d", seed))
-            void'($urandom(seed));
-        $display("bench: test %s, case %s, core_clk period %0.4f ns", test_name, case_name, period_ns);
-
+    task automatic run_test();
         case (test_name)
             "workload": run_workload();
             "fetch": run_fetch();
@@ -1392,6 +1382,50 @@ module tdu_tb;
             "decode_gap": run_decode_gap();
             default: run_replay(1'b0);
         endcase
+    endtask
+
+    // The sign-off command allows twelve runs, so +then=a+b plays more tests in the same
+    // simulation, each on its own case from a power-on reset. Each starts from the same random
+    // state, so it behaves the same wherever it stands in the list.
+    task automatic run_then(input string list);
+        string names [$];
+        int    from;
+        from = 0;
+        for (int i = 0; i <= list.len(); i++)
+            if (i == list.len() || list[i] == "+") begin
+                if (i > from)
+                    names.push_back(list.substr(from, i - 1));
+                from = i + 1;
+            end
+        foreach (names[n]) begin
+            test_name = names[n];
+            case_name = names[n];
+            $display("bench: then test %s", test_name);
+            u_score.new_case();
+            u_fill.error_bursts = 0;
+            void'($urandom(THEN_SEED));
+            run_test();
+        end
+    endtask
+
+    initial begin
+        int    seed;
+        string then_list;
+        // Let the units' own initial blocks clear their state before the case is
+        // loaded into them. The standard leaves the order of initial blocks open.
+        #0;
+        $timeformat(-9, 1, " ns", 0);
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "smoke";
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = test_name;
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+        $display("bench: test %s, case %s, core_clk period %0.4f ns", test_name, case_name, period_ns);
+
+        run_test();
+        if ($value$plusargs("then=%s", then_list))
+            run_then(then_list);
         finish_run();
     end
 

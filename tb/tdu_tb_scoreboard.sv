@@ -185,6 +185,12 @@ module tdu_tb_scoreboard #(
         merge_reset();
     endfunction
 
+    // A new case in the same simulation starts with no items
+    function automatic void new_case();
+        item_count = 0;
+        restart();
+    endfunction
+
     function automatic void add_pass(input int pass);
         for (int s = 0; s < segment_count; s++)
             add_segment(s, pass);
