@@ -98,7 +98,7 @@ def kind(master, modules):
         return "scan_flop"
     if cell.startswith(("BUF", "HB")):
         return "buffer"
-    if cell.startswith("INV"):
+    if cell.startswith(("INV", "CKINV")):
         return "inverter"
     return "logic"
 
