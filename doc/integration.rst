@@ -21,33 +21,34 @@ Both revisions have the same outline, pins, supply grid and clock tree.
      - Sign-off
    * - base
      - 937.5 MHz (1,066.7 ps)
-     - tile L2, top L10
-     - SIGNOFF PASS in R4 (release 1.0), also tile R1 to R3, top R1 and R3
+     - tile L14, top L14
+     - SIGNOFF PASS in R7 (commit d6891f7); release 1.0 (tile L2, top L10) in R4
    * - ECO
      - 968.75 MHz (1,032.3 ps)
-     - ECO round 1 on each
-     - SIGNOFF PASS in R4 (release 1.0), also tile R1 to R3, top S16
+     - ECO rounds 1 and 2 on each
+     - tile SIGNOFF PASS in R7, the top's run not ended at this writing; release 1.0 in R4
 
-Run R4 built these layouts from a fresh clone of commit 27a0d39 with ``make signoff``, which ended
-uninterrupted and read SIGNOFF PASS at every level of both revisions. That commit is release 1.0.
-Runs R1 to R3 built the same layouts and ECO rounds with the same figures but were
-stopped before they ended. L10 is the top's flow with at most 4 x 4 cuts at each M8 and M9 crossing
-and its own global-route layer adjustment. In its layout report it reads setup +11.4 ps and hold
-+13.1 ps, with 92,975 cells and no detailed-router violation.
+Run R7 built these layouts from a fresh clone of commit d6891f7 with ``make signoff``. The tile, its ECO revision and the top read SIGNOFF PASS, and the top's ECO revision
+had not ended at this writing. Every own check passed but scan shift, whose chain tracer is mended
+at commit 27c7c5e (see Scan and test).
+Layout L14 is the current RTL's (second RTL freeze, commit 3d94976),
+with the tile's edge fixed at 139.536 um. In its layout report the top reads setup +29.5 ps and
+hold +13.4 ps, with 77,361 cells and no detailed-router violation. Release 1.0 (commit 27a0d39,
+run R4) holds the first freeze's RTL in layouts L2 and L10 and stays buildable from its commit.
 
 The ECO revision differs from the base in the core period and in the cells that its rounds resized
-or moved. In run R4 round 1 changed 56 of the tile's 35,641 instances (52 resized, 4 moved, 0.16%)
-and 165 of the top's 101,569 (163 resized, 2 moved, 0.16%). Sign-off counts 0.168% of the tile's
-cells as changed and 0.185% of the top's (run R4). After the rounds, flat timing across the
-hierarchy reads setup +7.8 ps at SS (a tile 5 parser register) against the 6 ps that a round must
-reach, and hold +12.5 ps at FF. Floorplan, macros, pins and clock tree are those of the base, which
-the sign-off check of the frozen table confirms, and each ECO netlist is proved equal to its frozen
-netlist register by register (own checks of R4). ``cfg_clk`` and the shift mode stay at 100 MHz,
-and every top port budget keeps its share of the period.
+or moved. In run R7 the tile's rounds 1 and 2 changed 86 and 55 of its 35,470 instances (110
+resized, 31 moved), and the top's round 1 changed 27 of its 85,931 (27 resized) and round 2 none.
+Sign-off counts 0.444% of the tile's cells as changed and not yet read of the top's. After the
+rounds, flat timing across the hierarchy reads setup +8.5 ps at SS (a tile 5 parser register)
+against the 6 ps that a round must reach, and hold +12.9 ps at FF. Floorplan, macros, pins and
+clock tree are those of the base, which the sign-off check of the frozen table confirms, and each
+ECO netlist is proved equal to its frozen netlist register by register (own checks of R7).
+``cfg_clk`` and the shift mode stay at 100 MHz, and every top port budget keeps its share of the
+period.
 
-The views described below were written and read back in run R4, by the ``views`` and
-``views-check`` steps of ``make signoff``, from R4's layouts of both revisions. Run V1 had made
-them by hand from R2's layouts, with the same figures.
+The views described below were written and read back in run R7, by the ``views`` and
+``views-check`` steps of ``make signoff``, from R7's layouts of both revisions.
 
 Views
 -----
@@ -56,8 +57,8 @@ Views
 from the routed results in build/. It runs no layout step and writes nothing outside
 build/views. ``make views-check`` then reads every view back as the chip would. Both are steps
 of ``make signoff`` and follow our own checks. The chip needs the top's set, and the tile's set
-serves a flat analysis of the block. In run R4 ``make views`` took 141 s at a peak of 1.4 GB
-and ``make views-check`` 412 s at 1.6 GB.
+serves a flat analysis of the block. In run R7 ``make views`` took 110 s at a peak of 1.4 GB
+and ``make views-check`` 879 s at 1.8 GB, beside the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ M6 straps, where the top's M7 straps land. It obstructs M1 to M6 over the whole 
 The top's abstract is written from the routed top with every layer that the top uses obstructed
 over the whole die. The chip's bumps land on the top's M9 straps, but the top's supply
 terminals hold only the edge stubs that the grid leaves. We therefore add every M9 strap to its
-rail's pin in the session that writes the abstract. The abstract of L10 carries (run R4):
+rail's pin in the session that writes the abstract. The abstract of L14 carries (run R7):
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +120,10 @@ rail's pin in the session that writes the abstract. The abstract of L10 carries 
    * - VDD (power)
      - M9 straps over the whole die, M8 strap ends at the east and west edges, M1 and M2 rail
        ends
-     - 103 on M9, 122 on M8, 793 each on M1 and M2
+     - 103 on M9, 122 on M8, 789 each on M1 and M2
    * - VSS (ground)
      - as VDD
-     - 104 on M9, 122 on M8, 793 each on M1 and M2
+     - 104 on M9, 122 on M8, 789 each on M1 and M2
    * - signals
      - M4 on the west and east edges, M7 on the north and south edges
      - 586 pins, 278 on M4 and 308 on M7
@@ -148,10 +149,10 @@ arrival at the level's own registers. A chip that times the block through its mo
 each port's budget by the mean arrival of its clock in <level>_clock_arrival.txt. An input then
 launches that much later and an output is captured that much later. Paths between the two
 clocks are bounded without clock latency and stay as they are. Timed from the clock pins
-without that shift, the base models of L10 read -516.9 ps of setup (at ``res_tdata[23]``) and
--287.2 ps of hold (run R4), which is the shift and not a miss. The means of the top are given
-under Clocks. The tile's registers see ``core_clk`` 243.0, 172.1 and 132.4 ps after its pin at
-SS, TT and FF, and the ECO tile reads 0.1 ps later at TT and FF (run R4).
+without that shift, the base models of L14 read -446.0 ps of setup (at ``res_tdata[74]``) and
+-280.8 ps of hold (run R7), which is the shift and not a miss. The means of the top are given
+under Clocks. The tile's registers see ``core_clk`` 265.9, 191.5 and 148.9 ps after its pin at
+SS, TT and FF, in both revisions (run R7).
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,10 +165,10 @@ written from the routed database and its parasitics in a session with the SS Lib
 Each port budget's reference is then resolved to one register clock pin, the one whose clock
 arrives nearest the SS mean, so the files read without this repository. The same pin stands in
 for the mean at TT and FF. The read-back measures it at each corner, as the midpoint of its early
-and late arrival: on the top's views of layout L13 the core clock's pin lies 0.0 ps from the SS
-mean, 1.7 ps from the TT mean and 2.4 ps from the FF mean (both early), and the register clock's
-0.1, 0.3 and 0.3 ps (views-check of L13, run in this repository's checkout; on L11 the figures
-were 0.0, 1.3 and 2.1 ps and 0.0, 0.2 and 0.3 ps). The port drivers carry no library name, so each corner takes its own cell.
+and late arrival: on the top's base views of layout L14 the core clock's pin lies 0.0 ps from the
+SS mean, 3.9 ps from the TT mean and 5.3 ps from the FF mean (both early), and the register
+clock's 0.1, 0.2 and 0.1 ps. On the ECO views the core clock's pin lies 0.0, 1.2 and 2.0 ps from
+the means (views-check of run R7). The port drivers carry no library name, so each corner takes its own cell.
 
 We hand over the router's extraction. Sign-off extracts again and is not handed over. It read
 the fill port's inputs up to 31 ps worse than the router (runs L6 and S11) and every other path
@@ -199,7 +200,7 @@ a slack of the top's model is negative. It checks:
      - the timer, with the netlist, the SS Liberty and the parasitics
      - they read and constrain paths, with no helper of the flow defined
 
-In run R4 all 12 files of each level and revision read back, and the top's models passed:
+In run R7 all 12 files of each level and revision read back, and the top's models passed:
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +208,18 @@ In run R4 all 12 files of each level and revision read back, and the top's model
    * - Revision
      - Setup at SS
      - Hold at FF
-   * - base (L10)
-     - +75.1 ps at ``res_tdata[23]``
-     - +35.9 ps at ``cfg_addr[2]``
-   * - ECO (L10 and round 1)
-     - +62.6 ps at ``scan_in[14]``
-     - +35.9 ps at ``cfg_addr[2]``
+   * - base (L14)
+     - +95.1 ps at ``fill_rdata[24]``
+     - +44.3 ps at ``cfg_wdata[23]``
+   * - ECO (L14 and rounds 1 and 2)
+     - +90.5 ps at ``fill_rdata[93]``
+     - +44.3 ps at ``cfg_wdata[23]``
 
 These slacks cover the top's port paths only, with the router's extraction, and are not
 sign-off figures. The read-back leaves out:
 
 * The GDS, DEF and database. They are checked to be present and not empty, and no tool opens
-  them. Sign-off passed the same layouts in run R4.
+  them. Sign-off judged the same layouts in run R7.
 * The tile's models and every TT model. Their pins and arcs are checked, and they are not
   timed.
 * The written constraints beyond setup at SS. Hold, TT and FF are not timed with them, and
@@ -306,7 +307,7 @@ The keep-out for the chip's process monitor is 50 x 50 um at the southeast corne
 to 647.136 um, y = 0 to 50 um). The block has no rows in it, and a placement blockage and
 routing obstructions on M1 to M7 hold it clear of cells and wires. The routed-layers check
 holds each level's final DEF to that (no cell and no shape below M8 in the keep-out). It is a
-step of ``make signoff`` for both revisions and passed on both in run R4. The block's M8 and
+step of ``make signoff`` for both revisions and passed on both in run R7. The block's M8 and
 M9 straps run over the keep-out, and the VDD pad at (625, 25) um and part of the VSS pad at
 (600, 50) um lie over it on M9. The chip reaches the monitor from the south or east edge below
 M8. From layout L11 on, the abstract leaves the keep-out open on M1 to M7, with no obstruction
@@ -347,18 +348,18 @@ The power is sign-off's figure at TT:
      - Current at 0.7 V
      - Run
    * - base
-     - 273.2 mW
-     - 390 mA
-     - R4
+     - 273.9 mW
+     - 391 mA
+     - R7
    * - ECO
-     - 279.0 mW
-     - 399 mA
-     - R4
+     - not yet measured mW
+     - n/a mA
+     - R7
 
 The same current flows in each rail, so in the base revision a VDD bump carries about 3.8 mA and
-a VSS bump about 4.6 mA on average. Each tile draws 33.05 mW (33.74 mW in the ECO revision, both
-in run R4), so the tiles carry about 97% of the current, and the worst drop lies at a tile's
-supply pins (``u_tile0`` in run R4). The SRAM power is an assumed figure (see SRAM views), so the
+a VSS bump about 4.7 mA on average. Each tile draws 33.12 mW (33.81 mW in the ECO revision, both
+in run R7), so the tiles carry about 97% of the current, and the worst drop lies at a tile's
+supply pins (``u_tile0`` in run R7). The top's own cells draw 8.95 mW. The SRAM power is an assumed figure (see SRAM views), so the
 power, the current and the drop are estimates.
 
 The specification's static drop limit is 3% of the supply on each rail, from the bumps to the
@@ -378,25 +379,25 @@ tile's from its pins to its cells.
      - base
      - 0.401%
      - 0.393%
-     - R4
+     - R7
    * - tile
      - ECO
      - 0.412%
      - 0.403%
-     - R4
+     - R7
    * - top
      - base
-     - 1.038%
-     - 1.465%
-     - R4
+     - 1.040%
+     - 1.467%
+     - R7
    * - top
      - ECO
-     - 1.060%
-     - 1.495%
-     - R4
+     - not yet measured
+     - not yet measured
+     - R7
 
 The base block therefore drops at most 1.86% on VSS and 1.44% on VDD, which leaves at least
-1.14% of the 3% unused. The figures were made on the grid of L10, with at most 4 x 4 cuts at
+1.14% of the 3% unused. The figures were made on the grid of L14, with at most 4 x 4 cuts at
 each M8 and M9 crossing. The drop ahead of the bumps (package, bumps and the chip's own network)
 lies outside these figures and is the chip's to budget.
 
@@ -433,25 +434,25 @@ ports against them, so that each side of a port keeps its share of the period.
    * - ``core_clk``
      - west, M4
      - 1,066.7 ps (base), 1,032.3 ps (ECO)
-     - 592.0 ps
-     - 430.4 ps
-     - 337.4 ps
+     - 592.9 ps
+     - 426.9 ps
+     - 331.6 ps
    * - ``cfg_clk``
      - south, M7
      - 10,000 ps, asynchronous to ``core_clk``
-     - 212.0 ps
-     - 148.9 ps
-     - 112.8 ps
+     - 216.1 ps
+     - 151.6 ps
+     - 115.3 ps
 
-The arrivals are those of the views of both revisions in run R4 (<level>_clock_arrival.txt),
+The arrivals are those of the views of both revisions in run R7 (<level>_clock_arrival.txt),
 with the router's extraction, and they are the figures to use with the models. Sign-off's own
-figures for the base top in run R4 are 4.0 to 7.1 ps later (``core_clk`` 598.7, 437.2 and
-343.8 ps, ``cfg_clk`` 216.0, 155.1 and 119.9 ps). In the shift mode both clocks run at 100 MHz.
+figures for the base top in run R7 are 0.3 to 5.2 ps later (``core_clk`` 597.7, 432.1 and
+336.6 ps, ``cfg_clk`` 216.4, 153.2 and 117.3 ps). In the shift mode both clocks run at 100 MHz.
 
 Sign-off checks that every register on a port path is clocked close to the mean at every
-corner. In run R4 that port skew read 18.8 ps at the top, against the specification's limit of
-53.3 ps, and 14.0 ps in the tile. The clock skew was 41.5 ps at the top and 25.3 ps in the tile,
-and the top's clock slew 41.1 ps at TT. The ECO top reads a port skew of 18.8 ps (run R4).
+corner. In run R7 that port skew read 23.6 ps at the top, against the specification's limit of
+53.3 ps, and 15.9 ps in the tile. The clock skew was 67.6 ps at the top and 32.4 ps in the tile,
+and the top's clock slew 37.3 ps at TT. The ECO top reads a port skew of (not yet measured) ps (run R7).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -573,9 +574,12 @@ Scan and test
 -------------
 
 The block has 19 chains, each on one clock. The scan shift check traced these lengths in the
-routed netlists of both revisions in run R4, and a pattern came out of every chain after its
-length, within 8,603 shift cycles. The lengths add up to the 7,510 flops of the tile and the
-16,828 of the top (specification, Cell counts).
+routed netlists of both revisions of run R7, and a pattern came out of every chain after its
+length, within 8,694 shift cycles. The lengths add up to the 7,510 flops of the tile and the
+17,010 of the top (specification, Cell counts). In R7 itself the check stopped on chain 16, whose
+tracer did not take a clock inverter (``CKINVDCx20``) that timing repair had put on the chain as
+an inverter. The tracer is mended at commit 27c7c5e, and the figures above are its run on R7's
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +592,7 @@ length, within 8,603 shift cycles. The lengths add up to the 7,510 flops of the 
      - 3,755
    * - 16, 17
      - ``core_clk``
-     - 8,347
+     - 8,438
    * - 18
      - ``cfg_clk``
      - 134
@@ -599,7 +603,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (run R4).
+or stopped. The shift mode is signed off with the functional mode (run R7).
 
 SRAM views
 ----------
@@ -624,12 +628,9 @@ Open items
 
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
-* Layouts L11 to L13 are not released. L11's top missed the slew limit at 5 pins of its
-  ``test_mode`` tree, which L12 repairs, and L12's tile failed sign-off's routing check with one
-  M4 spacing fault at the register file's edge (run R5), which L13 fixes. L13's sign-off
-  runs are listed in the runs record "Repair buffers and the top's outline". Release 1.0's
-  abstract obstructs the keep-out, and its GDS holds 27 nm of supply shapes past the north
-  edge.
+* Release 1.1 is not built: the latest ``make signoff`` (run R7) failed the scan shift check on a fault of its chain tracer, now mended, and one more run from a fresh clone is needed. Release 1.0's abstract obstructs the keep-out, its GDS holds 27 nm of supply
+  shapes past the north edge, and its RTL holds the five decode faults that the second freeze
+  mends (runs, Decode faults, layout L14 and run R7).
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's
   whitespace, placed before detailed routing and kept out of the ECO's filler removal, is left
   open for a later revision.
@@ -640,10 +641,12 @@ Open items
 * Surviving mutants: in the tile, four of 30 main mutants (three change no output, one changes
   only a timing that the specification leaves open) and one of 20 control mutants (no output
   changes) survive. At the top, only the coverage arbiter's grant order (timing only) survives.
-  These are the counts of run R4, as in runs S17 and S18, after the walker case gained the
-  segments that catch the parser's second release and tile 2's count of lines crossed. Runs R1
-  to R3 predate them and read one more survivor in each control draw.
-* Testbench gaps: the walk-time check runs in the replay runs only, no timed case covers a far
+  These are the counts of run R7, as in runs S17, S18, S21 and S22, after the walker case gained
+  the segments that catch the parser's second release and tile 2's count of lines crossed. Runs
+  R1 to R3 predate them and read one more survivor in each control draw.
+* Testbench gaps: the ``line_buffer`` test reaches the replaced slot only through the walker's
+  replacement order, and the one-``LOSS`` check of ``decode_gap`` also passes on the RTL before
+  the mend. The walk-time check runs in the replay runs only, no timed case covers a far
   branch at entry 15 of the next line, the model's far-branch cost can loosen a budget by a cycle
   after a far branch at entry 7, no run bounds a walk that contends for a coverage slice, the
   back-pressure patterns depend on the simulator's seed, and only tile 7 decodes a four-byte

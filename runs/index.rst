@@ -575,3 +575,92 @@ named in the last column.
        stale pending row, ``levels`` (a partial tile report) and ``record``; top's own power
        8.73 mW
      - `repair buffers <r09_repair_buffers.rst>`_
+   * - B3
+     - d6891f7
+     - tdu
+     - RTL bench, twelve runs with the five fault tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; each fault test fails on commit 0de965a's RTL
+     - `decode faults <r10_decode_faults.rst>`_
+   * - L14
+     - 65a394a
+     - tdu_tile
+     - routed (layout report), ECO rounds 1 and 2
+     - +21.7
+     - 0
+     - +12.9
+     - global route 91, router 0 violations
+     - 0 (router)
+     - 33,774 cells, edge 139.536 um; ECO 0.24% and 0.16% changed
+     - `decode faults <r10_decode_faults.rst>`_
+   * - L14
+     - 65a394a
+     - tdu
+     - routed (layout report), ECO rounds 1 and 2, flat timing
+     - +29.5
+     - 0
+     - +13.4
+     - global route 1,583, router 0 violations
+     - 0 (router)
+     - 77,361 cells; ECO 0.03% changed, flat +8.5 ps SS and +12.9 ps FF
+     - `decode faults <r10_decode_faults.rst>`_
+   * - S21
+     - bddc768
+     - tdu_tile
+     - sign-off, mutants, coverage and bench only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 26 of 30 and 19 of 20, lines 99.5%, branches 97.4%
+     - `decode faults <r10_decode_faults.rst>`_
+   * - S22
+     - bddc768
+     - tdu
+     - sign-off, mutants, coverage and bench only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30 and 20 of 20, lines 98.3%, branches 97.5%
+     - `decode faults <r10_decode_faults.rst>`_
+   * - S23
+     - 65a394a
+     - tdu
+     - sign-off of L14, slack, electrical and power only
+     - +32.8
+     - 0
+     - +13.1
+     - n/a
+     - n/a
+     - electrical 13 of 13; top's own power 8.95 mW at TT
+     - `decode faults <r10_decode_faults.rst>`_
+   * - R6
+     - b1d3267
+     - both
+     - make signoff (release attempt), stopped
+     - n/a
+     - n/a
+     - n/a
+     - as L14
+     - n/a
+     - layouts equal to L14; design check failed at both levels: 17 bench runs, at most 12
+     - `decode faults <r10_decode_faults.rst>`_
+   * - R7
+     - d6891f7
+     - both
+     - make signoff, uninterrupted
+     - tile +30.5, ECO +20.3, top +32.8
+     - 0
+     - tile +12.7, ECO +12.7, top +13.1
+     - as L14
+     - 0 at both levels
+     - tile, tile ECO and top SIGNOFF PASS, top ECO not ended at this writing; scan-shift failed
+       on a tracer fault (mended at 27c7c5e)
+     - `decode faults <r10_decode_faults.rst>`_
