@@ -10,19 +10,20 @@ from it.
 Faults and their runs
 ---------------------
 
-Each run below fails on the RTL of commit 0de965a and passes on the mended RTL. The messages are
-those of ``make bench`` built against each RTL (testbench notes, section Runs).
+Each test below fails on the RTL of commit 0de965a and passes on the mended RTL. The messages are
+those of the bench of commit d6891f7 built against the old RTL, with the test run after the merge
+run (``+test=merge +then=NAME``, testbench notes, section Runs).
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
-     - Run
+     - Test
      - Result on commit 0de965a
    * - A line request could take the line-buffer slot that the walk makes current in the same
        cycle, so the request's beats replaced the line under the walk
      - ``line_buffer``
-     - ``ERR`` code 3 where a ``CALL`` is due (segment 1 to 7, record 263: expected
+     - ``ERR`` code 3 where a ``CALL`` is due (segments 6 and 7, record 263: expected
        0x20000000000c00a4, got 0x63000000000c0000)
    * - The first words of two segments that start in one trace word were written together, so a
        15-byte segment at byte 0 waited for a word that only the next segment needs
@@ -31,11 +32,12 @@ those of ``make bench`` built against each RTL (testbench notes, section Runs).
    * - The core kept the old ``DECODE_EN`` through a ``cfg_clk`` reset and until the copy of the
        defaults, so syncs in that time were handed out
      - ``reset_cfg_sync``
-     - the segments whose syncs came during the reset were decoded, and ``DROP_BYTES`` read
+     - the four segments whose syncs came during the reset or two cycles after it were
+       decoded (``START`` 0x1000010000f00040 where segment 6's was due), and ``DROP_BYTES`` read
        16 instead of 80
    * - The lost-segment run was 16 bits and saturated at 65,535
      - ``loss_count``
-     - ``LOSS 0x7000ffff00000000 counts 65535 segments, 65 too few``
+     - ``LOSS 0x7000ffff00000000 counts 65535 segments, 65 too few for 65600 bench segments``
    * - Returns after segments dropped with ``DECODE_EN`` = 0 were resolved against calls from
        before the gap, and the next sync's depth was checked
      - ``decode_gap``
