@@ -52,7 +52,7 @@ Time and memory
 
 The sign-off runs below are those of ``make signoff`` with ``THREADS=8``, with the wall time and
 the peak resident memory of each run's process tree as the summary gives them. R7 (commit
-d6891f7, layout L14) is the latest run, whose top ECO run had not ended at this writing. R4 (commit 27a0d39) is release 1.0's
+d6891f7, layout L14) is the latest run, which ended uninterrupted in 16,411 s. R4 (commit 27a0d39) is release 1.0's
 run, which ended, uninterrupted, in 14,326 s. R1, R2 and R3 (commits 8d80cc3, d01da1c
 and b6c8cd0) built the same layouts with the same figures but were stopped, and S16 is the top's
 ECO run made by hand in R2's clone. R2's host lost about 16% of its processor time to other
@@ -92,8 +92,8 @@ wall times are the host's as much as the design's.
      - R1 6,234 s and 27.3 GB, R3 12,202 s and 28.4 GB (R2 stopped at 6,300 s, 27.0 GB)
    * - ``tdu_eco``
      - 11
-     - not ended s
-     - n/a GB
+     - 7,279 s
+     - 29.7 GB
      - 6,050 s
      - 31.9 GB
      - S16 13,247 s and 30.3 GB with 13 jobs (R1 and R3 stopped before it ended)

@@ -661,6 +661,6 @@ named in the last column.
      - tile +12.7, ECO +12.7, top +13.1
      - as L14
      - 0 at both levels
-     - tile, tile ECO and top SIGNOFF PASS, top ECO not ended at this writing; scan-shift failed
-       on a tracer fault (mended at 27c7c5e)
+     - SIGNOFF PASS at every level of both revisions (top ECO +28.1 ps and +13.1 ps); 22 of 24
+       steps, scan-shift failed on a tracer fault (mended at 27c7c5e); 16,411 s
      - `decode faults <r10_decode_faults.rst>`_

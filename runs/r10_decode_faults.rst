@@ -201,16 +201,40 @@ twelve, the design check passes, ``make bench`` passes its twelve runs and ``mak
 its twelve in 29 s, and each of the five tests, run after the merge run, still fails on commit
 0de965a's RTL with the messages above.
 
-Release run R7
---------------
+Run R7
+------
 
 R7 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit d6891f7 with an
-empty build/, started at 12:09 on the same 15-core, 47 GB machine. Its top ECO sign-off had not ended when this record was written. It rebuilt L14
-exactly. Its summary:
+empty build/, started at 12:09 on the same 15-core, 47 GB machine. It ended, uninterrupted,
+after 16,411 s (4 h 34 min), and rebuilt L14 exactly. Its summary:
 
 .. code-block:: text
 
-   (the summary is written once every step has ended)
+   tile-final         pass    141 s     971 MB  build/own/tile-final.log
+   signoff-tile       pass   1933 s   11757 MB  build/own/signoff-tile.log
+   top-final          pass    327 s    3028 MB  build/own/top-final.log
+   eco                pass    236 s    3447 MB  build/own/eco.log
+   signoff-tile-eco   pass   2176 s   11154 MB  build/own/signoff-tile-eco.log
+   signoff-top        pass   7048 s   28185 MB  build/own/signoff-top.log
+   signoff-top-eco    pass   7279 s   29715 MB  build/own/signoff-top-eco.log
+   floorplan          pass     16 s     740 MB  build/own/floorplan.log
+   routed-layers      pass     30 s      22 MB  build/own/routed-layers.log
+   scan-shift         FAIL      5 s       2 MB  build/own/scan-shift.log
+   flat-timing        pass     15 s    1152 MB  build/own/flat-timing.log
+   vt-share           pass      5 s       2 MB  build/own/vt-share.log
+   cell-classes       pass     11 s      16 MB  build/own/cell-classes.log
+   cell-classes-eco   pass      5 s       2 MB  build/own/cell-classes-eco.log
+   eco-equiv          pass      5 s       2 MB  build/own/eco-equiv.log
+   routed-layers-eco  pass     30 s      22 MB  build/own/routed-layers-eco.log
+   scan-shift-eco     FAIL     11 s      61 MB  build/own/scan-shift-eco.log
+   flat-timing-eco    pass     15 s    1334 MB  build/own/flat-timing-eco.log
+   vt-share-eco       pass      5 s       2 MB  build/own/vt-share-eco.log
+   bad-inputs         pass    121 s     973 MB  build/own/bad-inputs.log
+   ir-budget          pass      5 s       2 MB  build/own/ir-budget.log
+   ir-budget-eco      pass      5 s       2 MB  build/own/ir-budget-eco.log
+   views              pass    110 s    1381 MB  build/own/views.log
+   views-check        pass    879 s    1778 MB  build/own/views-check.log
+   22 passed, 2 failed, 16411 s in all
 
 The sign-off command's verdicts:
 
@@ -219,7 +243,7 @@ The sign-off command's verdicts:
    SIGNOFF PASS tdu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS tdu_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   tdu_eco: not ended at this writing
+   SIGNOFF PASS tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Both ``scan-shift`` steps failed in the chain tracer, before any simulation:
 
@@ -255,7 +279,7 @@ Release 1.0 (R4) against R7:
      - 273.9, 33.12, 8.95 mW
    * - ECO power at TT: block, tile
      - 279.0, 33.74 mW
-     - not yet measured, 33.81 mW
+     - 279.7, 33.81 mW
    * - Global-route overflow, tile and top
      - 51, 1,524
      - 91, 1,583
@@ -264,16 +288,16 @@ Release 1.0 (R4) against R7:
      - +30.5, +12.7 ps; +20.3, +12.7 ps
    * - Top setup SS and hold FF in sign-off, base and ECO
      - +25.5, +12.9 ps; +10.6, +12.9 ps
-     - +32.8, +13.1 ps; not ended, not ended ps
+     - +32.8, +13.1 ps; +28.1, +13.1 ps
    * - Flat timing, SS setup and FF hold, base and ECO
      - +13.6, +12.5 ps; +7.8, +12.5 ps
      - +21.7, +12.9 ps; +8.5, +12.9 ps
    * - ECO changed cells in sign-off, tile and top
      - 0.168%, 0.185%
-     - 0.444%, not yet read
+     - 0.444%, 0.035%
    * - Static drop, worst rail, tile and top, base and ECO
      - 0.40%, 1.47%; 0.41%, 1.50%
-     - 0.401%, 1.467%; 0.412%, not ended
+     - 0.401%, 1.467%; 0.412%, 1.498%
    * - SLVT share, tile and top, base and ECO
      - 7.6%, 13.0%; 7.7%, 13.0%
      - 8.4%, 11.8%; 8.6%, 11.8%
@@ -291,10 +315,10 @@ Release 1.0 (R4) against R7:
      - 141, 327, 236 s
    * - Step times: sign-off of tile, tile ECO, top, top ECO
      - 1,422, 1,806, 6,713, 6,050 s
-     - 1,933, 2,176, 7,048, not ended s
+     - 1,933, 2,176, 7,048, 7,279 s
    * - Whole run
      - 14,326 s, all 24 steps passed
-     - not ended
+     - 16,411 s, 22 of 24 steps passed (both scan-shift steps failed)
 
 The top's own power rose by 0.14 mW (1.6%) over release 1.0's and by 0.22 mW over L13's 8.73 mW.
 The mends added 182 flops at the top, and its timing repair put 2,521 more buffers than on L13,
