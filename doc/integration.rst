@@ -22,15 +22,17 @@ Both revisions have the same outline, pins, supply grid and clock tree.
    * - base
      - 937.5 MHz (1,066.7 ps)
      - tile L14, top L14
-     - SIGNOFF PASS in R7 (commit d6891f7); release 1.0 (tile L2, top L10) in R4
+     - SIGNOFF PASS in R8, release 1.1 (commit e42f2f7), and in R7; release 1.0 (tile L2, top L10) in R4
    * - ECO
      - 968.75 MHz (1,032.3 ps)
      - ECO rounds 1 and 2 on each
-     - SIGNOFF PASS in R7 (commit d6891f7); release 1.0 in R4
+     - SIGNOFF PASS in R8, release 1.1 (commit e42f2f7), and in R7; release 1.0 in R4
 
-Run R7 built these layouts from a fresh clone of commit d6891f7 with ``make signoff``. It ran uninterrupted, and every level of both revisions read SIGNOFF PASS.
-Every own check passed but scan shift, whose chain tracer is mended at commit 27c7c5e (see Scan
-and test).
+Run R8 built these layouts from a fresh clone of commit e42f2f7 with ``make signoff``, and that
+commit is release 1.1. It ran uninterrupted, every level of both revisions read SIGNOFF PASS,
+and every own check passed. Run R7 (commit d6891f7) built the same layouts and recorded the same
+sign-off figures; it failed only the scan shift check, whose chain tracer is mended at commit
+27c7c5e (see Scan and test). The figures below name R7 where R8 measured the same.
 Layout L14 is the current RTL's (second RTL freeze, commit 3d94976),
 with the tile's edge fixed at 139.536 um. In its layout report the top reads setup +29.5 ps and
 hold +13.4 ps, with 77,361 cells and no detailed-router violation. Release 1.0 (commit 27a0d39,
@@ -574,12 +576,11 @@ Scan and test
 -------------
 
 The block has 19 chains, each on one clock. The scan shift check traced these lengths in the
-routed netlists of both revisions of run R7, and a pattern came out of every chain after its
+routed netlists of both revisions of run R8, and a pattern came out of every chain after its
 length, within 8,694 shift cycles. The lengths add up to the 7,510 flops of the tile and the
-17,010 of the top (specification, Cell counts). In R7 itself the check stopped on chain 16, whose
-tracer did not take a clock inverter (``CKINVDCx20``) that timing repair had put on the chain as
-an inverter. The tracer is mended at commit 27c7c5e, and the figures above are its run on R7's
-netlists.
+17,010 of the top (specification, Cell counts). In run R7 the check had stopped on chain 16,
+whose tracer did not take a clock inverter (``CKINVDCx20``) that timing repair had put on the
+chain as an inverter; commit 27c7c5e mends the tracer.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +604,7 @@ shift check traces each chain's polarity, and the runs do not record it.
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also
 the test enable of every clock gate. In the functional mode both must be held at 0. ``scan_en``
 is not timed at the core period, so the tester changes it only with the clocks at the shift rate
-or stopped. The shift mode is signed off with the functional mode (run R7).
+or stopped. The shift mode is signed off with the functional mode (runs R7 and R8).
 
 SRAM views
 ----------
@@ -628,9 +629,9 @@ Open items
 
 * Memories: real SRAMs must take the place of the 48 empty cells, and the block's timing, power,
   drop, DRC and LVS must then be judged again with their views.
-* Release 1.1 is not built: the latest ``make signoff`` (run R7) failed the scan shift check on a fault of its chain tracer, now mended, and one more run from a fresh clone is needed. Release 1.0's abstract obstructs the keep-out, its GDS holds 27 nm of supply
-  shapes past the north edge, and its RTL holds the five decode faults that the second freeze
-  mends (runs, Decode faults, layout L14 and run R7).
+* Release 1.0's abstract obstructs the keep-out, its GDS holds 27 nm of supply shapes past the
+  north edge, and its RTL holds the five decode faults that the second freeze mends; release 1.1
+  mends all three (runs, Decode faults, layout L14 and runs R7 and R8).
 * Decoupling: the block has no decap and no dynamic drop analysis. Decap in the spine's
   whitespace, placed before detailed routing and kept out of the ECO's filler removal, is left
   open for a later revision.

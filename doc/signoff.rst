@@ -51,10 +51,11 @@ Time and memory
 ~~~~~~~~~~~~~~~
 
 The sign-off runs below are those of ``make signoff`` with ``THREADS=8``, with the wall time and
-the peak resident memory of each run's process tree as the summary gives them. R7 (commit
-d6891f7, layout L14) is the latest run, which ended uninterrupted in 16,411 s. R4 (commit 27a0d39) is release 1.0's
+the peak resident memory of each run's process tree as the summary gives them. R8 (commit
+e42f2f7, layout L14) is release 1.1's run, which ended uninterrupted in 14,224 s, and R7 (commit
+d6891f7) built the same layouts in 16,411 s. R4 (commit 27a0d39) is release 1.0's
 run, which ended, uninterrupted, in 14,326 s. R1, R2 and R3 (commits 8d80cc3, d01da1c
-and b6c8cd0) built the same layouts with the same figures but were stopped, and S16 is the top's
+and b6c8cd0) built release 1.0's layouts with R4's figures but were stopped, and S16 is the top's
 ECO run made by hand in R2's clone. R2's host lost about 16% of its processor time to other
 guests, and R3's lost under 1% but still took 1.6 to 2.2 times R1's time for the same step, so
 wall times are the host's as much as the design's.
@@ -64,46 +65,46 @@ wall times are the host's as much as the design's.
 
    * - Sign-off run
      - Jobs
-     - R7 time
-     - R7 peak
+     - R8 time
+     - R8 peak
      - R4 time
      - R4 peak
      - Earlier runs, time and peak
    * - ``tdu_tile``
      - 5
-     - 1,933 s
-     - 11.8 GB
+     - 1,566 s
+     - 13.0 GB
      - 1,422 s
      - 10.8 GB
-     - R1 1,697 s and 13.5 GB, R2 3,036 s and 10.9 GB, R3 2,729 s and 13.3 GB
+     - R7 1,933 s and 11.8 GB, R1 1,697 s and 13.5 GB, R2 3,036 s and 10.9 GB, R3 2,729 s and 13.3 GB
    * - ``tdu_tile_eco``
      - 4
-     - 2,176 s
-     - 11.2 GB
+     - 1,867 s
+     - 12.7 GB
      - 1,806 s
      - 11.5 GB
-     - R1 1,876 s and 11.2 GB, R2 4,112 s and 11.5 GB, R3 4,159 s and 12.2 GB
+     - R7 2,176 s and 11.2 GB, R1 1,876 s and 11.2 GB, R2 4,112 s and 11.5 GB, R3 4,159 s and 12.2 GB
    * - ``tdu``
      - 11
-     - 7,048 s
-     - 28.2 GB
+     - 6,380 s
+     - 27.0 GB
      - 6,713 s
      - 28.0 GB
-     - R1 6,234 s and 27.3 GB, R3 12,202 s and 28.4 GB (R2 stopped at 6,300 s, 27.0 GB)
+     - R7 7,048 s and 28.2 GB, R1 6,234 s and 27.3 GB, R3 12,202 s and 28.4 GB (R2 stopped at 6,300 s, 27.0 GB)
    * - ``tdu_eco``
      - 11
-     - 7,279 s
-     - 29.7 GB
+     - 6,173 s
+     - 29.0 GB
      - 6,050 s
      - 31.9 GB
-     - S16 13,247 s and 30.3 GB with 13 jobs (R1 and R3 stopped before it ended)
+     - R7 7,279 s and 29.7 GB, S16 13,247 s and 30.3 GB with 13 jobs (R1 and R3 stopped before it ended)
 
 In R4 the machine's memory in use peaked at 36.2 GB, when the tile's ECO run and the top's base
 run started together, against 31.1 GB in R3 (the kernel's count every 30 s).
 
 The top's run holds most of the machine's 47 GB, so the two runs of the top never overlap. The
 layout steps peak at 1.1 GB (``tile-final``), 4.0 GB (``top-final``) and 4.2 GB (``eco``) in R2 and R4,
-and at 1.0, 3.0 and 3.4 GB in R7.
+at 1.0, 3.0 and 3.4 GB in R7, and at 1.2, 3.0 and 3.1 GB in R8.
 A step shorter than the 5 s sampling interval can read far too low (2 MB for ``vt-share`` in R1).
 
 Each script also has a target of its own:

@@ -653,7 +653,7 @@ ready rule needs on its 24 inputs) and in the merge unit's per-tile record queue
 
 Release 1.0's layouts are the tile of run L2 and the top of run L10, both built again and
 signed off in runs R1 and R4, from the RTL of the first freeze. Layout L14 is built from the
-current RTL and flow (runs, Decode faults, layout L14 and run R7). Its instances by class, against the
+current RTL and flow (runs, Decode faults, layout L14 and runs R7 and R8). Its instances by class, against the
 synthesized netlists of the same RTL (``make -f flow/signoff.mk cell-classes``; the current
 tile synthesizes to 27,234 cells, and the top against L14's tile views to 47,419):
 

@@ -664,3 +664,15 @@ named in the last column.
      - SIGNOFF PASS at every level of both revisions (top ECO +28.1 ps and +13.1 ps); 22 of 24
        steps, scan-shift failed on a tracer fault (mended at 27c7c5e); 16,411 s
      - `decode faults <r10_decode_faults.rst>`_
+   * - R8
+     - e42f2f7
+     - both
+     - make signoff (release 1.1), uninterrupted
+     - tile +30.5, ECO +20.3, top +32.8
+     - 0
+     - tile +12.7, ECO +12.7, top +13.1
+     - as L14
+     - 0 at both levels
+     - SIGNOFF PASS at every level of both revisions (top ECO +28.1 ps and +13.1 ps); 24 of 24
+       steps; recorded figures equal R7's; 14,224 s
+     - `decode faults <r10_decode_faults.rst>`_

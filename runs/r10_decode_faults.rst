@@ -1,11 +1,11 @@
-Decode faults, layout L14 and run R7
-====================================
+Decode faults, layout L14 and runs R7 and R8
+============================================
 
 Five faults of the RTL were found by driving ``tdu`` at its pins against the specification and
 the interface document. Commit 3d94976 mends them, and the RTL is frozen there (specification,
 section RTL freeze). This record gives the testbench runs that show each fault, the tile-size
-problem that the mended netlist met, layout L14, and the ``make signoff`` runs R6 and R7 built
-from it.
+problem that the mended netlist met, layout L14, and the ``make signoff`` runs R6, R7 and R8
+built from it. R8 built release 1.1.
 
 Faults and their runs
 ---------------------
@@ -325,5 +325,63 @@ The mends added 182 flops at the top, and its timing repair put 2,521 more buffe
 so the target of a top's own power below release 1.0's is missed on L14. The top's clock skew
 rose to 67.6 ps, and its port skew, which sign-off bounds at 53.3 ps, to 23.6 ps.
 
-Not run: a ``make signoff`` with the mended tracer, so release 1.1 is not named yet
-(signoff/pending).
+Run R8 (release 1.1)
+--------------------
+
+R8 is ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of commit e42f2f7 with an
+empty build/, started at 17:13 on the same 15-core, 47 GB machine. It ended, uninterrupted, after
+14,224 s (3 h 57 min) with every step passing, so commit e42f2f7 is release 1.1. Its summary:
+
+.. code-block:: text
+
+   tile-final         pass     95 s    1193 MB  build/own/tile-final.log
+   signoff-tile       pass   1566 s   12998 MB  build/own/signoff-tile.log
+   top-final          pass    226 s    3022 MB  build/own/top-final.log
+   eco                pass    196 s    3116 MB  build/own/eco.log
+   signoff-tile-eco   pass   1867 s   12651 MB  build/own/signoff-tile-eco.log
+   signoff-top        pass   6380 s   26996 MB  build/own/signoff-top.log
+   signoff-top-eco    pass   6173 s   29037 MB  build/own/signoff-top-eco.log
+   floorplan          pass     15 s     740 MB  build/own/floorplan.log
+   routed-layers      pass     25 s      22 MB  build/own/routed-layers.log
+   scan-shift         pass     11 s     796 MB  build/own/scan-shift.log
+   flat-timing        pass     15 s    1281 MB  build/own/flat-timing.log
+   vt-share           pass      5 s       2 MB  build/own/vt-share.log
+   cell-classes       pass      5 s       2 MB  build/own/cell-classes.log
+   cell-classes-eco   pass      5 s       2 MB  build/own/cell-classes-eco.log
+   eco-equiv          pass      5 s       2 MB  build/own/eco-equiv.log
+   routed-layers-eco  pass     26 s      22 MB  build/own/routed-layers-eco.log
+   scan-shift-eco     pass     10 s    1392 MB  build/own/scan-shift-eco.log
+   flat-timing-eco    pass     15 s    1323 MB  build/own/flat-timing-eco.log
+   vt-share-eco       pass      5 s       2 MB  build/own/vt-share-eco.log
+   bad-inputs         pass    116 s    1323 MB  build/own/bad-inputs.log
+   ir-budget          pass      5 s       2 MB  build/own/ir-budget.log
+   ir-budget-eco      pass      5 s       2 MB  build/own/ir-budget-eco.log
+   views              pass     95 s    1379 MB  build/own/views.log
+   views-check        pass    758 s    1778 MB  build/own/views-check.log
+   24 passed, 0 failed, 14224 s in all
+
+The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tdu_tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+R8 rebuilt L14 exactly. The ECO rounds changed the same cells (tile 86 and 55, top 27 and 0),
+the figures that its ``--record`` wrote to runs/signoff.csv equal R7's to the last digit, and
+every figure of the table above (slack, power, drop, coverage, mutants, skew, SLVT share, flat
+timing and the views' slack) reads the same, so the R7 column is also R8's but for the times
+and the scan shift check. Both scan shift steps passed with the mended tracer:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 2 chains, 4011 cycles
+   tdu chain 16: 8438 flops, not inverting
+   tdu chain 17: 8438 flops, inverting
+   SCAN SHIFT PASS: 19 chains, 8694 cycles
+
+The step times differ from R7's only by the host: the sign-off of the tile, its ECO revision,
+the top and the top's ECO revision took 1,566, 1,867, 6,380 and 6,173 s, against R7's 1,933,
+2,176, 7,048 and 7,279 s, and the layout steps 95, 226 and 196 s against 141, 327 and 236 s.
